@@ -1,0 +1,2 @@
+set mode bist
+source constraints/helene_stm.sdc

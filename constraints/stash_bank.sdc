@@ -1,0 +1,34 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period [expr {$mode eq "shift" ? 10000 : 1000}] [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x*]
+
+# MODE
+# Scan shift is the only mode in which the scan enable is high; it also opens the root clock gate.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# Timing views are written without a driving cell, because the view would add it to every arc.
+set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# SPINE INTERFACE
+# Inputs reach the bank pin 350 ps after the clock and outputs leave it 350 ps before the next one.
+set spine_clock [at_mean_arrival clk]
+set_input_delay {*}$spine_clock -max 350 [lsearch -all -inline -not $data_inputs [get_ports scan_en]]
+set_input_delay {*}$spine_clock -min 0 [lsearch -all -inline -not $data_inputs [get_ports scan_en]]
+set_output_delay {*}$spine_clock -max 350 [all_outputs]
+set_output_delay {*}$spine_clock -min 0 [all_outputs]

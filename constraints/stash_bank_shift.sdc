@@ -1,0 +1,2 @@
+set mode shift
+source constraints/stash_bank.sdc

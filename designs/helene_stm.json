@@ -1,0 +1,103 @@
+{
+ "top": "helene_stm",
+ "files": [
+  "rtl/common/stm_clock_gate.sv",
+  "rtl/common/stm_reset_sync.sv",
+  "rtl/common/stm_sync.sv",
+  "rtl/bank/bank_bist.sv",
+  "rtl/bank/bank_data_ram.sv",
+  "rtl/bank/bank_hash.sv",
+  "rtl/bank/bank_index.sv",
+  "rtl/bank/bank_index_ram.sv",
+  "rtl/bank/bank_lookup.sv",
+  "rtl/bank/bank_port.sv",
+  "rtl/bank/bank_select.sv",
+  "rtl/bank/bank_slots.sv",
+  "rtl/bank/stash_bank.sv",
+  "rtl/spine/helene_stm.sv",
+  "rtl/spine/stm_config.sv",
+  "rtl/spine/stm_fill.sv",
+  "rtl/spine/stm_lookup.sv",
+  "rtl/spine/stm_mbist.sv",
+  "rtl/spine/stm_merge.sv",
+  "rtl/spine/stm_power.sv",
+  "rtl/spine/stm_regs.sv",
+  "rtl/spine/stm_wb_buffer.sv",
+  "rtl/spine/stm_writeback.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "hclk",
+   "period_ns": 2.0,
+   "target_ns": 2.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "hresetn",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "helene_stm_tb",
+  "files": [
+   "rtl/macros/fakeram7_64x256.sv",
+   "rtl/macros/fakeram7_64x28.sv",
+   "tb/tb_ahb.sv",
+   "tb/tb_tree.sv",
+   "tb/tb_channel.sv",
+   "tb/tb_scoreboard.sv",
+   "tb/tb_lookup.sv",
+   "tb/helene_stm_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=lookup",
+   "+test=bist",
+   "+test=bist_traffic",
+   "+test=resets",
+   "+test=fabric_reset",
+   "+test=conflict",
+   "+test=overflow",
+   "+test=stalls",
+   "+test=directed"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/stash_model.py",
+ "macros": [
+  "stash_bank",
+  "fakeram7_64x256",
+  "fakeram7_64x28"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config/helene_stm.tcl",
+  "sdc": [
+   "constraints/helene_stm_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_cycles_per_access",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,218 @@
+Helene-STM design review
+========================
+
+The plan was reviewed against the requirements before any design work. Every
+finding was shown with a concrete failing case, and the plan was fixed as the
+table states. Findings R16 to R19 came from a second pass over the ordering,
+threshold and port-timing rules. The last column says what has been run. At
+this revision only the reference model's tests have been run. The bench runs,
+the protocol models and the flow checks are written or planned and have not
+been run for this table.
+
+The bench runs named below are ``workload`` (sustained traffic through a
+shared channel model whose tree model samples each bucket at read issue, with
+prefetch), ``lookup``, ``bist`` and ``bist_traffic``, ``resets`` and
+``fabric_reset``, the stress runs ``conflict`` (many addresses in few index
+sets), ``overflow`` (near-full stash) and ``stalls`` (random stalls on every
+port), and ``directed`` (the counterexamples and error cases). The project
+checks are the
+floorplan check, the skew and insertion script, the IR sum of the two levels,
+the four-state simulation, sign-off timing and the two protocol models (message
+level and select pipeline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 22 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Fill N+1 runs during write-back N and reads the root before N writes it.
+       A block that N moves deeper comes back twice, and a block that N writes
+       into the root is lost when N+1 overwrites it.
+     - serious
+     - Memory-order rule in the interface. Held blocks keep the candidates of
+       a write-back fixed at its evict lookup.
+     - Message-level protocol model with and without the rule, its
+       counterexample in ``directed``, ``workload`` with long shared prefixes,
+       reference model tests.
+     - Model tests pass. Bench and protocol model runs planned.
+   * - R2
+     - The index cannot tell a live way from a stale one. Trusting valid bits
+       fills every set after about 128 inserts, the fill stalls before its last
+       beat and no evict can follow. A same-set address stream fills a bank's
+       overflow list with slots still free.
+     - serious
+     - Each slot keeps its index position, and a way is live only if its slot
+       is valid and holds that position. A full set marks the slot unindexed
+       and lookups also compare all unindexed slots, so no block is refused.
+     - ``conflict`` (many addresses of few sets), ``workload`` (fills and
+       empties the stash and checks every lookup), reference model test.
+     - Model test passes. Bench run planned.
+   * - R3
+     - 400 beats per access over one channel is the channel's limit. Without
+       overlap the stash adds about 17 cycles (417). At 20 slots admission
+       fails whenever the stash and the open path hold more than 60 blocks.
+     - serious
+     - Budget of 400 cycles, bound by the channel, with the stash's latency
+       hidden by the next fill. Slots sized by
+       ``8 * SLOTS >= 100 + P + R``, planned 32.
+     - ``workload`` (``cycles_per_access`` at most 400, ``wb_bubbles`` 0).
+     - Planned.
+   * - R4
+     - ``wb_ready`` falls for two cycles and moves a write-back read onto the
+       cycle of a fill write in the same bank. A beat is lost or a dummy goes
+       out as data.
+     - serious
+     - Fill writes always win the SRAM port. Write-back reads are issued in
+       bucket order against credits of the south buffer.
+     - ``stalls`` (random ``wb_ready`` and ``fill_valid`` stalls with
+       overlapping paths, data checked on every beat).
+     - Planned.
+   * - R5
+     - With the bank's root gate closed during reset, the bank sees no edge,
+       keeps stale valid slots and writes them back later as duplicates.
+     - serious
+     - ``clk_en`` drives the gate directly and is forced on from the start of
+       the core reset until every bank reports reset done. Minimum reset length
+       16 cycles.
+     - ``resets`` (random start state, each reset alone in mid-traffic and at
+       its minimum length, an access in the first cycle after reset),
+       ``lookup`` (sleeping banks), four-state simulation.
+     - Planned.
+   * - R6
+     - A flag on total occupancy stays high through every access, and a
+       threshold above the bound allows a persistent state in which no path is
+       admitted and no write-back is pending.
+     - serious
+     - The flag compares the persistent occupancy sampled at each write-back's
+       end. The threshold is clamped to ``8 * SLOTS - 102`` and a state with no
+       admissible path sets error OCCUPANCY.
+     - ``overflow`` (near full with background evictions), reference model
+       tests.
+     - Model tests pass. Bench run planned.
+   * - R7
+     - After a reset of one domain the core and fabric copies of the
+       configuration disagree, and a short fabric reset lets a stale
+       acknowledge complete the next write.
+     - serious
+     - The fabric resends the whole configuration after either reset and
+       traffic waits for it. A request starts only once the synchronized
+       acknowledge reads low.
+     - ``fabric_reset`` and ``resets`` (each reset in every cycle of a
+       register transfer, then a read-back of every register and a check of
+       the traffic).
+     - Planned.
+   * - R8
+     - One source point per bump at 50 um gives about 2.45% in the top and
+       1.0% in the bank, 3.45% in all.
+     - serious
+     - Source points on every M9 strap under pads of at least 16 um, at most
+       50 um apart per rail. Split 0.75% bank and 2.25% top.
+     - IR check at both levels in sign-off, IR sum of the two levels per rail.
+     - Planned.
+   * - R9
+     - The 35 um spine exceeds the 12 um channel limit if it counts as a
+       channel.
+     - serious
+     - None to the width. About 1,200 trunk wires need more than the 770
+       vertical tracks of 12 um, so the spine is the top's placement region
+       and the limit binds the channels between rows.
+     - Floorplan check (every gap between partitions, spine width with its
+       derivation).
+     - Planned.
+   * - R10
+     - The SRAM model starts unknown, so a miss to an unwritten set makes
+       ``lookup_rsp_hit`` unknown.
+     - minor
+     - Each bank writes all 64 index rows after reset and BIST before it
+       reports ready.
+     - Four-state simulation, reference model test.
+     - Model test passes. Simulation planned.
+   * - R11
+     - BIST starts during a write-back and rewrites data rows of valid slots,
+       which later go out as real blocks with pattern data.
+     - minor
+     - BIST is destructive by specification. Traffic stops, the gates are
+       forced on and the stash is cleared before ready returns.
+     - ``bist_traffic`` (BIST entered in mid-traffic, then an empty stash and
+       resumed traffic), ``bist``, reference model test.
+     - Model test passes. Bench run planned.
+   * - R12
+     - An SRAM clock lead of 30 to 50 ps at SS counts inside the 100 ps skew,
+       and there are 300 SRAM inputs per bank.
+     - minor
+     - The skew figure counts SRAM clock pins. Delay cells on the SRAM inputs
+       give the rest of the hold margin.
+     - Skew and insertion script through the hierarchy, hold at FF and SS in
+       sign-off.
+     - Planned.
+   * - R13
+     - A two-cycle wake-up lead puts the first answer at 8 or 9 cycles instead
+       of 7.
+     - minor
+     - The spine sets ``clk_en`` in the cycle it registers the request, so the
+       bank takes it on its first gated edge.
+     - ``lookup`` (``lookup_cycles``, worst uncontended case, idle included).
+     - Planned.
+   * - R14
+     - A register in front of the root gate sits about 270 ps earlier than the
+       other port registers and fails the port-register skew check.
+     - minor
+     - ``clk_en`` goes straight to the gate enable and is timed as a
+       clock-gating check with a partition input budget.
+     - Sign-off timing of the bank in both orientations.
+     - Planned.
+   * - R15
+     - A bank sized at 52% without macros reads 60% in sign-off, which counts
+       them.
+     - minor
+     - Utilization is defined as cell area over core area less macros and
+       halos, and the floorplan check computes it so.
+     - Floorplan check on the placed bank.
+     - Planned.
+   * - R16
+     - Paths 10 and 12 share levels 0 to 5 and path 11 shares only the root.
+       A rule against the previous path only lets the prefetch of level 5 for
+       path 12 go before write-back 10 writes it, and a block placed there by
+       write-back 10 is lost.
+     - serious
+     - The memory-order rule covers every earlier path, counted from read
+       issue. It is stated in the interface and the integration notes.
+     - ``workload`` (its tree model samples buckets at read issue, with
+       prefetch), this case in ``directed``, the message-level protocol model,
+       reference model tests.
+     - Model tests pass. Bench and protocol model runs planned.
+   * - R17
+     - Several remap hits in one access, or a demand path admitted after the
+       flag rose, let the persistent occupancy pass the threshold by more than
+       the margin and reach a state with no admissible path.
+     - serious
+     - At most one remap hit per path access (a second sets REMAP), no remap in
+       a path admitted while the flag is high, and the clamp
+       ``8 * SLOTS - 102`` leaves the growth of two demand accesses.
+     - ``overflow``, the REMAP case in ``directed``, reference model tests
+       (threshold 2 reaches exactly 4).
+     - Model tests pass. Bench run planned.
+   * - R18
+     - Port budgets counted from the clock pin instead of the registers' mean
+       arrival differ by the insertion delay, so the chip's timing of the
+       neighbouring logic would not match sign-off.
+     - minor
+     - Port delays count from the mean clock arrival at the port registers.
+       The integration notes state the expected insertion (about 560 ps, at
+       most 595 ps) that the chip must match at each corner.
+     - Sign-off timing (port budgets against the mean arrival).
+     - Planned.
+   * - R19
+     - A fill that brings the root first cannot start before the previous
+       write-back has written its root, so the two paths never overlap and an
+       access takes about 407 cycles.
+     - serious
+     - Fill order leaf to root with the root last, stated in the interface.
+     - ``workload`` (``cycles_per_access``).
+     - Planned.

@@ -1,0 +1,542 @@
+Helene-STM specification
+========================
+
+Helene-STM is the stash of a Path ORAM controller for one protected DDR5-4000
+channel of a server processor. It holds the blocks of the path being read, the
+blocks that could not yet be written back, and it writes every path back from
+leaf to root. The channel's 32 GB/s is carried as one 256-bit beat per cycle
+of the 1.0 GHz core clock on every data port. The design is built in ASAP7 as
+eight hardened bank partitions (``stash_bank``, instances ``u_bank0`` to
+``u_bank7``) around a top-level spine (``helene_stm``), with 16 SRAM macros.
+
+The ports, registers and the outcome of every collision that can be seen from
+outside are specified in the interface document. This document gives the
+structure, the clocks, modes and resets, and the derivation of the main sizes
+and margins.
+
+Blocks and paths
+----------------
+
+A block is 64 bytes, carried as two beats. Its header holds a ``real`` bit, a
+32-bit address and a 24-bit leaf, and it travels with the first beat. A bucket
+holds four blocks (eight beats) and a path holds 25 buckets, one per level from
+0 (root) to 24 (leaf), so a path is 100 blocks or 200 beats. The bucket at
+level ``l`` of the path to leaf ``x`` is named by the top ``l`` bits of ``x``.
+A block with leaf ``y`` may be placed at level ``l`` of path ``x`` only if the
+top ``l`` bits of ``x`` and ``y`` are equal. We call this the prefix rule, and
+we call the number of equal leading bits the depth of the block on that path.
+Level 0 matches every block.
+
+The stash keeps three invariants at all times:
+
+* A real block sits in exactly one stash slot or in the tree, never both.
+* A block leaves at a level only under the prefix rule.
+* A bucket takes at most four blocks, chosen deepest level first, and it is
+  short of four only when no eligible block remained.
+
+Normal operation
+----------------
+
+Fill
+   The decryption engine delivers a path leaf to root on the fill port. The
+   spine registers each beat at the south edge and drives it up the spine on
+   one trunk. Dummy blocks (``real`` low) are dropped. The distributor gives
+   every real block to one bank, round robin among the banks that hold a
+   free-slot credit. The bank allocates its lowest free slot, writes the two
+   beats into its data SRAM at rows ``{slot, beat}``, the address and leaf into
+   the slot's flops, and the address into its index. A fill write always wins
+   the bank's single SRAM port because fill beats are not buffered.
+
+Lookup
+   The front end asks for one block address at a time. The request is
+   broadcast down the spine, every bank reads its index and confirms the way
+   against its slot flops, and the bank that holds the block reads its two
+   data rows. The banks' read data is ORed up the spine into the north output
+   register. A hit returns two beats and a miss one beat. With ``remap`` set a
+   hit also replaces the block's leaf. With ``evict`` set the lookup closes the
+   oldest filled path, and the write-back of that path starts once it has been
+   answered.
+
+Write-back
+   Each slot keeps the depth of its leaf on the path being evicted. For levels
+   24 down to 0 every bank offers its first four eligible slots (valid, not
+   held, not yet granted, depth at least the level). The merge in the spine
+   centre takes the first four of the 32 offers in rotating bank order and
+   returns grants. The bank that comes first rotates from level to level.
+   Granted slots leave the eligible set. Their data rows are read in
+   bucket order against the credits of a write-back buffer at the south end,
+   so that reads wait for ``wb_ready`` and for fill writes without losing a
+   beat. Each bucket goes out as eight beats, granted blocks first and dummies
+   (zero data, ``real`` low) after. A slot is freed when its second row has
+   been read.
+
+Overlap of two paths
+   The first beat of a path is accepted only when at least 100 slots are free
+   and at most one earlier path is open (filled but not yet written back). The
+   fill of path N+1 therefore runs during the evict lookup and the write-back
+   of path N. Blocks that arrive while an earlier path is open are held. They
+   are not candidates of that earlier write-back and become ordinary when it
+   ends, so the candidates of a write-back are fixed when its evict lookup is
+   answered.
+
+Memory order and fill order
+   Paths that share a prefix share the buckets of the levels above it. Each
+   bucket's DRAM read for a path must be issued only after the DRAM writes of
+   that bucket by every earlier path, not only by the previous one. Otherwise
+   the read returns the bucket's old contents and a block is duplicated or
+   lost. A memory controller keeps read-after-write order per address, so the
+   front end meets the rule by issuing the read after the write. The fill
+   delivers buckets leaf to root with the root last. The root is shared by
+   every two consecutive paths and is written last by the write-back, so any
+   other order would serialize the two paths (see the throughput derivation).
+   The interface document states both rules as obligations of the front end.
+
+Persistent occupancy and overflow
+   The persistent occupancy is the number of valid slots that belong to no
+   open path, sampled at the end of each write-back. The flag
+   ``lookup_overflow`` compares it with a threshold register so that the front
+   end schedules background evictions (dummy accesses with a random leaf).
+   A total occupancy would include the paths in flight and keep the flag high
+   through every access, which is why it is not used. The threshold is clamped
+   to the bound derived below.
+
+Bank partition
+--------------
+
+Each bank holds ``SLOTS`` slots (planned 32, accepted 20 to 32), a 64x256 data
+SRAM (``fakeram7_64x256``, rows ``{slot, beat}``) and a 64x28 index SRAM
+(``fakeram7_64x28``), each behind a wrapper. Every port but ``clk_en`` and the
+scan ports is registered inside the bank.
+
+Slot state
+   Each slot has flops for valid, complete (second beat written), held,
+   candidate, granted, the address (32 bits), the leaf (24 bits), the depth on
+   the current eviction path (5 bits), its index position (6-bit set and
+   one way bit) and an unindexed bit.
+
+Index
+   The index has 64 sets of two ways. A way holds a valid bit, an 8-bit tag and
+   a 5-bit slot number. The set is the XOR of the address's six-bit fields
+   (bits 5:0, 11:6, 17:12, 23:18, 29:24 and 31:30) and the tag is the XOR of
+   its four bytes. A way is live only if the slot it names is valid and holds
+   that same position in its flops, so stale and power-up entries are
+   recognized without reading them and removal writes nothing. An insert takes
+   way 0 if it is not live, else way 1 if it is not live, and writes the whole
+   row in one cycle, with the other way rebuilt from the slot flops. When both
+   ways are live the slot is marked unindexed, and every lookup also compares
+   its address with the address flops of all unindexed slots, so a block is
+   never refused. After a core reset and after BIST each bank writes all 64
+   rows before it reports ready, so that no lookup reads an unwritten row.
+
+SRAM port
+   The data SRAM serves fill writes first, lookup reads second and write-back
+   reads last. Write-back reads wait in a queue of four entries, and the spine
+   never has more than four outstanding per bank.
+
+Spine
+-----
+
+The spine is the top's own placement and routing region. It holds the north
+port registers, the AHB-Lite slave and the lookup unit at the north end, the
+merge and the BIST controller at mid-height, and the fill distributor, the
+write-back sequencer and its buffer at the south end. Trunks cross the die
+height in one cycle each: fill northward, the lookup request southward, read
+data northward to the lookup port and southward to the write-back port (OR
+chains in which the two banks of a pair join at each row), and offers and
+grants to and from the merge. Trunk repeaters sit in the spine.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk``
+     - 1.0 GHz
+     - Core clock of the spine and the banks, functional and BIST modes.
+   * - ``hclk``
+     - 500 MHz
+     - AHB-Lite fabric clock, asynchronous to ``clk``.
+   * - both
+     - 100 MHz
+     - Scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Entered by
+     - Behaviour
+   * - ``func``
+     - default
+     - Fill, lookup and write-back traffic. Bank clock gates follow traffic.
+   * - ``bist``
+     - ``mbist_en`` high
+     - March C- on all 16 macros at the core clock. Traffic stops, every bank
+       clock gate is forced on and the stash is emptied.
+   * - ``shift``
+     - ``scan_en`` high
+     - Every clock at 100 MHz. Scan flops shift and the clock gates' test
+       enable is high.
+
+Every data crossing between ``clk`` and ``hclk`` goes through the two
+handshakes of the register block (configuration toward ``clk``, status toward
+``hclk``), each a four-phase request and acknowledge with held data and
+two-flop synchronizers. The fabric reset also reaches ``clk`` through a
+two-flop synchronizer, and ``mbist_en`` is synchronized to ``clk``.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, alone or together,
+and released in either order. Each is synchronized in its own domain. The core
+reset reaches the banks through a two-stage register pipeline in the spine and
+one more register at each bank's port. The banks' clock gates are forced on
+from the start of the core reset until every bank reports that its reset is
+done, because a gated bank would never see its synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - The stash is emptied. Paths, lookups and write-backs in progress are
+       dropped, the credits return to ``SLOTS`` per bank, the error and
+       occupancy state clear and the core copy of the configuration becomes
+       invalid. ``wb_valid`` and ``lookup_rsp_valid`` stay low until new
+       traffic. ``fill_ready`` and ``lookup_req_ready`` stay low until every
+       bank has rewritten its index and the fabric side has sent the whole
+       configuration again.
+   * - ``hresetn`` alone
+     - 8 ``hclk`` cycles (16 ``clk`` cycles)
+     - The registers return to their reset values. The core sees the fabric
+       reset through a synchronizer, marks its configuration invalid and holds
+       ``fill_ready`` and ``lookup_req_ready`` low. Transfers already accepted
+       complete normally and the stash contents are kept. Traffic resumes when
+       the resent configuration has arrived.
+   * - both
+     - 16 ``clk`` cycles and 8 ``hclk`` cycles overlapping
+     - As ``rst_n``, with the registers at their reset values.
+
+The minimum length covers the clocks, pipelines and handshakes that a reset
+must clear, with margin:
+
+* The core reset needs 2 synchronizer cycles, 1 cycle for the clock-enable
+  flops to force the gates on, 1 cycle for the gate latch, 2 cycles of the bank
+  reset pipeline and 1 cycle of the bank port register, then at least one edge
+  with reset applied in the bank. That is 8 cycles, and 16 are required.
+* The fabric reset needs 2 ``hclk`` synchronizer cycles and 1 cycle to clear
+  the handshake registers, then 2 ``clk`` cycles for the core to see the fabric
+  reset and drop its acknowledge. That is 4 ``hclk`` cycles, and 8 are
+  required.
+
+The index rewrite (64 rows) and the configuration transfer come after the
+reset ends and are not part of its length. We plan about 80 core cycles from
+the end of the core reset to ``fill_ready``.
+
+Sizes and margins
+-----------------
+
+Throughput and slots
+~~~~~~~~~~~~~~~~~~~~
+
+One access reads a path (200 beats) and writes it back (200 beats) over one
+channel that carries one beat per cycle, so 400 cycles per access is the
+channel's own limit and the throughput target. The stash may add no bubble.
+Without overlap the stash's turnaround from the last fill beat to the first
+write-back beat (evict lookup, depth update, first select, data read and port
+registers, about 17 cycles) would show on the channel and an access would take
+about 417 cycles. The fill of path N+1 therefore starts during that turnaround
+with the buckets not shared with path N. If the fill brought the root first,
+its delivery would wait for the write-back of path N to write the root, which
+is its last bucket. The deeper buckets of path N+1 could still be read from
+DRAM during the turnaround, but they would reach the stash only behind the
+root, so only part of the turnaround would be hidden and an access would take
+about 407 cycles in our estimate. This is why the fill order is leaf to root
+with the root last.
+
+Path N+1 is admitted during the write-back of path N only while 100 slots are
+free beside the persistent blocks ``P`` and the real blocks ``R`` of path N
+that wait for write-back:
+
+.. math::
+
+   8 \cdot \mathrm{SLOTS} \ge 100 + P + R
+
+With half of a path's 100 places holding real blocks (``R`` about 50) and a
+persistent stash of up to 42 blocks, 24 slots per bank are needed
+(192 = 100 + 42 + 50). The plan keeps 32 slots, which leaves 156 places for
+``P + R``. At 20 slots only 60 places remain, and a path that does not fit
+waits for the previous write-back and costs the turnaround above.
+
+Overflow threshold
+~~~~~~~~~~~~~~~~~~
+
+A path can start when 100 slots are free with no write-back pending, so a
+persistent occupancy above ``8 * SLOTS - 100`` would leave no path admissible
+and nothing to free a slot. The stash flags that state as error OCCUPANCY.
+
+The persistent occupancy grows only through remap hits. A write-back can
+always put back every block that came in with its path and kept its leaf,
+because their old places are a valid placement and the greedy selection places
+the largest possible number of blocks. The occupancy after write-back N is
+therefore at most the occupancy after write-back N-1 plus the remap hits of
+access N. We allow at most one remap hit per path access (between two evict
+lookups). A second one is still performed but sets error REMAP.
+
+The flag rises at the end of the write-back that takes the occupancy above the
+threshold ``T``, so at that point the occupancy is at most ``T + 1``. One
+more demand path may already have been admitted with the flag low, and it can
+add one more block. The front end sends no remap lookup in a path admitted
+while the flag is high, so the occupancy stays at most ``T + 2``, and we
+require ``T + 2 <= 8 * SLOTS - 100``. The threshold register is clamped to
+
+.. math::
+
+   T_{\max} = 8 \cdot \mathrm{SLOTS} - 102
+
+which is 154 at 32 slots and 58 at 20 slots. The flag takes the value of a
+finished write-back at most 8 cycles after that write-back's last beat. Within
+that delay only the path that follows the write-back can be admitted, and it is
+the one demand path that the margin allows for. The path after it must first
+end its fill with a root that comes after the write-back's root, so at least
+eight beats later.
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+An uncontended lookup must give its first response beat within 9 cycles of the
+request handshake. We plan 7 cycles with the banks' clocks running:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - Request handshake at the north port register. The spine sets every
+       bank's clock enable in the same cycle.
+   * - 1
+     - Bank request register, after the broadcast trunk.
+   * - 2 to 5
+     - Index read, way confirm against the slot flops, data read of row
+       ``{slot, 0}`` (bank pipeline).
+   * - 6
+     - Bank read-data output register.
+   * - 7
+     - North response register after the OR chain. ``lookup_rsp_valid`` is
+       high.
+
+From gated-off banks the plan allows one cycle more (8) for the wake-up. A
+lookup that meets a fill write in the same bank waits for the SRAM port, so
+the 9-cycle limit applies only without contention.
+
+Select loop
+~~~~~~~~~~~
+
+Write-back emits a bucket every eight beats, so the loop from a bank's offer
+register through the merge and back to its next offer register must close in at
+most eight cycles, registered ports included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Offer trunk to the merge register at the spine centre
+     - 1
+   * - Merge of 32 offers into four grants, grant register
+     - 1
+   * - Grant trunk to the bank's grant register
+     - 1
+   * - Next level registered in the bank after the grants
+     - 1
+   * - Eligibility register in the bank
+     - 1
+   * - First four eligible slots, bank offer register
+     - 1
+   * - Total
+     - 6
+
+The plan was 5 cycles. The bank registers the eligibility of its slots before
+the search for the first four, so its offer latency is two cycles and the loop
+takes 6, within the limit of 8. At 6 cycles the 25 levels take 150 cycles,
+ahead of the 200 beats of the write-back.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- is ``{up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
+up(r0)}``, 10 operations per row and background. Both macros of every bank
+have 64 rows and run in lock step, one operation per cycle, so two backgrounds
+(solid and checkerboard) take 2 x 10 x 64 = 1,280 cycles. The synchronizer on
+``mbist_en``, the broadcast registers and the compare pipeline add about 20
+cycles, so we plan about 1,300 cycles against the limit of 2,000.
+
+Floorplan
+~~~~~~~~~
+
+The die is a tall rectangle near 1.6:1. Four pairs of banks stack along a
+vertical spine. The west bank of each pair is placed R0 and the east bank MY,
+so both have their pins on the spine side. Pair ``k`` (counted from the south)
+holds ``u_bank{2k}`` west and ``u_bank{2k+1}`` east. Fill and write-back pins
+sit on the south edge, lookup and AHB-Lite pins on the north edge.
+
+Inside the bank, in its own frame, all signal pins are on the east edge on M4
+and M6. The data SRAM sits against the west edge with its pins turned toward
+the logic, the index SRAM sits between the slot flops and the pins, and the
+slot flops and the select logic fill the middle.
+
+Partition utilization is standard-cell area (scan flops and taps included, at
+placement) over the bank's core area less its macros and their halos, and it
+must be 52%. Sign-off's own utilization figure counts the macros and reads
+higher. A bank's area is therefore its standard-cell area divided by 0.52,
+plus its macros and halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Item
+     - Plan
+     - Measured
+   * - Bank cells
+     - 23,000
+     - set at the first synthesis
+   * - Bank standard-cell area (about 0.12 um2 per cell)
+     - 2,800 um2
+     - set at the first synthesis
+   * - Cell area / 0.52
+     - 5,400 um2
+     - set at the first synthesis
+   * - 64x256 macro with a 2 um halo (33.25 x 46.8 um)
+     - 1,890 um2
+     -
+   * - 64x28 macro with a 2 um halo (14.63 x 6.0 um)
+     - 190 um2
+     -
+   * - Bank
+     - 7,480 um2, about 100 x 75 um
+     - set at the first synthesis
+
+The spine's width is set by its trunks. About 1,200 vertical trunk wires cross
+its middle: fill 320, read data 640 (320 in each direction), the lookup
+request 60, offers and grants about 110, and BIST, scan and status about 70.
+The vertical layers M3, M5 and M7 give 28, 21 and 16 tracks per um, about 64
+in all, before power. The trunks alone fill 19 um of tracks. We plan on using
+about half of the tracks, because the power straps, the vias to the top's
+cells and repeaters, and the connections toward the bank pins take the rest,
+so the spine is about 35 um wide. M7 over a bank cannot carry trunks, because
+no horizontal layer above a bank is free to bring them back into the spine.
+The 12 um channel limit applies to the gaps between partitions that hold no
+top logic (between the rows on each side). A 12 um spine would give about 770
+tracks for 1,200 wires.
+
+The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um. The die
+height is four bank heights, three channels of at most 12 um and the north and
+south port bands of about 17 um each, 4 x 75 + 3 x 12 + 2 x 17 = 370 um. The
+ratio is 1.57 and the area 0.087 mm2. These are plan values, set again at the
+first synthesis from the measured cell areas.
+
+Routing stays on M6 in the banks and on M7 in the top. M8 and M9 carry power
+only.
+
+Clock budget
+~~~~~~~~~~~~
+
+Insertion delay is at most 595 ps from the ``clk`` port to every register and
+SRAM clock pin through the hierarchy, and skew at most 100 ps over the same
+pins. The budget is 230 ps in the top, from the port at the south end of the
+spine up a trunk with equal branches to the four pair rows, and 330 ps in the
+bank, root gate included. The plan insertion is 560 ps, 35 ps inside the cap.
+The top's own registers are balanced to the banks' registers, so every port
+register sees about the same arrival.
+
+The SRAM inputs (300 per bank) need 50 ps of hold at every corner. The skew
+figure counts the SRAM clock pins, so an early tap for the SRAMs must stay
+inside the 100 ps together with the registers. Delay cells on the SRAM inputs
+provide the rest of the hold margin. The measured insertion and skew are set
+at the first clock tree.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop may reach 3% per rail, assuming 8 mW per 64x256 macro and
+1.5 mW per 64x28 macro. The drops of the two levels add, so the limit is shared
+as 0.75% in the bank and 2.25% in the top. At about 126 mW on 0.087 mm2 the top
+needs a source point on every M9 strap under bump pads of at least 16 um, at
+most 50 um apart for each rail. One source point per bump would give about
+2.45% in the top alone. The bank's grid has M1 and M2 rails, M5 and M6 straps,
+M5 straps over the macros' M4 pins and its supply pins on M6. The top carries a
+mesh on M8 and M9 with M7 connections down to the banks' M6 pins. The project
+sums the two levels' drops per rail.
+
+Idle standard-cell power must stay under 15% of full load. With no traffic
+every bank's root gate is off and the spine's datapath registers are gated by
+their valid bits.
+
+Scan and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers use synchronous resets, so every flop but the reset synchronizers
+becomes a scan flop. A chain holds one clock domain and at most 1,100 flops. A
+bank has about 3,400 flops (32 slots of 74 state bits, about 800 port registers
+and about 250 pipeline registers), so four chains of about 850 serve it. The
+spine has seven chains on ``clk`` and one on ``hclk``. The numbering is given
+in the interface document. Flop counts are plan values, set at the first
+synthesis.
+
+Cells are LVT and RVT, with SLVT only where timing needs it and at most 28% of
+cells.
+
+Reference model
+---------------
+
+The reference model of the stash (``model/stash_model.py``) follows this
+specification at slot and bank level: fill with credits and round-robin
+distribution, the index with live ways and unindexed slots, lookup with remap
+and evict, the select loop with each bank's first four offers and the rotating
+merge, admission, held blocks, persistent occupancy, the overflow flag and the
+error flags. Its workload drives random Path ORAM accesses against a tree model
+that enforces the memory-order rule over every earlier path, overlaps each fill
+with the previous write-back, and checks ownership, the prefix rule, at most
+four blocks per bucket, the greedy rule, the data of every block and the growth
+bound of the persistent occupancy. The tests in the same folder cover the
+collisions of the interface document and two planted faults (a selection that
+ignores the prefix rule and one that leaves buckets short).
+
+The default run starts from 65,536 blocks packed from the root down in the
+25-level tree and makes 3,000 accesses, 5% of them background evictions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Figure (``SLOTS`` = 32, seed 1)
+     - Value
+   * - Real blocks per path, mean and maximum
+     - 34.0 and 57
+   * - Paths admitted during the previous write-back
+     - 2,999 of 3,000
+   * - Persistent occupancy peak
+     - 8
+   * - Total occupancy peak
+     - 109 of 256
+   * - Safe threshold and error limit
+     - 154 and 156
+
+The run is short and its tree is packed from the top, so its peaks are not a
+sizing figure for a loaded 24-bit tree. Sizing rests on the bounds above. With
+the threshold set to 2, a test drives the persistent occupancy to 4, which
+shows that the two-block margin is reached and not exceeded.

@@ -1,0 +1,59 @@
+set top helene_stm
+
+# CONSTRAINTS AND VIEWS
+set flow_sdc constraints/helene_stm_func.sdc
+set blocks_hardened {stash_bank}
+set top_routing_layer M7
+
+# FLOORPLAN
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set macro_grid 2.16                 ;# rows and M4 tracks coincide every 2.16 um
+set column_grid 1.728               ;# sites, M5 and M7 tracks coincide every 1.728 um
+set core_margin 2.16
+set spine_width 35.0                ;# from the trunks; see the floorplan notes
+set channel 4.32                    ;# between the banks of one column
+set south_band 17.28                ;# fill and write-back port registers
+set north_band 12.96                ;# lookup and AHB port registers
+set pin_window 120.0                ;# width of each pin row, centred on the spine
+set bank_halo_x 1.08
+set bank_halo_y 2.16                ;# half the channel, so that no row is left in a channel
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layers {M5 M7}
+set pin_widths {M5 0.024 M7 0.032}
+set pin_length 0.4
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_spacing 0.2
+set m7_pitch 10.8
+set m7_offset 2.0
+set m8_width 1.6
+set m8_spacing 0.4
+set m8_pitch 25.0
+set m8_offset 5.0
+set m9_width 1.6
+set m9_spacing 0.4
+set m9_pitch 25.0
+set m9_offset 5.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3} ;# the kit's M8 and M9 have none; the extraction rules' figures
+
+# PLACEMENT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set place_density 0.55
+set repair_setup 0
+set setup_margin 0
+set repair_sequence {unbuffer,sizeup,swap,buffer,vt_swap}

@@ -1,0 +1,5 @@
+set top helene_stm
+set blocks {stash_bank bank}
+set clock_period_ps 1000
+set infer_clock_gates 1
+set clock_gate_min_flops 8

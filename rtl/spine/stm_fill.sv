@@ -1,0 +1,356 @@
+// Fill port, path admission and distribution of real blocks to the banks.
+module stm_fill #(
+  parameter int SLOTS = 32
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          enable,            // configuration present, banks ready, no BIST
+  input  logic          abort,             // BIST owns the stash
+
+  // FILL PORT
+  input  logic          fill_valid,
+  output logic          fill_ready,
+  input  logic [255:0]  fill_data,
+  input  logic          fill_hdr_real,
+  input  logic [31:0]   fill_hdr_addr,
+  input  logic [23:0]   fill_hdr_leaf,
+  input  logic [23:0]   fill_path_leaf,
+  input  logic          fill_last,
+
+  // INSERTION
+  output logic [7:0]    ins_valid,
+  output logic          ins_first,
+  output logic          ins_held,
+  output logic [31:0]   ins_addr,
+  output logic [23:0]   ins_leaf,
+  output logic [255:0]  ins_data,
+  output logic [7:0]    fill_transfer,     // D input of ins_valid, for the clock enables
+  output logic          fill_pending,      // a beat sits in the fill input register
+  input  logic [7:0]    stat_freed,
+
+  // PATHS
+  output logic          evict_allowed,
+  output logic [23:0]   evict_leaf,
+  input  logic          evict_accepted,
+  input  logic          wb_done,
+
+  // OCCUPANCY
+  input  logic [8:0]    threshold,
+  input  logic          overflow_en,
+  output logic          lookup_overflow,
+  output logic [8:0]    occupancy,
+  output logic          occupancy_event,
+  output logic          fill_length_event
+);
+
+  localparam logic [8:0] TOTAL_SLOTS = 9'(8 * SLOTS);
+  localparam logic [8:0] ERROR_LIMIT = 9'(8 * SLOTS - 100);
+  localparam logic [8:0] PATH_SLOTS = 9'd100;
+  localparam logic [7:0] LAST_BEAT = 8'd199;
+  localparam logic [5:0] BANK_SLOTS = 6'(SLOTS);
+
+  // PATH STATE AT THE PORT
+  logic        in_path;
+  logic [7:0]  beat_count;
+  logic        last_pending;
+  logic        block_real;
+  logic [23:0] path_leaf;
+
+  logic        handshake;
+  logic        beat_first;
+  logic        ends_now;
+  logic        length_bad;
+
+  assign handshake = fill_valid & fill_ready;
+  assign beat_first = !in_path | !beat_count[0];
+  assign ends_now = handshake & in_path & beat_count[0] & (fill_last | last_pending | beat_count == LAST_BEAT);
+  assign length_bad = !(beat_count == LAST_BEAT & fill_last & !last_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      in_path <= 1'b0;
+      beat_count <= '0;
+      last_pending <= 1'b0;
+      block_real <= 1'b0;
+    end else if (handshake) begin
+      if (ends_now) begin
+        in_path <= 1'b0;
+        beat_count <= '0;
+        last_pending <= 1'b0;
+      end else begin
+        in_path <= 1'b1;
+        beat_count <= beat_count + 8'd1;
+        last_pending <= last_pending | (beat_first & fill_last);
+      end
+      if (beat_first) begin
+        block_real <= fill_hdr_real;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      path_leaf <= '0;
+    end else if (handshake & !in_path) begin
+      path_leaf <= fill_path_leaf;
+    end
+  end
+
+  // FILL INPUT REGISTER
+  logic         input_valid;
+  logic         input_first;
+  logic         input_real;
+  logic [31:0]  input_addr;
+  logic [23:0]  input_leaf;
+  logic [255:0] input_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      input_valid <= 1'b0;
+      input_first <= 1'b0;
+      input_real <= 1'b0;
+    end else begin
+      input_valid <= handshake;
+      input_first <= beat_first;
+      input_real <= beat_first ? fill_hdr_real : block_real;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_addr <= '0;
+      input_leaf <= '0;
+      input_data <= '0;
+    end else if (handshake) begin
+      input_data <= fill_data;
+      if (beat_first) begin
+        input_addr <= fill_hdr_addr;
+        input_leaf <= fill_hdr_leaf;
+      end
+    end
+  end
+
+  assign fill_pending = input_valid;
+
+  // CREDITS
+  logic [5:0] credit [8];
+  logic [7:0] credit_nonzero;
+  logic [8:0] credit_total;
+  logic [3:0] freed_count;
+
+  always_comb begin
+    freed_count = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      credit_nonzero[bank] = credit[bank] != 6'd0;
+      freed_count = freed_count + {3'd0, stat_freed[bank]};
+    end
+  end
+
+  // ROUND ROBIN CHOICE
+  logic [2:0] pointer;
+  logic [7:0] choice;
+  logic [2:0] choice_index;
+
+  always_comb begin
+    choice = '0;
+    choice_index = pointer;
+    for (int step = 7; step >= 0; step--) begin
+      if (credit_nonzero[pointer + 3'(step)]) begin
+        choice = '0;
+        choice[pointer + 3'(step)] = 1'b1;
+        choice_index = pointer + 3'(step);
+      end
+    end
+  end
+
+  // DISTRIBUTION
+  logic [7:0] block_bank;
+  logic       assign_block;
+  logic [7:0] target;
+  logic       held_now;
+
+  assign assign_block = input_valid & input_first & input_real;
+  assign target = input_first ? choice : block_bank;
+  assign fill_transfer = (input_valid & input_real) ? target : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      pointer <= '0;
+      block_bank <= '0;
+    end else if (assign_block) begin
+      pointer <= choice_index + 3'd1;
+      block_bank <= choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      credit_total <= TOTAL_SLOTS;
+      for (int bank = 0; bank < 8; bank++) begin
+        credit[bank] <= BANK_SLOTS;
+      end
+    end else begin
+      credit_total <= credit_total + {5'd0, freed_count} - {8'd0, assign_block};
+      for (int bank = 0; bank < 8; bank++) begin
+        credit[bank] <= credit[bank] + {5'd0, stat_freed[bank]} - {5'd0, assign_block & choice[bank]};
+      end
+    end
+  end
+
+  // INSERTION REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      ins_valid <= '0;
+    end else begin
+      ins_valid <= fill_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ins_first <= 1'b0;
+      ins_held <= 1'b0;
+      ins_addr <= '0;
+      ins_leaf <= '0;
+      ins_data <= '0;
+    end else if (input_valid & input_real) begin
+      ins_first <= input_first;
+      ins_held <= held_now;
+      ins_addr <= input_addr;
+      ins_leaf <= input_leaf;
+      ins_data <= input_data;
+    end
+  end
+
+  // OPEN PATHS AND HELD MARKING
+  // The write-back unit registers sel_done one edge after done, so a block sent here with
+  // held set reaches its bank no later than sel_done and is released by it.
+  logic [1:0] open_count;
+  logic       path_held;
+
+  assign held_now = path_held & !wb_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      open_count <= '0;
+    end else begin
+      open_count <= open_count + {1'b0, ends_now} - {1'b0, wb_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      path_held <= 1'b0;
+    end else if (wb_done) begin
+      path_held <= 1'b0;
+    end else if (handshake & !in_path) begin
+      path_held <= open_count != 2'd0;
+    end
+  end
+
+  // PATHS WAITING FOR THEIR EVICT LOOKUP
+  logic [1:0]  waiting_count;
+  logic [23:0] waiting_leaf [2];
+
+  assign evict_allowed = waiting_count != 2'd0;
+  assign evict_leaf = waiting_leaf[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      waiting_count <= '0;
+      waiting_leaf[0] <= '0;
+      waiting_leaf[1] <= '0;
+    end else begin
+      waiting_count <= waiting_count + {1'b0, ends_now} - {1'b0, evict_accepted};
+      if (evict_accepted) begin
+        waiting_leaf[0] <= waiting_leaf[1];
+      end
+      if (ends_now) begin
+        if (waiting_count == 2'd0 | (waiting_count == 2'd1 & evict_accepted)) begin
+          waiting_leaf[0] <= path_leaf;
+        end else begin
+          waiting_leaf[1] <= path_leaf;
+        end
+      end
+    end
+  end
+
+  // FILL READY
+  // The first beat of a block takes a credit when it leaves the input register. The credit of
+  // the beat that sits there now is subtracted in advance.
+  logic [8:0] credit_available;
+  logic       in_path_next;
+  logic       next_first;
+  logic       admission;
+  logic [1:0] open_next;
+
+  assign credit_available = credit_total - {8'd0, assign_block};
+  assign in_path_next = handshake ? !ends_now : in_path;
+  assign next_first = handshake ? !beat_first : beat_first;
+  assign open_next = open_count + {1'b0, ends_now};
+  assign admission = credit_available >= PATH_SLOTS & open_next <= 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      fill_ready <= 1'b0;
+    end else if (in_path_next) begin
+      fill_ready <= enable & (!next_first | credit_available != 9'd0);
+    end else begin
+      fill_ready <= enable & admission;
+    end
+  end
+
+  // FILL LENGTH
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      fill_length_event <= 1'b0;
+    end else begin
+      fill_length_event <= ends_now & length_bad;
+    end
+  end
+
+  // PERSISTENT OCCUPANCY
+  // Sampled four cycles after the write-back ends, so that the last frees of its slots are
+  // counted. Blocks assigned while held or inside that window belong to the open path.
+  logic [3:0] sample_delay;
+  logic       sample;
+  logic       excluded_window;
+  logic [8:0] excluded;
+  logic [8:0] persistent;
+
+  assign sample = sample_delay[3];
+  assign excluded_window = held_now | wb_done | (sample_delay[2:0] != 3'd0);
+  assign persistent = TOTAL_SLOTS - credit_total - excluded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      sample_delay <= '0;
+      excluded <= '0;
+    end else begin
+      sample_delay <= {sample_delay[2:0], wb_done};
+      excluded <= (sample ? 9'd0 : excluded) + {8'd0, assign_block & excluded_window};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      occupancy <= '0;
+      occupancy_event <= 1'b0;
+    end else begin
+      occupancy_event <= sample & persistent > ERROR_LIMIT;
+      if (sample) begin
+        occupancy <= persistent;
+      end
+    end
+  end
+
+  // OVERFLOW OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_overflow <= 1'b0;
+    end else begin
+      lookup_overflow <= overflow_en & occupancy > threshold;
+    end
+  end
+
+endmodule

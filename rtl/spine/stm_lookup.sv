@@ -1,0 +1,277 @@
+// Lookup port: request broadcast to the banks, answer collection and response output.
+module stm_lookup (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          enable,            // configuration present, banks ready, no BIST
+  input  logic          abort,             // BIST owns the stash
+
+  // REQUEST PORT
+  input  logic          lookup_req_valid,
+  output logic          lookup_req_ready,
+  input  logic [31:0]   lookup_req_addr,
+  input  logic          lookup_req_remap,
+  input  logic [23:0]   lookup_req_leaf,
+  input  logic          lookup_req_evict,
+
+  // RESPONSE PORT
+  output logic          lookup_rsp_valid,
+  input  logic          lookup_rsp_ready,
+  output logic          lookup_rsp_hit,
+  output logic          lookup_rsp_last,
+  output logic [255:0]  lookup_rsp_data,
+
+  // BROADCAST TO THE BANKS
+  output logic          req_valid,
+  output logic [31:0]   req_addr,
+  output logic          req_remap,
+  output logic [23:0]   req_leaf,
+  output logic          lookup_transfer,   // D input of req_valid, for the clock enables
+
+  // ANSWERS FROM THE BANKS
+  input  logic [7:0]    rd_valid,
+  input  logic [7:0]    rd_kind,
+  input  logic [7:0]    rd_hit,
+  input  logic [7:0]    rd_last,
+  input  logic [2047:0] rd_data,
+
+  // ORDERING AND WRITE-BACK
+  input  logic          fill_pending,
+  input  logic          evict_allowed,
+  input  logic [23:0]   evict_leaf,
+  output logic          evict_accepted,
+  input  logic          loop_active,
+  input  logic          wb_busy,
+  output logic          wb_start,
+  output logic [23:0]   wb_path_leaf,
+  output logic          remap_event
+);
+
+  // REQUEST ACCEPTANCE
+  logic request_handshake;
+  logic busy;
+  logic evict_ok;
+  logic remap_ok;
+  logic kind_ok;
+  logic request_evict;
+  logic lookup_done;
+
+  assign request_handshake = lookup_req_valid & lookup_req_ready;
+  assign evict_ok = evict_allowed & !wb_busy & !wb_start;
+  assign remap_ok = !loop_active & !wb_start;
+
+  // Ready may wait for the request itself when evict or remap requests are blocked, so that a
+  // blocked kind is never accepted. The request fields are stable while valid is high.
+  assign kind_ok = (evict_ok & remap_ok) | (lookup_req_valid & (!lookup_req_evict | evict_ok) & (!lookup_req_remap | remap_ok));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      lookup_req_ready <= 1'b0;
+    end else begin
+      lookup_req_ready <= enable & !busy & !request_handshake & kind_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      busy <= 1'b0;
+    end else if (request_handshake) begin
+      busy <= 1'b1;
+    end else if (lookup_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_addr <= '0;
+      req_remap <= 1'b0;
+      req_leaf <= '0;
+      request_evict <= 1'b0;
+    end else if (request_handshake) begin
+      req_addr <= lookup_req_addr;
+      req_remap <= lookup_req_remap;
+      req_leaf <= lookup_req_leaf;
+      request_evict <= lookup_req_evict;
+    end
+  end
+
+  // EVICT BOOKKEEPING
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      evict_accepted <= 1'b0;
+    end else begin
+      evict_accepted <= request_handshake & lookup_req_evict;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_path_leaf <= '0;
+    end else if (request_handshake & lookup_req_evict) begin
+      wb_path_leaf <= evict_leaf;
+    end
+  end
+
+  // BROADCAST
+  // A fill beat still in the fill input register would reach its bank on the same edge as
+  // this request, so the broadcast waits one cycle for it.
+  logic broadcast_pending;
+
+  assign lookup_transfer = !abort & ((request_handshake & !fill_pending) | broadcast_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      req_valid <= 1'b0;
+      broadcast_pending <= 1'b0;
+    end else begin
+      req_valid <= lookup_transfer;
+      broadcast_pending <= request_handshake & fill_pending;
+    end
+  end
+
+  // ANSWER COLLECTION
+  logic         collecting;
+  logic [7:0]   answer;
+  logic [7:0]   answered;
+  logic         hit_first;
+  logic         hit_second;
+  logic [255:0] answer_data;
+  logic         hit;
+  logic [255:0] beat_data [2];
+  logic         second_arrived;
+
+  always_comb begin
+    answer_data = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      answer[bank] = collecting & rd_valid[bank] & !rd_kind[bank];
+      answer_data = answer_data | (rd_data[256*bank +: 256] & {256{answer[bank]}});
+    end
+  end
+
+  assign hit_first = |(answer & rd_hit & ~rd_last);
+  assign hit_second = |(answer & rd_hit & rd_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      collecting <= 1'b0;
+      answered <= '0;
+      hit <= 1'b0;
+      second_arrived <= 1'b0;
+    end else if (lookup_done) begin
+      collecting <= 1'b0;
+      answered <= '0;
+      hit <= 1'b0;
+      second_arrived <= 1'b0;
+    end else begin
+      collecting <= collecting | lookup_transfer;
+      answered <= answered | answer;
+      hit <= hit | hit_first;
+      second_arrived <= second_arrived | hit_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_data[0] <= '0;
+      beat_data[1] <= '0;
+    end else begin
+      if (hit_first) begin
+        beat_data[0] <= answer_data;
+      end
+      if (hit_second) begin
+        beat_data[1] <= answer_data;
+      end
+    end
+  end
+
+  // RESPONSE OUTPUT
+  // The output register takes the first beat at the edge that brings the last bank answer,
+  // straight from the answer OR when that answer carries the hit block's first beat.
+  logic         answered_next;
+  logic         hit_next;
+  logic [255:0] first_data;
+  logic         first_loaded;
+  logic         second_loaded;
+  logic         first_available;
+  logic         second_available;
+  logic         response_advance;
+  logic         response_handshake;
+  logic         response_first;
+  logic         remap_seen;
+
+  assign answered_next = &(answered | answer);
+  assign hit_next = hit | hit_first;
+  assign first_data = hit ? beat_data[0] : (answer_data & {256{hit_first}});
+  assign first_available = collecting & answered_next & !first_loaded;
+  assign second_available = second_arrived & first_loaded & !second_loaded;
+  assign response_advance = !lookup_rsp_valid | lookup_rsp_ready;
+  assign response_handshake = lookup_rsp_valid & lookup_rsp_ready;
+  assign lookup_done = response_handshake & lookup_rsp_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      lookup_rsp_valid <= 1'b0;
+      lookup_rsp_hit <= 1'b0;
+      lookup_rsp_last <= 1'b0;
+      response_first <= 1'b0;
+      first_loaded <= 1'b0;
+      second_loaded <= 1'b0;
+    end else if (lookup_done) begin
+      lookup_rsp_valid <= 1'b0;
+      lookup_rsp_hit <= 1'b0;
+      lookup_rsp_last <= 1'b0;
+      response_first <= 1'b0;
+      first_loaded <= 1'b0;
+      second_loaded <= 1'b0;
+    end else if (response_advance) begin
+      if (first_available) begin
+        lookup_rsp_valid <= 1'b1;
+        lookup_rsp_hit <= hit_next;
+        lookup_rsp_last <= !hit_next;
+        response_first <= 1'b1;
+        first_loaded <= 1'b1;
+      end else if (second_available) begin
+        lookup_rsp_valid <= 1'b1;
+        lookup_rsp_hit <= 1'b1;
+        lookup_rsp_last <= 1'b1;
+        response_first <= 1'b0;
+        second_loaded <= 1'b1;
+      end else begin
+        lookup_rsp_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_rsp_data <= '0;
+    end else if (response_advance & first_available) begin
+      lookup_rsp_data <= first_data;
+    end else if (response_advance & second_available) begin
+      lookup_rsp_data <= beat_data[1];
+    end
+  end
+
+  // WRITE-BACK START
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      wb_start <= 1'b0;
+    end else begin
+      wb_start <= response_handshake & response_first & request_evict;
+    end
+  end
+
+  // REMAP RULE
+  always_ff @(posedge clk) begin
+    if (!rst_n | abort) begin
+      remap_seen <= 1'b0;
+      remap_event <= 1'b0;
+    end else begin
+      remap_event <= response_advance & first_available & req_remap & hit_next & remap_seen;
+      if (response_advance & first_available) begin
+        remap_seen <= !request_evict & (remap_seen | (req_remap & hit_next));
+      end
+    end
+  end
+
+endmodule

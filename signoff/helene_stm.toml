@@ -1,0 +1,51 @@
+include = "signoff/helene_stm.limits.toml"
+design = "designs/helene_stm.json"
+patience = 4.0
+
+[files]
+synth = "build/helene_stm/synth.v"
+odb = "build/helene_stm/final.odb"
+gds = "build/helene_stm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/helene_stm_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/helene_stm_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/helene_stm_shift.sdc"]
+
+[[macro]]
+name = "stash_bank"
+lef = "build/stash_bank/stash_bank.lef"
+gds = "build/stash_bank/final.gds"
+lib = { slow = "build/stash_bank/stash_bank_SS.lib", fast = "build/stash_bank/stash_bank_FF.lib", typical = "build/stash_bank/stash_bank_TT.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "outside reset pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "test controller pin, asynchronous to clk"

@@ -1,0 +1,33 @@
+include = "signoff/stash_bank.limits.toml"
+design = "designs/stash_bank.json"
+
+[files]
+synth = "build/stash_bank/synth.v"
+odb = "build/stash_bank/final.odb"
+gds = "build/stash_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stash_bank_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/stash_bank_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stash_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL declares the ports only"

@@ -1,0 +1,1160 @@
+`timescale 1ns/1ps
+
+`define WAIT_UNTIL(condition, limit, what) \
+  begin \
+    longint waited; \
+    waited = 0; \
+    while (!(condition)) begin \
+      @(posedge clk); \
+      waited++; \
+      if (waited > (limit)) begin \
+        sb.fail($sformatf("timeout after %0d cycles: %s", waited, what)); \
+        finish_run(); \
+      end \
+    end \
+  end
+
+module helene_stm_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] THRESHOLD = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] ERROR = 12'h010;
+  localparam logic [11:0] BIST = 12'h014;
+
+  // CLOCKS: hclk is 2.0 ns with a phase that never meets a clk edge
+  real period_ns;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #(0.37);
+    forever #(1.0) hclk = ~hclk;
+  end
+
+  // DUT PORTS
+  logic         lookup_req_valid;
+  logic         lookup_req_ready;
+  logic [31:0]  lookup_req_addr;
+  logic         lookup_req_remap;
+  logic [23:0]  lookup_req_leaf;
+  logic         lookup_req_evict;
+  logic         lookup_rsp_valid;
+  logic         lookup_rsp_ready;
+  logic         lookup_rsp_hit;
+  logic         lookup_rsp_last;
+  logic [255:0] lookup_rsp_data;
+  logic         lookup_overflow;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic         fill_hdr_real;
+  logic [31:0]  fill_hdr_addr;
+  logic [23:0]  fill_hdr_leaf;
+  logic [23:0]  fill_path_leaf;
+  logic         fill_last;
+  logic         wb_valid;
+  logic         wb_ready;
+  logic [255:0] wb_data;
+  logic         wb_hdr_real;
+  logic [31:0]  wb_hdr_addr;
+  logic [23:0]  wb_hdr_leaf;
+  logic         wb_last;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+  logic         mbist_en;
+  logic         mbist_done;
+  logic         mbist_fail;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  helene_stm dut (
+    .clk              (clk),
+    .hclk             (hclk),
+    .rst_n            (rst_n),
+    .hresetn          (hresetn),
+    .lookup_req_valid (lookup_req_valid),
+    .lookup_req_ready (lookup_req_ready),
+    .lookup_req_addr  (lookup_req_addr),
+    .lookup_req_remap (lookup_req_remap),
+    .lookup_req_leaf  (lookup_req_leaf),
+    .lookup_req_evict (lookup_req_evict),
+    .lookup_rsp_valid (lookup_rsp_valid),
+    .lookup_rsp_ready (lookup_rsp_ready),
+    .lookup_rsp_hit   (lookup_rsp_hit),
+    .lookup_rsp_last  (lookup_rsp_last),
+    .lookup_rsp_data  (lookup_rsp_data),
+    .lookup_overflow  (lookup_overflow),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_data        (fill_data),
+    .fill_hdr_real    (fill_hdr_real),
+    .fill_hdr_addr    (fill_hdr_addr),
+    .fill_hdr_leaf    (fill_hdr_leaf),
+    .fill_path_leaf   (fill_path_leaf),
+    .fill_last        (fill_last),
+    .wb_valid         (wb_valid),
+    .wb_ready         (wb_ready),
+    .wb_data          (wb_data),
+    .wb_hdr_real      (wb_hdr_real),
+    .wb_hdr_addr      (wb_hdr_addr),
+    .wb_hdr_leaf      (wb_hdr_leaf),
+    .wb_last          (wb_last),
+    .ahb_hsel         (ahb_hsel),
+    .ahb_haddr        (ahb_haddr),
+    .ahb_htrans       (ahb_htrans),
+    .ahb_hwrite       (ahb_hwrite),
+    .ahb_hsize        (ahb_hsize),
+    .ahb_hwdata       (ahb_hwdata),
+    .ahb_hready       (ahb_hready),
+    .ahb_hrdata       (ahb_hrdata),
+    .ahb_hreadyout    (ahb_hreadyout),
+    .ahb_hresp        (ahb_hresp),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .mbist_en         (mbist_en),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
+  );
+
+  // BENCH UNITS
+  tb_tree tree ();
+
+  tb_scoreboard sb ();
+
+  tb_channel chan (
+    .clk            (clk),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .fill_hdr_real  (fill_hdr_real),
+    .fill_hdr_addr  (fill_hdr_addr),
+    .fill_hdr_leaf  (fill_hdr_leaf),
+    .fill_path_leaf (fill_path_leaf),
+    .fill_last      (fill_last),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .wb_data        (wb_data),
+    .wb_hdr_real    (wb_hdr_real),
+    .wb_hdr_addr    (wb_hdr_addr),
+    .wb_hdr_leaf    (wb_hdr_leaf),
+    .wb_last        (wb_last),
+    .overflow       (lookup_overflow)
+  );
+
+  tb_lookup look (
+    .clk              (clk),
+    .lookup_req_valid (lookup_req_valid),
+    .lookup_req_ready (lookup_req_ready),
+    .lookup_req_addr  (lookup_req_addr),
+    .lookup_req_remap (lookup_req_remap),
+    .lookup_req_leaf  (lookup_req_leaf),
+    .lookup_req_evict (lookup_req_evict),
+    .lookup_rsp_valid (lookup_rsp_valid),
+    .lookup_rsp_ready (lookup_rsp_ready),
+    .lookup_rsp_hit   (lookup_rsp_hit),
+    .lookup_rsp_last  (lookup_rsp_last),
+    .lookup_rsp_data  (lookup_rsp_data)
+  );
+
+  tb_ahb ahb (
+    .hclk      (hclk),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // PER-CYCLE WORK: monitors at the rising edge, drivers at the falling edge
+  bit ready_low;                 // fill_ready and lookup_req_ready must be low
+  bit valid_low;                 // wb_valid and lookup_rsp_valid must be low
+  bit flag_low;                  // lookup_overflow must be low
+  bit overflow_seen_high;
+  int overflow_falls;
+  logic overflow_last;
+
+  initial begin
+    rst_n = 0;
+    hresetn = 0;
+    mbist_en = 0;
+    scan_en = 0;
+    scan_in = '0;
+    ready_low = 0;
+    valid_low = 0;
+    flag_low = 0;
+    overflow_seen_high = 0;
+    overflow_falls = 0;
+    overflow_last = 0;
+    cycle = 0;
+    clamp = 0;
+    reg_ctrl = 32'h3;
+    reg_threshold = '0;
+    id_value = '0;
+  end
+
+  always @(posedge clk) begin
+    chan.monitor();
+    look.monitor();
+    sb.tick(lookup_overflow);
+    if (ready_low && (fill_ready || lookup_req_ready))
+      sb.fail($sformatf("ready while it must be low (fill_ready %0d, lookup_req_ready %0d)", fill_ready, lookup_req_ready));
+    if (valid_low && (wb_valid || lookup_rsp_valid))
+      sb.fail($sformatf("valid while it must be low (wb_valid %0d, lookup_rsp_valid %0d)", wb_valid, lookup_rsp_valid));
+    if (flag_low && lookup_overflow !== 1'b0)
+      sb.fail("lookup_overflow high in reset");
+    if (lookup_overflow === 1'b1)
+      overflow_seen_high = 1;
+    if (overflow_last === 1'b1 && lookup_overflow === 1'b0)
+      overflow_falls++;
+    overflow_last = lookup_overflow;
+  end
+
+  always @(negedge clk) begin
+    cycle++;
+    chan.drive();
+    look.drive();
+  end
+
+  // RUN CONTROL
+  string test;
+  int seed;
+  int clamp;
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_threshold;
+  logic [31:0] id_value;
+
+  function automatic void finish_run();
+    if (sb.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", sb.errors, test);
+    $finish;
+  endfunction
+
+  initial begin
+    longint limit;
+    limit = 100000;
+    #(1.0);
+    while (cycle < limit)
+      @(posedge clk);
+    sb.fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // RESETS
+  task automatic abandon_traffic();
+    sb.quiet = 1;
+    chan.abandon();
+    look.abandon();
+    tree.drop_outside_tree();
+    sb.clear();
+    chan.in_wb = 0;
+    chan.wb_hold = 0;
+  endtask
+
+  task automatic power_on();
+    cycles(20);
+    #(0.3 * period_ns);
+    hresetn = 1;
+    rst_n = 1;
+    repeat (4) @(posedge hclk);
+    startup();
+  endtask
+
+  task automatic startup();
+    ahb.read(ID, id_value);
+    if (id_value[31:8] !== 24'h53544D)
+      sb.fail($sformatf("ID reads %h", id_value));
+    sb.slots = id_value[7:0];
+    if (sb.slots < 20 || sb.slots > 32)
+      sb.fail($sformatf("ID gives %0d slots per bank", sb.slots));
+    clamp = 8 * sb.slots - 102;
+    reg_ctrl = 32'h3;
+    reg_threshold = clamp;
+    sb.threshold = clamp;
+    sb.overflow_en = 1;
+    wait_synced();
+    sb.quiet = 0;
+    chan.drive_on = 1;
+    look.drive_on = 1;
+  endtask
+
+  task automatic wait_synced();
+    logic [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      ahb.read(STATUS, status);
+      if (status[17])
+        return;
+    end
+    sb.fail("STATUS.config_synced never set");
+    finish_run();
+  endtask
+
+  // rst_n alone for length cycles; fill, lookup and register access are offered from the first cycle after.
+  // The fill is the engine's next path, or a directed path on leaf that leaves blocks in the stash.
+  task automatic core_reset(int length, bit directed, logic [23:0] leaf);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 0;
+    abandon_traffic();
+    #(3.0 * period_ns);
+    ready_low = 1;
+    valid_low = 1;
+    flag_low = 1;
+    sb.quiet = 0;
+    look.push(chan.miss_address(), 0, '0, 0);
+    if (directed) begin
+      void'(add_stuck_blocks(leaf, 8));
+      void'(directed_path(leaf));
+      evict_now();
+    end else begin
+      if (chan.engine_limit <= chan.engine_created)
+        chan.engine_limit = chan.engine_created + 1;
+      chan.engine_on = 1;
+    end
+    #((length - 3) * period_ns);
+    ready_low = 0;
+    valid_low = 0;
+    flag_low = 0;
+    rst_n = 1;
+    read_registers(0);
+  endtask
+
+  // hresetn alone for 8 hclk cycles, released so that the next AHB address phase is the first hclk cycle after
+  task automatic fabric_reset();
+    sb.flag_check_enable = 0;
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 0;
+    #(12.0 * period_ns);
+    ready_low = 1;
+    @(posedge hclk);
+    repeat (7) @(posedge hclk);
+    #(0.2);
+    ready_low = 0;
+    hresetn = 1;
+    reg_ctrl = 32'h3;
+    reg_threshold = clamp;
+    sb.threshold = clamp;
+    sb.overflow_en = 1;
+    read_registers(1);
+  endtask
+
+  // every register; STATUS only for its synchronization and BIST bits
+  task automatic read_registers(bit first_cycle);
+    logic [31:0] value;
+    ahb.wait_allowed = first_cycle;
+    ahb.read(ID, value);
+    if (value !== id_value)
+      sb.fail($sformatf("ID reads %h after reset%s", value, first_cycle ? " in the first cycle" : ""));
+    ahb.check(CTRL, 32'h3, reg_ctrl, "CTRL");
+    ahb.check(THRESHOLD, 32'h1FF, reg_threshold, "THRESHOLD");
+    ahb.check(ERROR, 32'h7, 32'h0, "ERROR");
+    ahb.check(BIST, 32'hFFFF, 32'h0, "BIST");
+    wait_synced();
+    ahb.check(STATUS, 32'h000C_0000, 32'h0, "STATUS BIST bits");
+  endtask
+
+  task automatic write_threshold(int value);
+    ahb.write(THRESHOLD, value);
+    reg_threshold = (value > clamp) ? clamp : value;
+  endtask
+
+  task automatic write_ctrl(logic [1:0] value);
+    ahb.write(CTRL, {30'b0, value});
+    reg_ctrl = {30'b0, value};
+  endtask
+
+  // core copy of the configuration follows the registers some cycles after a write
+  task automatic settle_config();
+    cycles(60);
+    sb.threshold = reg_threshold;
+    sb.overflow_en = reg_ctrl[0];
+  endtask
+
+  // TRAFFIC HELPERS
+  task automatic run_paths(int count, int limit);
+    int target;
+    target = chan.done_count() + count;
+    chan.engine_limit = chan.engine_created + count;
+    chan.engine_on = 1;
+    `WAIT_UNTIL(chan.done_count() >= target && chan.idle() && look.idle(), limit, "paths of the engine")
+    chan.engine_on = 0;
+  endtask
+
+  task automatic drain(int limit);
+    `WAIT_UNTIL(chan.idle() && look.idle(), limit, "drain")
+  endtask
+
+  task automatic evict_now();
+    look.push(chan.miss_address(), 0, '0, 1);
+  endtask
+
+  // a directed path; the test sends its lookups
+  function automatic int directed_path(logic [23:0] leaf);
+    int id;
+    id = chan.new_path(chan.DIRECTED, leaf, '0);
+    chan.paths[id].wait_idle = 1;
+    return id;
+  endfunction
+
+  task automatic directed_access(logic [23:0] leaf, int limit);
+    int id;
+    id = directed_path(leaf);
+    `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, limit, "directed fill")
+    evict_now();
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, limit, "directed write-back")
+  endtask
+
+  // count new blocks in the empty buckets below the root of a path, with leaves that match it only at the root
+  function automatic int add_stuck_blocks(logic [23:0] path_leaf, int count);
+    int made;
+    made = 0;
+    for (int level = 24; level >= 1 && made < count; level--) begin
+      for (int k = 0; k < 4 && made < count; k++) begin
+        logic [23:0] leaf;
+        leaf = $urandom;
+        leaf[23] = ~path_leaf[23];
+        if (tree.create(chan.fresh_address(), leaf, level, path_leaf))
+          made++;
+      end
+    end
+    return made;
+  endfunction
+
+  // blocks on their own leaf, one per bucket of a path
+  function automatic int add_path_blocks(logic [23:0] path_leaf, int per_bucket, int from_level);
+    int made;
+    made = 0;
+    for (int level = 24; level >= from_level; level--)
+      for (int k = 0; k < per_bucket; k++)
+        if (tree.create(chan.fresh_address(), path_leaf, level, path_leaf))
+          made++;
+    return made;
+  endfunction
+
+  // NO BLOCK LOST: every stashed block hits, and the occupancy register agrees after the last write-back
+  task automatic final_sweep();
+    logic [31:0] list[$];
+    logic [31:0] status;
+    drain(20000);
+    tree.stashed_list(list);
+    foreach (list[i])
+      look.push(list[i], 0, '0, 0);
+    for (int i = 0; i < 8; i++)
+      look.push_probe();
+    drain(20000);
+    if (list.size() != tree.stash_count())
+      sb.fail("bench: stash model has blocks still arriving at the end");
+    if (sb.write_backs > 0) begin
+      cycles(100);
+      ahb.read(STATUS, status);
+      if (status[8:0] != sb.persistent)
+        sb.fail($sformatf("STATUS occupancy %0d, expected %0d", status[8:0], sb.persistent));
+    end
+    if (tree.lost_on_overwrite != 0)
+      sb.fail($sformatf("bench: %0d blocks overwritten in memory", tree.lost_on_overwrite));
+    $display("stash holds %0d blocks, %0d in memory, %0d lookups answered (%0d hits)",
+             list.size(), tree.count_state(tree.IN_TREE), look.answered, look.hits);
+  endtask
+
+  task automatic print_traffic();
+    $display("paths %0d, write-backs %0d, fill beats %0d, write-back beats %0d, cycles %0d",
+             chan.done_count(), sb.write_backs, chan.fill_beats, chan.wb_beats, cycle);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int warm;
+    int count;
+    longint span;
+    int placed;
+    chan.leaf_mode = 1;
+    placed = chan.populate(600, 12);
+    chan.background_on = 1;
+    chan.combined_pct = 100;
+    chan.stash_target_pct = 10;
+    sb.flag_check_enable = 1;
+    run_paths(44, 40000);
+    warm = 8;
+    count = sb.wb_end_cycle.size() - warm;
+    span = sb.wb_end_cycle[sb.wb_end_cycle.size() - 1] - sb.wb_end_cycle[warm - 1];
+    $display("blocks placed %0d, registry %0d", placed, tree.blocks.size());
+    print_traffic();
+    $display("FIGURE cycles_per_access %0d", (span + count - 1) / count);
+    $display("FIGURE wb_bubbles %0d", chan.bubbles);
+    final_sweep();
+  endtask
+
+  task automatic lookup_round(int count, int long_idle_every);
+    logic [31:0] list[$];
+    tree.stashed_list(list);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] addr;
+      if (i % long_idle_every == 0)
+        cycles(300);
+      else
+        cycles($urandom_range(2, 30));
+      if (list.size() > 0 && $urandom_range(1) == 1)
+        addr = list[$urandom_range(list.size() - 1)];
+      else
+        addr = chan.miss_address();
+      look.push(addr, 0, '0, 0);
+      `WAIT_UNTIL(look.idle(), 200, "uncontended lookup")
+    end
+  endtask
+
+  task automatic test_lookup();
+    int id;
+    chan.leaf_mode = 1;
+    void'(chan.populate(300, 8));
+    sb.flag_check_enable = 1;
+    run_paths(3, 6000);
+    id = directed_path(24'h00F00F);
+    void'(add_path_blocks(24'h00F00F, 2, 1));
+    `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, 3000, "directed fill")
+    look.measure = 1;
+    lookup_round(24, 6);
+    write_ctrl(2'b01);
+    cycles(40);
+    lookup_round(8, 4);
+    write_ctrl(2'b11);
+    cycles(40);
+    look.measure = 0;
+    evict_now();
+    drain(3000);
+    look.measure = 1;
+    lookup_round(12, 3);
+    look.measure = 0;
+    $display("lookups measured %0d", look.measured);
+    $display("FIGURE lookup_cycles %0d", look.worst_latency);
+    if (look.worst_latency > 9)
+      sb.fail($sformatf("uncontended lookup took %0d cycles", look.worst_latency));
+    final_sweep();
+  endtask
+
+  // BIST: traffic stops, every macro passes, the stash is empty after
+  task automatic run_bist(output int bist_cycles);
+    logic [31:0] status;
+    longint start;
+    @(posedge clk);
+    #(0.41 * period_ns);
+    mbist_en = 1;
+    abandon_traffic();
+    start = cycle;
+    #(4.0 * period_ns);
+    ready_low = 1;
+    valid_low = 1;
+    sb.quiet = 0;
+    `WAIT_UNTIL(mbist_done === 1'b1, 5000, "mbist_done")
+    bist_cycles = int'(cycle - start);
+    if (mbist_fail !== 1'b0)
+      sb.fail("mbist_fail with the fault-free macro models");
+    for (int i = 0; i < 50; i++) begin
+      ahb.read(STATUS, status);
+      if (status[18])
+        break;
+    end
+    if (!status[18] || status[19])
+      sb.fail($sformatf("STATUS after BIST reads %h", status));
+    ahb.check(BIST, 32'hFFFF, 32'h0, "BIST");
+    cycles(20);
+    if (mbist_done !== 1'b1)
+      sb.fail("mbist_done fell while mbist_en is high");
+    #(0.3 * period_ns);
+    mbist_en = 0;
+    ready_low = 0;
+    valid_low = 0;
+  endtask
+
+  task automatic test_bist();
+    int id;
+    int bist_cycles;
+    logic [31:0] old_blocks[$];
+    chan.leaf_mode = 1;
+    void'(chan.populate(300, 10));
+    run_paths(3, 6000);
+    id = directed_path(24'h80F00F);
+    void'(add_path_blocks(24'h80F00F, 2, 2));
+    `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, 3000, "directed fill")
+    tree.stashed_list(old_blocks);
+    if (old_blocks.size() == 0)
+      sb.fail("bench: nothing in the stash before BIST");
+    run_bist(bist_cycles);
+    $display("FIGURE mbist_cycles %0d", bist_cycles);
+
+    // BIST cut short: no result, the register keeps the last one, the stash is empty
+    @(posedge clk);
+    #(0.41 * period_ns);
+    mbist_en = 1;
+    abandon_traffic();
+    #(4.0 * period_ns);
+    ready_low = 1;
+    valid_low = 1;
+    sb.quiet = 0;
+    cycles(400);
+    if (mbist_done !== 1'b0)
+      sb.fail("mbist_done after 400 cycles");
+    #(0.3 * period_ns);
+    mbist_en = 0;
+    ready_low = 0;
+    valid_low = 0;
+    cycles(10);
+    ahb.check(BIST, 32'hFFFF, 32'h0, "BIST after an aborted run");
+    if (mbist_done !== 1'b0)
+      sb.fail("mbist_done high after an aborted run");
+
+    foreach (old_blocks[i])
+      look.push(old_blocks[i], 0, '0, 0);
+    drain(4000);
+    run_paths(4, 6000);
+    final_sweep();
+  endtask
+
+  task automatic test_bist_traffic();
+    int bist_cycles;
+    chan.leaf_mode = 1;
+    void'(chan.populate(400, 10));
+    chan.combined_pct = 50;
+    chan.probes = 1;
+    run_paths(3, 6000);
+    chan.engine_limit = chan.engine_created + 6;
+    chan.engine_on = 1;
+    cycles($urandom_range(300, 700));
+    run_bist(bist_cycles);
+    $display("BIST in traffic took %0d cycles", bist_cycles);
+    run_paths(5, 8000);
+    final_sweep();
+  endtask
+
+  // random AHB traffic while paths run
+  task automatic random_registers(int count);
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] value;
+      case ($urandom_range(3))
+        0: write_threshold($urandom_range(0, 511));
+        1: write_ctrl(2'($urandom_range(1, 3)));
+        2: ahb.read(STATUS, value);
+        default: ahb.read(ERROR, value);
+      endcase
+      repeat ($urandom_range(1, 20)) @(posedge hclk);
+    end
+  endtask
+
+  // a path that leaves blocks in the stash, then the overflow flag against the core's threshold
+  task automatic check_flag(bit expected, string where);
+    cycles(40);
+    if (lookup_overflow !== expected)
+      sb.fail($sformatf("%s: lookup_overflow %0d, expected %0d (persistent %0d)", where, lookup_overflow, expected, sb.persistent));
+  endtask
+
+  task automatic test_resets();
+    logic [23:0] leaf;
+    chan.leaf_mode = 1;
+    void'(chan.populate(400, 10));
+    chan.combined_pct = 50;
+    chan.background_on = 1;
+
+    // random start state, then rst_n alone in mid-traffic, three times
+    for (int round = 0; round < 3; round++) begin
+      chan.engine_limit = chan.engine_created + 4;
+      chan.engine_on = 1;
+      fork
+        random_registers(6);
+        cycles($urandom_range(200, 900));
+      join
+      sb.flag_check_enable = 0;
+      core_reset(16, 0, '0);
+      settle_config();
+      run_paths(2, 6000);
+    end
+
+    // both resets, overlapping at random
+    chan.engine_limit = chan.engine_created + 3;
+    chan.engine_on = 1;
+    cycles($urandom_range(200, 600));
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 0;
+    abandon_traffic();
+    #(4.0 * period_ns);
+    ready_low = 1;
+    cycles($urandom_range(0, 6));
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 0;
+    valid_low = 1;
+    sb.quiet = 0;
+    chan.engine_on = 1;
+    look.push(chan.miss_address(), 0, '0, 0);
+    repeat (8) @(posedge hclk);
+    cycles($urandom_range(0, 10));
+    #(0.3 * period_ns);
+    rst_n = 1;
+    ready_low = 0;
+    valid_low = 0;
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 1;
+    reg_ctrl = 32'h3;
+    reg_threshold = clamp;
+    sb.threshold = clamp;
+    sb.overflow_en = 1;
+    read_registers(1);
+    run_paths(3, 6000);
+    drain(6000);
+
+    // rst_n swept over the register transfer; the core must hold the resent threshold
+    chan.engine_on = 0;
+    leaf = 24'h5A5A5A;
+    for (int delay = 0; delay < 16; delay++) begin
+      bit low;
+      low = delay[0];
+      write_threshold(low ? 0 : clamp);
+      cycles(delay);
+      core_reset(16, 1, leaf);
+      drain(3000);
+      sb.threshold = reg_threshold;
+      if (sb.persistent == 0)
+        sb.fail("bench: no block stayed in the stash");
+      check_flag(low, $sformatf("rst_n %0d cycles after a threshold write", delay));
+    end
+    write_threshold(clamp);
+    settle_config();
+    sb.flag_check_enable = 1;
+    run_paths(3, 6000);
+    final_sweep();
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [23:0] leaf;
+    chan.leaf_mode = 2;
+    void'(chan.populate(400, 10));
+    chan.combined_pct = 50;
+
+    // blocks that stay in the stash: hresetn must keep them, and the flag shows the core's threshold
+    leaf = 24'h3C3C3C;
+    void'(add_stuck_blocks(leaf, 10));
+    directed_access(leaf, 3000);
+    if (sb.persistent == 0)
+      sb.fail("bench: no block stayed in the stash");
+
+    // hresetn alone in mid-traffic: traffic pauses and resumes, the stash keeps its blocks
+    for (int round = 0; round < 2; round++) begin
+      chan.engine_limit = chan.engine_created + 4;
+      chan.engine_on = 1;
+      cycles($urandom_range(200, 900));
+      fabric_reset();
+      drain(8000);
+      sb.flag_check_enable = 1;
+    end
+    chan.engine_on = 0;
+    final_sweep();
+
+    // hresetn swept over the register transfer of a threshold write
+    for (int delay = 0; delay < 24; delay++) begin
+      write_threshold(delay[0] ? 0 : clamp - 1);
+      cycles(delay);
+      fabric_reset();
+      check_flag(0, $sformatf("hresetn %0d cycles after a threshold write", delay));
+      write_threshold(0);
+      settle_config();
+      check_flag(1, "threshold write after hresetn");
+      write_threshold(clamp);
+      settle_config();
+      check_flag(0, "threshold restored");
+    end
+    run_paths(3, 6000);
+    final_sweep();
+  endtask
+
+  // many addresses of few patterns: whatever the bank's hash, some share a set
+  task automatic test_conflict();
+    logic [23:0] leaves[3];
+    int id[3];
+    leaves[0] = 24'h123456;
+    leaves[1] = 24'h923456;
+    leaves[2] = 24'h12B456;
+    for (int p = 0; p < 3; p++) begin
+      int n;
+      n = 0;
+      for (int level = 24; level >= 1; level--) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] addr;
+          logic [23:0] leaf;
+          int i;
+          i = n + 100 * p;
+          case (p)
+            0: addr = 32'h0001_0000 * (i + 1) + 32'h40;
+            1: addr = 32'h0000_0040 * (i + 1) + 32'h4000_0000;
+            default: addr = {8'(i + 1), 8'h5A, 8'(i * 7), 8'h00};
+          endcase
+          leaf = leaves[p];
+          leaf[7:0] = $urandom;
+          leaf = (k == 0) ? leaves[p] : leaf;
+          if (chan.claim_address(addr) && tree.create(addr, leaf, level, leaves[p]))
+            n++;
+        end
+      end
+    end
+    chan.probes = 0;
+    for (int p = 0; p < 3; p++) begin
+      logic [31:0] list[$];
+      id[p] = chan.new_path(chan.DIRECTED, leaves[p], '0);
+      `WAIT_UNTIL(chan.paths[id[p]].state == chan.OPEN, 12000, "conflict fill")
+      tree.stashed_list(list);
+      foreach (list[i])
+        if (tree.blocks[list[i]].held_by < 0) begin
+          look.push(list[i], 0, '0, 0);
+          look.push(list[i] ^ 32'h0000_0040, 0, '0, 0);
+          look.push(list[i] ^ 32'h0100_0000, 0, '0, 0);
+        end
+      evict_now();
+    end
+    drain(20000);
+    chan.leaf_mode = 0;
+    chan.probes = 2;
+    run_paths(4, 8000);
+    final_sweep();
+  endtask
+
+  // Blocks with leaves in the upper half are stuck in the stash while demand paths stay in the lower half,
+  // which brings the stash near its limit. Background evictions on upper-half leaves must place them,
+  // so the flag must fall.
+  task automatic test_overflow();
+    int placed;
+    int stuck;
+    int threshold;
+    chan.leaf_mode = 2;
+    chan.background_leaf_mode = 3;
+    placed = chan.populate(300, 12);
+    threshold = clamp - 54;
+    write_threshold(threshold);
+    settle_config();
+    stuck = add_stuck_blocks(24'h3C0000, 96);
+    directed_access(24'h3C0000, 3000);
+    stuck += add_stuck_blocks(24'h3C0000, clamp - 4 - stuck);
+    directed_access(24'h3C0000, 3000);
+    $display("stuck blocks %0d, persistent occupancy %0d, threshold %0d", stuck, sb.persistent, threshold);
+    sb.flag_check_enable = 1;
+    overflow_falls = 0;
+    overflow_seen_high = 0;
+    check_flag(1, "stuck blocks above the threshold");
+    chan.background_on = 1;
+    chan.combined_pct = 100;
+    chan.stash_target_pct = 30;
+    run_paths(12, 16000);
+    $display("blocks placed %0d, background paths %0d, flag falls %0d, persistent %0d",
+             placed, chan.background_count(), overflow_falls, sb.persistent);
+    if (!overflow_seen_high || overflow_falls == 0)
+      sb.fail("lookup_overflow never rose and fell");
+    ahb.check(ERROR, 32'h1, 32'h0, "ERROR.OCCUPANCY");
+
+    // flag follows the threshold and the enable
+    sb.flag_check_enable = 0;
+    stuck = add_stuck_blocks(24'h3C0000, 8);
+    directed_access(24'h3C0000, 3000);
+    write_threshold(0);
+    settle_config();
+    check_flag(sb.persistent > 0, "threshold 0");
+    write_ctrl(2'b10);
+    settle_config();
+    check_flag(0, "overflow disabled");
+    write_ctrl(2'b11);
+    write_threshold(clamp);
+    settle_config();
+    check_flag(0, "threshold at the clamp");
+    sb.flag_check_enable = 1;
+    final_sweep();
+  endtask
+
+  task automatic test_stalls();
+    chan.leaf_mode = 1;
+    void'(chan.populate(400, 12));
+    void'(chan.populate(200, 24));
+    chan.evict_delay = 150;
+    chan.fill_gap_pct = 30;
+    chan.wb_stall_pct = 30;
+    chan.garbage = 1;
+    chan.combined_pct = 50;
+    chan.probes = 3;
+    chan.stash_target_pct = 30;
+    chan.background_on = 1;
+    look.rsp_stall_pct = 40;
+    look.request_gap_pct = 20;
+    sb.flag_check_enable = 1;
+    fork
+      run_paths(36, 40000);
+      begin
+        logic [31:0] value;
+        while (chan.engine_on || chan.done_count() == 0) begin
+          ahb.read(STATUS, value);
+          repeat ($urandom_range(5, 40)) @(posedge hclk);
+        end
+      end
+    join
+    print_traffic();
+    chan.fill_gap_pct = 0;
+    chan.wb_stall_pct = 0;
+    look.rsp_stall_pct = 0;
+    final_sweep();
+  endtask
+
+  // error bits appear some cycles after their cause; W1C clears them
+  task automatic expect_error(int bit_index, string name);
+    logic [31:0] value;
+    for (int i = 0; i < 50; i++) begin
+      ahb.read(ERROR, value);
+      if (value[bit_index])
+        break;
+    end
+    if (!value[bit_index])
+      sb.fail($sformatf("ERROR.%s not set", name));
+    ahb.write(ERROR, 32'h1 << bit_index);
+    ahb.check(ERROR, 32'h7, 32'h0, "ERROR after clear");
+  endtask
+
+  task automatic test_directed();
+    logic [31:0] value;
+    int id;
+    int a;
+    int b;
+    int c;
+    bit error;
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [23:0] leaf;
+
+    // evict before any fill: held until a path is filled
+    evict_now();
+    cycles(300);
+    if (look.answered != 0 || look.active)
+      sb.fail("evict lookup accepted with no path filled");
+    id = directed_path(24'h0A0A0A);
+    void'(add_path_blocks(24'h0A0A0A, 1, 8));
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "first path after an early evict")
+
+    // two evicts for one path: the second waits for the next path
+    evict_now();
+    evict_now();
+    id = directed_path(24'h0B0B0B);
+    void'(add_path_blocks(24'h0B0B0B, 1, 8));
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "path of the first evict")
+    cycles(400);
+    if (look.queue.size() != 0 || look.active || look.presenting == 0)
+      sb.fail("second evict for one path was accepted");
+    id = directed_path(24'h0C0C0C);
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "path of the second evict")
+    ahb.check(ERROR, 32'h7, 32'h0, "ERROR before the fill length cases");
+
+    // fill ends early on a second beat, early on a first beat, and runs long
+    id = directed_path(24'h0D0D0D);
+    void'(add_path_blocks(24'h0D0D0D, 2, 1));
+    chan.paths[id].length = 104;
+    chan.paths[id].last_beat = 103;
+    evict_now();
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "short path")
+    expect_error(1, "FILL_LENGTH (short)");
+    id = directed_path(24'h0E0E0E);
+    void'(add_path_blocks(24'h0E0E0E, 2, 1));
+    chan.paths[id].length = 52;
+    chan.paths[id].last_beat = 50;
+    evict_now();
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "path with last on a first beat")
+    expect_error(1, "FILL_LENGTH (last on a first beat)");
+    id = directed_path(24'h0F0F0F);
+    void'(add_path_blocks(24'h0F0F0F, 2, 1));
+    chan.paths[id].last_beat = -1;
+    evict_now();
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "path without last")
+    expect_error(1, "FILL_LENGTH (long)");
+    directed_access(24'h101010, 3000);
+    ahb.check(ERROR, 32'h7, 32'h0, "ERROR after a good path");
+
+    // two remap hits in one path
+    leaf = 24'h111111;
+    x = chan.fresh_address();
+    y = chan.fresh_address();
+    void'(tree.create(x, leaf, 24, leaf));
+    void'(tree.create(y, leaf, 23, leaf));
+    id = directed_path(leaf);
+    `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, 3000, "remap fill")
+    look.push(x, 1, 24'h222222, 0);
+    look.push(y, 1, leaf, 0);
+    evict_now();
+    `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "remap path")
+    if (!sb.remap_error_expected)
+      sb.fail("bench: second remap did not hit");
+    expect_error(2, "REMAP");
+
+    // blocks of a path that starts while the previous path is open are held: they would be eligible in
+    // the earlier write-back (depth 15), and they all arrive before its evict lookup is answered
+    begin
+      logic [23:0] leaf_b;
+      int b_blocks;
+      leaf = 24'h3A3A3A;
+      leaf_b = leaf ^ 24'h000100;
+      void'(add_path_blocks(leaf, 1, 10));
+      a = directed_path(leaf);
+      `WAIT_UNTIL(chan.paths[a].state == chan.OPEN, 3000, "first of two overlapping paths")
+      b_blocks = add_path_blocks(leaf_b, 4, 16);
+      b = chan.new_path(chan.DIRECTED, leaf_b, '0);
+      `WAIT_UNTIL(chan.paths[b].sent >= 72, 3000, "deep buckets of the second path")
+      evict_now();
+      `WAIT_UNTIL(chan.paths[a].state == chan.DONE, 3000, "write-back of the first path")
+      evict_now();
+      `WAIT_UNTIL(chan.paths[b].state == chan.DONE, 3000, "write-back of the second path")
+      if (b_blocks != 36)
+        sb.fail("bench: deep buckets of the second path not filled");
+    end
+
+    // registers: clamp, read-only fields, error responses
+    ahb.check(THRESHOLD, 32'h1FF, clamp, "THRESHOLD reset value");
+    ahb.write(THRESHOLD, 32'h1FF);
+    ahb.check(THRESHOLD, 32'h1FF, clamp, "THRESHOLD clamped from 511");
+    ahb.write(THRESHOLD, clamp + 1);
+    ahb.check(THRESHOLD, 32'h1FF, clamp, "THRESHOLD clamped from the clamp plus one");
+    ahb.write(THRESHOLD, 7);
+    ahb.check(THRESHOLD, 32'h1FF, 7, "THRESHOLD 7");
+    ahb.write(THRESHOLD, clamp);
+    ahb.write(CTRL, 0);
+    ahb.check(CTRL, 32'h3, 0, "CTRL 0");
+    ahb.write(CTRL, 3);
+    ahb.check(CTRL, 32'h3, 3, "CTRL 3");
+    ahb.write(ID, 32'hFFFF_FFFF);
+    ahb.check(ID, 32'hFFFF_FFFF, id_value, "ID after a write");
+    ahb.transfer(0, 12'h018, '0, 3'd2, value, error);
+    if (!error)
+      sb.fail("no error response for an unmapped address");
+    ahb.transfer(1, 12'h800, 32'h1, 3'd2, value, error);
+    if (!error)
+      sb.fail("no error response for an unmapped write");
+    ahb.transfer(0, ID, '0, 3'd0, value, error);
+    if (!error)
+      sb.fail("no error response for a byte read");
+    ahb.transfer(1, THRESHOLD, 32'h5, 3'd1, value, error);
+    if (!error)
+      sb.fail("no error response for a halfword write");
+    ahb.check(THRESHOLD, 32'h1FF, clamp, "THRESHOLD after a refused write");
+
+    // paths 10, 11 and 12 of the protocol model: 10 and 12 share levels 0 to 5, 11 only the root.
+    // Blocks of path 12 sit in the shared buckets; path 10 writes them back there and path 12 must find them.
+    begin
+      logic [23:0] leaf_a;
+      logic [23:0] leaf_b;
+      logic [23:0] leaf_c;
+      logic [31:0] target_a;
+      logic [31:0] target_b;
+      logic [31:0] target_c;
+      int made;
+      leaf_a = 24'b11000_1_010101010101010101;
+      leaf_c = 24'b11000_0_101010101010101010;
+      leaf_b = 24'b01111_1_010101010101010101;
+      made = 0;
+      for (int level = 1; level <= 5; level++)
+        for (int k = 0; k < 4; k++)
+          if (tree.create(chan.fresh_address(), leaf_c ^ 24'(k), level, leaf_a))
+            made++;
+      target_a = chan.fresh_address();
+      target_b = chan.fresh_address();
+      void'(tree.create(target_a, leaf_a, 24, leaf_a));
+      void'(tree.create(target_b, leaf_b, 24, leaf_b));
+      target_c = tree.bucket_addr[tree.key(3, leaf_a)][0];
+      a = chan.new_path(chan.DEMAND, leaf_a, target_a);
+      b = chan.new_path(chan.DEMAND, leaf_b, target_b);
+      c = chan.new_path(chan.DEMAND, tree.blocks[target_c].leaf, target_c);
+      `WAIT_UNTIL(chan.paths[c].state == chan.DONE, 6000, "paths 10, 11 and 12")
+      if (made != 20)
+        sb.fail("bench: shared buckets not filled");
+    end
+
+    // persistent occupancy above the limit: flagged, and no path is admitted; rst_n recovers
+    begin
+      int first;
+      leaf = 24'h777777;
+      drain(3000);
+      first = (8 * sb.slots - 100 < 96) ? 8 * sb.slots - 100 : 96;
+      void'(add_stuck_blocks(leaf, first));
+      directed_access(leaf, 4000);
+      void'(add_stuck_blocks(leaf, 96));
+      directed_access(leaf, 4000);
+      if (!sb.occupancy_error_expected)
+        sb.fail($sformatf("bench: persistent occupancy only %0d", sb.persistent));
+      check_flag(1, "persistent occupancy above the limit");
+      expect_error(0, "OCCUPANCY");
+      id = directed_path(24'h999999);
+      cycles(500);
+      if (chan.paths[id].sent != 0)
+        sb.fail("path admitted with fewer than 100 free slots");
+      core_reset(16, 0, '0);
+      sb.occupancy_error_expected = 0;
+      drain(3000);
+      directed_access(24'h999999, 3000);
+    end
+
+    final_sweep();
+  endtask
+
+  // MAIN: starts after every unit has set its own state at time zero
+  initial begin
+    #(0.001);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    chan.verbose = $test$plusargs("verbose");
+    $display("test %s, clk period %0.3f ns", test, period_ns);
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "lookup": test_lookup();
+      "bist": test_bist();
+      "bist_traffic": test_bist_traffic();
+      "resets": test_resets();
+      "fabric_reset": test_fabric_reset();
+      "conflict": test_conflict();
+      "overflow": test_overflow();
+      "stalls": test_stalls();
+      "directed": test_directed();
+      default: sb.fail($sformatf("unknown test %s", test));
+    endcase
+    if (!sb.remap_error_expected && test != "directed")
+      ahb.check(ERROR, 32'h7, 32'h0, "ERROR at the end");
+    finish_run();
+  end
+
+endmodule
