@@ -50,15 +50,18 @@ module stm_merge (
 
   always_comb begin
     logic [2:0] distance;
+    logic [2:0] source;
     logic [3:0] term [8];
     logic [3:0] pair [4];
     logic [3:0] quad [2];
 
     for (int bank = 0; bank < 8; bank++) begin
-      distance = 3'(bank) - first_bank;
+      // part selects keep the bank arithmetic unsigned and modulo eight
+      distance = bank[2:0] - first_bank;
       term[0] = 4'd0;
       for (int step = 1; step < 8; step++) begin
-        term[step] = (3'(step) <= distance) ? count[3'(bank) - 3'(step)] : 4'd0;
+        source = bank[2:0] - step[2:0];
+        term[step] = (step[2:0] <= distance) ? count[source] : 4'd0;
       end
       for (int index = 0; index < 4; index++) begin
         pair[index] = add_saturated(term[2*index], term[2*index+1]);
@@ -103,7 +106,7 @@ module stm_merge (
         position = 3'(ahead_kept[bank][0]) + 3'(ahead_kept[bank][1]) + 3'(ahead_kept[bank][2]) + 3'(ahead_kept[bank][3]);
         position = position + 3'(rank(offer_mask[4*bank +: 4], offer));
         for (int entry = 0; entry < 4; entry++) begin
-          place[4*bank+offer][entry] = offer_mask[4*bank+offer] & position == 3'(entry);
+          place[4*bank+offer][entry] = offer_mask[4*bank+offer] & (position == entry[2:0]);
         end
       end
     end
@@ -116,7 +119,7 @@ module stm_merge (
     for (int offer = 0; offer < 32; offer++) begin
       for (int entry = 0; entry < 4; entry++) begin
         entry_valid[entry] = entry_valid[entry] | place[offer][entry];
-        entry_bank[3*entry +: 3] = entry_bank[3*entry +: 3] | ({3{place[offer][entry]}} & 3'(offer / 4));
+        entry_bank[3*entry +: 3] = entry_bank[3*entry +: 3] | ({3{place[offer][entry]}} & offer[4:2]);
         entry_slot[5*entry +: 5] = entry_slot[5*entry +: 5] | ({5{place[offer][entry]}} & offer_slot[5*offer +: 5]);
       end
     end
