@@ -75,6 +75,7 @@
    "+test=conflict",
    "+test=overflow",
    "+test=stalls",
+   "+test=stalls +seed=2",
    "+test=directed"
   ]
  },

@@ -763,10 +763,11 @@ module helene_stm_tb;
   task automatic test_fabric_reset();
     logic [23:0] leaf;
     chan.leaf_mode = 2;
+    chan.stash_target_pct = 0;
     void'(chan.populate(400, 10));
     chan.combined_pct = 50;
 
-    // blocks that stay in the stash: hresetn must keep them, and the flag shows the core's threshold
+    // blocks that stay in the stash, which hresetn must keep
     leaf = 24'h3C3C3C;
     void'(add_stuck_blocks(leaf, 10));
     directed_access(leaf, 3000);
@@ -784,6 +785,12 @@ module helene_stm_tb;
     end
     chan.engine_on = 0;
     final_sweep();
+
+    // traffic may have placed those blocks: stuck blocks again for the sweep, which runs without traffic
+    void'(add_stuck_blocks(leaf, 10));
+    directed_access(leaf, 3000);
+    if (sb.persistent == 0)
+      sb.fail("bench: no block stayed in the stash");
 
     // hresetn swept over the register transfer of a threshold write
     for (int delay = 0; delay < 24; delay++) begin
@@ -876,7 +883,7 @@ module helene_stm_tb;
     check_flag(1, "stuck blocks above the threshold");
     chan.background_on = 1;
     chan.combined_pct = 100;
-    chan.stash_target_pct = 30;
+    chan.stash_target_pct = 0;
     run_paths(12, 16000);
     $display("blocks placed %0d, background paths %0d, flag falls %0d, persistent %0d",
              placed, chan.background_count(), overflow_falls, sb.persistent);
@@ -912,6 +919,8 @@ module helene_stm_tb;
     chan.garbage = 1;
     chan.combined_pct = 50;
     chan.probes = 3;
+    chan.probe_permille = 40;
+    chan.race_probe = 1;
     chan.stash_target_pct = 30;
     chan.background_on = 1;
     look.rsp_stall_pct = 40;
@@ -1124,6 +1133,27 @@ module helene_stm_tb;
       sb.occupancy_error_expected = 0;
       drain(3000);
       directed_access(24'h999999, 3000);
+    end
+
+    // two filled paths wait for their evict lookups: the second is short, so it needs no bucket
+    // of the first. It never read the root, so its write-back overwrites the root that the first
+    // path wrote, and whatever that held is lost by the front end, not by the stash.
+    begin
+      int lost;
+      lost = tree.lost_on_overwrite;
+      void'(add_path_blocks(24'h5C5C5C, 1, 17));
+      void'(add_path_blocks(24'hA3A3A3, 1, 19));
+      a = directed_path(24'h5C5C5C);
+      `WAIT_UNTIL(chan.paths[a].state == chan.OPEN, 3000, "first waiting path")
+      b = chan.new_path(chan.DIRECTED, 24'hA3A3A3, '0);
+      chan.paths[b].length = 52;
+      chan.paths[b].last_beat = 50;
+      `WAIT_UNTIL(chan.paths[b].state == chan.OPEN, 3000, "second waiting path")
+      evict_now();
+      evict_now();
+      `WAIT_UNTIL(chan.paths[b].state == chan.DONE, 3000, "write-backs of two waiting paths")
+      expect_error(1, "FILL_LENGTH (short path behind a waiting path)");
+      tree.lost_on_overwrite = lost;
     end
 
     final_sweep();

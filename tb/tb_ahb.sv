@@ -30,7 +30,7 @@ module tb_ahb (
     hwdata = '0;
   end
 
-  // ONE TRANSFER: address phase, then data phase until hreadyout
+  // ONE TRANSFER: address phase until hreadyout, then data phase until hreadyout
   // Signals are driven at the falling edge and sampled there too, so they are stable at the rising edge.
   task automatic transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                           input logic [2:0] size, output logic [31:0] rdata, output bit error);
@@ -39,20 +39,22 @@ module tb_ahb (
       @(negedge hclk);
     busy = 1;
     @(negedge hclk);
-    while (!hreadyout)
-      @(negedge hclk);
     hsel = 1;
     haddr = addr;
     htrans = NONSEQ;
     hwrite = write;
     hsize = size;
+    waits = 0;
+    while (!hreadyout) begin
+      waits++;
+      @(negedge hclk);
+    end
     @(negedge hclk);
     hsel = 0;
     htrans = IDLE;
     haddr = $urandom;
     hwrite = $urandom;
     hwdata = write ? wdata : $urandom;
-    waits = 0;
     while (!hreadyout) begin
       waits++;
       @(negedge hclk);

@@ -34,6 +34,7 @@ module tb_channel (
   localparam int DIRECTED = 2;
 
   localparam int MAX_PATHS = 2048;
+  localparam int ADMISSION_MARGIN = 16;   // blocks read for write-back but not yet emitted
 
   typedef struct {
     int kind;
@@ -67,6 +68,8 @@ module tb_channel (
   int combined_pct;
   bit background_on;
   int probes;                         // extra lookups before each evict
+  int probe_permille;                 // chance of a probe lookup in any cycle
+  bit race_probe;                     // look up the deepest candidate when a write-back starts
   int evict_delay;                    // largest random wait from a fill's end to its lookups
   int fill_gap_pct;
   int wb_stall_pct;
@@ -113,6 +116,8 @@ module tb_channel (
     combined_pct = 100;
     background_on = 0;
     probes = 0;
+    probe_permille = 0;
+    race_probe = 0;
     evict_delay = 0;
     fill_gap_pct = 0;
     wb_stall_pct = 0;
@@ -373,6 +378,8 @@ module tb_channel (
     end
     issue_reads();
     push_lookups();
+    if ($urandom_range(999) < probe_permille && helene_stm_tb.look.queue.size() < 2)
+      helene_stm_tb.look.push_probe();
 
     wb_allowed = $urandom_range(99) >= wb_stall_pct;
     id = filling_path();
@@ -412,6 +419,7 @@ module tb_channel (
     int position;
     bit second;
     logic [31:0] addr;
+    int open;
     id = presented_path;
     if (id < 0 || paths[id].state == DROPPED || paths[id].state > FILLING) begin
       helene_stm_tb.sb.fail("bench: fill beat accepted with no path presented");
@@ -422,9 +430,19 @@ module tb_channel (
       paths[id].state = FILLING;
       paths[id].no_remap = overflow;
       paths[id].held_by = -1;
-      for (int i = first_live; i < id; i++)
-        if (paths[i].state >= OPEN && paths[i].state <= EVICTED)
+      open = 0;
+      for (int i = first_live; i < id; i++) begin
+        if (paths[i].state >= OPEN && paths[i].state <= EVICTED) begin
           paths[id].held_by = i;
+          open++;
+        end
+      end
+
+      // admission: the model still counts blocks whose slots were freed into the write-back buffer
+      if (open > 1)
+        helene_stm_tb.sb.fail($sformatf("path %0d admitted with %0d open paths", id, open));
+      if (helene_stm_tb.tree.stash_count() > 8 * helene_stm_tb.sb.slots - 100 + ADMISSION_MARGIN)
+        helene_stm_tb.sb.fail($sformatf("path %0d admitted with %0d blocks stored", id, helene_stm_tb.tree.stash_count()));
       if (verbose)
         $display("%0d: path %0d leaf %h fill starts, held by %0d", helene_stm_tb.cycle, id, paths[id].leaf, paths[id].held_by);
     end

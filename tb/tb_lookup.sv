@@ -80,11 +80,23 @@ module tb_lookup (
     queue.push_back(r);
   endfunction
 
-  // PROBE: a stashed block, a block in memory, an unused address or a block still arriving
+  // PROBE: a stashed block, a block in memory, a block still arriving, a candidate of the running
+  // write-back, or an unused address
   function automatic void push_probe();
     logic [31:0] addr;
     int choice;
-    choice = $urandom_range(3);
+    choice = $urandom_range(4);
+    if (choice == 3 && helene_stm_tb.sb.candidates.num() > 0) begin
+      int k;
+      k = $urandom_range(helene_stm_tb.sb.candidates.num() - 1);
+      foreach (helene_stm_tb.sb.candidates[a]) begin
+        if (k == 0)
+          addr = a;
+        k--;
+      end
+      push(addr, 0, '0, 0);
+      return;
+    end
     case (choice)
       0: if (!helene_stm_tb.tree.pick(helene_stm_tb.tree.STASHED, addr)) addr = helene_stm_tb.chan.miss_address();
       1: if (!helene_stm_tb.tree.pick(helene_stm_tb.tree.IN_TREE, addr)) addr = helene_stm_tb.chan.miss_address();

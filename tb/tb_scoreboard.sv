@@ -110,7 +110,7 @@ module tb_scoreboard;
         fail($sformatf("lookup of %h: miss without last", addr));
       if (data !== '0)
         fail($sformatf("lookup of %h: miss with nonzero data", addr));
-      if (expected == EITHER)
+      if (expected == EITHER && candidates.exists(addr))
         must_leave[addr] = 1;
     end
     if (evict) begin
@@ -140,6 +140,20 @@ module tb_scoreboard;
     foreach (helene_stm_tb.tree.blocks[addr])
       if (helene_stm_tb.tree.blocks[addr].state == helene_stm_tb.tree.STASHED && helene_stm_tb.tree.blocks[addr].held_by < 0)
         candidates[addr] = helene_stm_tb.tree.blocks[addr].leaf;
+
+    // a lookup of the deepest candidate meets its grant and its write-back read in the bank
+    if (helene_stm_tb.chan.race_probe && candidates.num() > 0) begin
+      logic [31:0] deepest;
+      int best;
+      best = -1;
+      foreach (candidates[a]) begin
+        if (helene_stm_tb.tree.depth(candidates[a], helene_stm_tb.chan.paths[path].leaf) > best) begin
+          best = helene_stm_tb.tree.depth(candidates[a], helene_stm_tb.chan.paths[path].leaf);
+          deepest = a;
+        end
+      end
+      helene_stm_tb.look.push(deepest, 0, '0, 0);
+    end
   endfunction
 
   // ONE WRITE-BACK BEAT
