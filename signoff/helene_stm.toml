@@ -19,6 +19,15 @@ sdc = ["constraints/helene_stm_bist.sdc"]
 name = "shift"
 sdc = ["constraints/helene_stm_shift.sdc"]
 
+# Ports that the specification gives no budget (scan, BIST pins) and every port in scan
+# shift; the specification's entries for fill, write-back, lookup and AHB bind first.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "stash_bank"
 lef = "build/stash_bank/stash_bank.lef"

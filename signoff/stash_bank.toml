@@ -18,6 +18,15 @@ sdc = ["constraints/stash_bank_bist.sdc"]
 name = "shift"
 sdc = ["constraints/stash_bank_shift.sdc"]
 
+# Partition budget: the spine registers every signal at the source and the trunk to the bank pin
+# takes up to 350 ps at the slow corner; the same figures hold for the R0 and the MY instances.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
