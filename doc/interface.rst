@@ -454,9 +454,8 @@ Requests that meet
    * - First beat of a path with fewer than 100 free slots or two open paths
      - ``fill_ready`` stays low until a write-back frees enough slots or ends.
    * - Fill write, lookup read and write-back read on one bank's SRAM
-     - Fill wins, then lookup, then write-back. The data at every port stays
-       correct. A lookup can then exceed 9 cycles, and the write-back buffer
-       absorbs the delay.
+     - Fill wins, then write-back, then lookup. The data at every port stays
+       correct. A lookup can then exceed 9 cycles.
    * - Fill of a bucket read against the memory-order rule
      - Not detected by the stash. Blocks are duplicated or lost.
    * - ``mbist_en`` rises in mid-traffic
@@ -483,6 +482,16 @@ Requests that meet
      - As ``rst_n``, with the registers at their reset values.
    * - Request in the first cycle after a reset ends
      - Not accepted (ready is low). It is accepted unchanged once ready rises.
+   * - Ready after a reset starts
+     - ``fill_ready`` and ``lookup_req_ready`` are low from the fourth ``clk``
+       edge after ``rst_n`` falls (two synchronizer stages and the ready
+       register), and at most 12 ``clk`` cycles after ``hresetn`` falls.
+   * - AHB transfer in the first cycles after ``hresetn`` rises
+     - ``ahb_hreadyout`` is low while the slave's synchronized reset is still
+       active (about two ``hclk`` cycles after the pin rises), so the transfer
+       waits and is then performed normally. Note that ``ahb_hreadyout`` is
+       therefore low during reset, where AHB-Lite expects it high. A bus whose
+       reset controller needs it high must take that into account.
    * - Register write and its effect at the core
      - Order free. The new configuration reaches the core some cycles later
        (plan at most 4 ``hclk`` plus 4 ``clk`` cycles). Until then the core

@@ -129,9 +129,13 @@ Index
    rows before it reports ready, so that no lookup reads an unwritten row.
 
 SRAM port
-   The data SRAM serves fill writes first, lookup reads second and write-back
-   reads last. Write-back reads wait in a queue of four entries, and the spine
-   never has more than four outstanding per bank.
+   The data SRAM serves fill writes first, write-back reads second and lookup
+   reads last. The spine issues at most one write-back read per cycle in all
+   and never one to a bank in the cycle that bank takes a fill beat, so every
+   write-back read returns exactly two cycles after the bank registers it and
+   the eight banks' beats never meet on the south trunk. Lookup answers wait
+   for the port and for the read data register, so a lookup that runs during
+   a write-back can take longer than the uncontended figure.
 
 Spine
 -----

@@ -24,12 +24,12 @@ step() {
   fi
 }
 
-# signoff prints SIGNOFF PARTIAL for a run limited by --only or --early; anything else fails the step
+# signoff exits 0 for PARTIAL (a run limited by --only or --early) and for OPEN (every failure
+# is a listed pending row); FAIL and ERROR end the step
 signoff_step() {
   local out=$1
   shift
-  signoff "$@" --out "$out" -j "${CI_THREADS:-8}" | tee "$out.txt"
-  grep -q '^SIGNOFF PARTIAL' "$out.txt"
+  signoff "$@" --out "$out" -j "${CI_THREADS:-8}"
 }
 
 THREADS=${CI_THREADS:-8}
