@@ -234,6 +234,43 @@ module helene_stm (
   logic [255:0]  rd_addr;
   logic [191:0]  rd_leaf;
   logic [2047:0] rd_data;
+
+  // READ TRUNKS
+  // Pair k (banks 2k and 2k+1) joins the lookup chain, which runs north to the lookup port, and
+  // the write-back chain, which runs south to the write-back buffer.
+  logic [255:0] north_chain [4];
+  logic [316:0] south_chain [4];
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_read_row
+    logic [255:0] north_from_south;
+    logic [316:0] south_from_north;
+
+    if (pair == 0) begin : g_south_end
+      assign north_from_south = '0;
+    end else begin : g_inner_north
+      assign north_from_south = north_chain[pair - 1];
+    end
+
+    if (pair == 3) begin : g_north_end
+      assign south_from_north = '0;
+    end else begin : g_inner_south
+      assign south_from_north = south_chain[pair + 1];
+    end
+
+    stm_read_join u_read_join (
+      .rd_valid  (rd_valid[2*pair +: 2]),
+      .rd_kind   (rd_kind[2*pair +: 2]),
+      .rd_tag    (rd_tag[8*pair +: 8]),
+      .rd_real   (rd_real[2*pair +: 2]),
+      .rd_addr   (rd_addr[64*pair +: 64]),
+      .rd_leaf   (rd_leaf[48*pair +: 48]),
+      .rd_data   (rd_data[512*pair +: 512]),
+      .north_in  (north_from_south),
+      .north_out (north_chain[pair]),
+      .south_in  (south_from_north),
+      .south_out (south_chain[pair])
+    );
+  end
   logic [7:0]    stat_freed;
   logic [7:0]    stat_busy;
   logic [7:0]    stat_ready;
@@ -275,7 +312,7 @@ module helene_stm (
     .rd_kind          (rd_kind),
     .rd_hit           (rd_hit),
     .rd_last          (rd_last),
-    .rd_data          (rd_data),
+    .north_data       (north_chain[3]),
     .fill_pending     (fill_pending),
     .evict_allowed    (evict_allowed),
     .evict_leaf       (evict_leaf),
@@ -355,11 +392,7 @@ module helene_stm (
     .fill_write      (fill_transfer),
     .rd_valid        (rd_valid),
     .rd_kind         (rd_kind),
-    .rd_tag          (rd_tag),
-    .rd_real         (rd_real),
-    .rd_addr         (rd_addr),
-    .rd_leaf         (rd_leaf),
-    .rd_data         (rd_data),
+    .south_beat      (south_chain[0]),
     .bank_transfer   (wb_transfer),
     .wb_valid        (wb_valid),
     .wb_ready        (wb_ready),

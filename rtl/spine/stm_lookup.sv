@@ -32,7 +32,7 @@ module stm_lookup (
   input  logic [7:0]    rd_kind,
   input  logic [7:0]    rd_hit,
   input  logic [7:0]    rd_last,
-  input  logic [2047:0] rd_data,
+  input  logic [255:0]  north_data,      // answer data, already joined along the spine
 
   // ORDERING AND WRITE-BACK
   input  logic          fill_pending,
@@ -140,13 +140,8 @@ module stm_lookup (
   logic [255:0] beat_data [2];
   logic         second_arrived;
 
-  always_comb begin
-    answer_data = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      answer[bank] = collecting & rd_valid[bank] & !rd_kind[bank];
-      answer_data = answer_data | (rd_data[256*bank +: 256] & {256{answer[bank]}});
-    end
-  end
+  assign answer = {8{collecting}} & rd_valid & ~rd_kind;
+  assign answer_data = north_data & {256{collecting}};
 
   assign hit_first = |(answer & rd_hit & ~rd_last);
   assign hit_second = |(answer & rd_hit & rd_last);

@@ -37,11 +37,7 @@ module stm_writeback (
   // READ DATA FROM THE BANKS
   input  logic [7:0]    rd_valid,
   input  logic [7:0]    rd_kind,
-  input  logic [31:0]   rd_tag,
-  input  logic [7:0]    rd_real,
-  input  logic [255:0]  rd_addr,
-  input  logic [191:0]  rd_leaf,
-  input  logic [2047:0] rd_data,
+  input  logic [316:0]  south_beat,      // {tag, real, addr, leaf, data}, joined along the spine
 
   // CLOCK ENABLE REQUEST
   output logic [7:0]    bank_transfer,
@@ -332,20 +328,7 @@ module stm_writeback (
 
   assign write_back_beat = rd_valid & rd_kind;
 
-  always_comb begin
-    south_tag = '0;
-    south_real = 1'b0;
-    south_addr = '0;
-    south_leaf = '0;
-    south_data = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      south_tag = south_tag | ({4{write_back_beat[bank]}} & rd_tag[4*bank +: 4]);
-      south_real = south_real | (write_back_beat[bank] & rd_real[bank]);
-      south_addr = south_addr | ({32{write_back_beat[bank]}} & rd_addr[32*bank +: 32]);
-      south_leaf = south_leaf | ({24{write_back_beat[bank]}} & rd_leaf[24*bank +: 24]);
-      south_data = south_data | ({256{write_back_beat[bank]}} & rd_data[256*bank +: 256]);
-    end
-  end
+  assign {south_tag, south_real, south_addr, south_leaf, south_data} = south_beat;
 
   always_ff @(posedge clk) begin
     if (clear) begin
