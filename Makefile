@@ -8,7 +8,6 @@ RTL := rtl
 THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
-PYTHON ?= python3
 
 -include model/model.mk
 
@@ -79,12 +78,13 @@ $(eval $(call stage_rule,stash_bank,synth,synth.v,$(stash_bank_RTL) flow/synth.t
 $(eval $(call stage_rule,stash_bank,floorplan,floorplan.odb,$(BUILD)/stash_bank/synth.v $(OPEN) flow/floorplan_stash_bank.tcl flow/config/stash_bank.tcl $(stash_bank_SDC),$(openroad_version),$(call run_openroad,flow/floorplan_stash_bank.tcl)))
 $(eval $(call stage_rule,stash_bank,pdn,pdn.odb,$(BUILD)/stash_bank/floorplan.odb $(OPEN) flow/pdn_stash_bank.tcl flow/config/stash_bank.tcl,$(openroad_version),$(call run_openroad,flow/pdn_stash_bank.tcl)))
 $(eval $(call stage_rule,stash_bank,place,place.odb,$(BUILD)/stash_bank/pdn.odb $(OPEN) flow/place.tcl flow/config/stash_bank.tcl $(stash_bank_SDC),$(openroad_version),$(call run_openroad,flow/place.tcl)))
-# Views of the bank for the top: one session a corner, the abstract LEF with the slow one, written last.
-$(eval $(call stage_rule,stash_bank,abstract,stash_bank.lef,$(BUILD)/stash_bank/place.odb $(OPEN) flow/abstract.tcl flow/config/stash_bank.tcl $(stash_bank_SDC),$(openroad_version),for corner in FF TT SS; do VIEW_CORNER=$$$$corner $(call run_openroad,flow/abstract.tcl) || exit 1; done))
-$(BUILD)/stash_bank/stash_bank_%.lib: $(BUILD)/stash_bank/stash_bank.lef ;
+# Views of the placed bank for the top's early stages: one session a corner, the abstract LEF with the
+# slow one, written last.
+$(eval $(call stage_rule,stash_bank,abstract,abstract/stash_bank.lef,$(BUILD)/stash_bank/place.odb $(OPEN) flow/abstract.tcl flow/config/stash_bank.tcl $(stash_bank_SDC),$(openroad_version),for corner in FF TT SS; do VIEW_CORNER=$$$$corner $(call run_openroad,flow/abstract.tcl) || exit 1; done))
+$(BUILD)/stash_bank/abstract/stash_bank_%.lib: $(BUILD)/stash_bank/abstract/stash_bank.lef ;
 
 $(eval $(call stage_rule,helene_stm,synth,synth.v,$(helene_stm_RTL) flow/synth.tcl flow/config/helene_stm_synth.tcl,$(yosys_version),$(call run_yosys,helene_stm)))
-$(eval $(call stage_rule,helene_stm,floorplan,floorplan.odb,$(BUILD)/helene_stm/synth.v $(BUILD)/stash_bank/stash_bank.lef $(foreach corner,$(CORNERS),$(BUILD)/stash_bank/stash_bank_$(corner).lib) $(OPEN) flow/floorplan_helene_stm.tcl flow/config/helene_stm.tcl $(helene_stm_SDC),$(openroad_version),$(call run_openroad,flow/floorplan_helene_stm.tcl)))
+$(eval $(call stage_rule,helene_stm,floorplan,floorplan.odb,$(BUILD)/helene_stm/synth.v $(helene_stm_BLOCK_VIEWS) $(OPEN) flow/floorplan_helene_stm.tcl flow/config/helene_stm.tcl $(helene_stm_SDC),$(openroad_version),$(call run_openroad,flow/floorplan_helene_stm.tcl)))
 $(eval $(call stage_rule,helene_stm,pdn,pdn.odb,$(BUILD)/helene_stm/floorplan.odb $(OPEN) flow/pdn_helene_stm.tcl flow/config/helene_stm.tcl,$(openroad_version),$(call run_openroad,flow/pdn_helene_stm.tcl)))
 $(eval $(call stage_rule,helene_stm,place,place.odb,$(BUILD)/helene_stm/pdn.odb $(OPEN) flow/place.tcl flow/config/helene_stm.tcl $(helene_stm_SDC),$(openroad_version),$(call run_openroad,flow/place.tcl)))
 
@@ -97,7 +97,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.odb)
 pdn: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pdn.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
-abstract: $(BUILD)/stash_bank/stash_bank.lef
+abstract: $(BUILD)/stash_bank/abstract/stash_bank.lef
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/floorplan.odb))
@@ -111,5 +111,24 @@ check-floorplan: check-floorplan-stash_bank
 check-floorplan-%: $(BUILD)/%/place.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $* $<
 
+include scripts/checks.mk
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the sign-off command on each level and the
+# project's own checks; the bank is signed off first, since the top reads its run.
+.PHONY: signoff
+signoff:
+	$(MAKE) THREADS=$(THREADS) finish
+	signoff run signoff/stash_bank.toml -j $(THREADS)
+	signoff run signoff/helene_stm.toml -j $(THREADS)
+	$(MAKE) -k own-checks
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	scripts/run_ci.sh
+
+include flow/backend.mk

@@ -27,9 +27,7 @@ if {$mode ne "bist"} {
 }
 
 # DRIVERS AND LOADS
-if {![info exists ::timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # CORE CLOCK PORTS
@@ -42,6 +40,7 @@ foreach {pattern budget} {lookup_* 500 fill_* 400 wb_* 400} {
   set_output_delay {*}$core_clock -max $budget $outputs
   set_output_delay {*}$core_clock -min 0 $outputs
 }
+# The BIST results take the lookup ports' budget.
 set_output_delay {*}$core_clock -max 500 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core_clock -min 0 [get_ports {mbist_done mbist_fail}]
 
@@ -53,7 +52,7 @@ set_output_delay {*}$fabric_clock -max 900 [get_ports ahb_* -filter "direction =
 set_output_delay {*}$fabric_clock -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # SCAN PORTS
-# Chains 0 to 38 shift on clk and chain 39 on hclk.
+# Chains 0 to 38 shift on clk and chain 39 on hclk, with the lookup ports' budget.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {

@@ -19,8 +19,7 @@ set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # DRIVERS AND LOADS
 # Timing views are written without a driving cell, because the view would add it to every arc.
-set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
-if {![info exists timing_view]} {
+if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
@@ -28,7 +27,8 @@ set_load 4 [all_outputs]
 # SPINE INTERFACE
 # Inputs reach the bank pin 350 ps after the clock and outputs leave it 350 ps before the next one.
 set spine_clock [at_mean_arrival clk]
-set_input_delay {*}$spine_clock -max 350 [lsearch -all -inline -not $data_inputs [get_ports scan_en]]
-set_input_delay {*}$spine_clock -min 0 [lsearch -all -inline -not $data_inputs [get_ports scan_en]]
+set spine_inputs [get_ports * -filter "direction == input && name != clk && name != scan_en"]
+set_input_delay {*}$spine_clock -max 350 $spine_inputs
+set_input_delay {*}$spine_clock -min 0 $spine_inputs
 set_output_delay {*}$spine_clock -max 350 [all_outputs]
 set_output_delay {*}$spine_clock -min 0 [all_outputs]

@@ -18,11 +18,12 @@ synth       ``flow/synth.tcl``                    ``synth.v``        read_slang,
 floorplan   ``flow/floorplan_LEVEL.tcl``          ``floorplan.odb``  outline, macros or banks, pins, rows, taps
 pdn         ``flow/pdn_LEVEL.tcl``                ``pdn.odb``        power grid
 place       ``flow/place.tcl``                    ``place.odb``      port buffers, global placement, repair, legalization
-abstract    ``flow/abstract.tcl``                 ``stash_bank.lef`` the bank's abstract and its SS, FF and TT Liberty views
+abstract    ``flow/abstract.tcl``                 ``abstract/``      the placed bank's abstract and its SS, FF and TT Liberty views
 =========== ===================================== ================== ==========================================
 
 ``make stash_bank-place`` or ``make helene_stm-place`` runs a level up to placement; ``make place`` runs both.
-``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed bank. Settings live in
+``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed bank, and
+``make check-floorplan-helene_stm`` on the placed top. Settings live in
 ``flow/config/LEVEL.tcl`` (constraints, floorplan, power grid, placement) and ``flow/config/LEVEL_synth.tcl``,
 and the RTL and SDC lists in ``flow/config/LEVEL.mk``.
 
@@ -56,18 +57,19 @@ the macros and their keep-outs, and the target is 52%. The floorplan script size
 =================================================== =============
 item                                                area (um2)
 =================================================== =============
-standard cells at synthesis                         2,930
-scan flops (3,795 flops, 0.073 each over DFFHQNx1)  277
-port buffers and repair at placement (2%)           64
-taps                                                54
-expected standard-cell area                         3,325
-core at 52%, without macros                         6,395
+standard cells at synthesis                         3,023
+scan flops (3,922 flops, 0.073 each over DFFHQNx1)  286
+port buffers and repair at placement (1%)           33
+taps                                                64
+expected standard-cell area                         3,406
+core at 52%, without macros                         6,550
 data SRAM with its east and north keep-outs         1,734
 index SRAM with keep-outs on all sides              196
-core                                                8,325
+core                                                8,480
 =================================================== =============
 
-The core is 99.5 x 83.7 um and the outline 103.8 x 88.0 um, with 2.16 um from die to core edge. Its height
+The figures are those of the current netlist, which the script reads at every run. The core is 100.4 x
+84.2 um and the outline 104.8 x 88.6 um, with 2.16 um from die to core edge. Its height
 over width (0.84) is chosen so that the top's die comes near 1.6:1. Keep-outs are 2.16 um round each SRAM,
 and rows are cut there.
 
@@ -75,7 +77,7 @@ and rows are cut there.
   in its LEF, face the logic and the bank's pins.
 - The index SRAM (R0) sits 10 um inside the east edge at mid-height, between the slot registers and the
   pins, with its pins toward the lookup compare.
-- All 796 signal pins are on the east edge, alternating between M4 and M6 at a 0.103 um pitch. From south to
+- All 796 signal pins are on the east edge, alternating between M4 and M6, 0.103 um apart. From south to
   north they follow the data flow: read data beside the SRAM's read port, fill data beside its write port,
   then the lookup, select, BIST, status and scan pins. ``clk``, ``clk_en`` and ``rst_n`` sit at mid-height,
   where the bank's tree starts.
@@ -98,7 +100,7 @@ Top floorplan
 -------------
 
 The die is two bank columns and the spine across, and the south band, four banks, three channels and the
-north band up: 246.9 x 399.6 um for the current bank, 1.62:1.
+north band up: 248.6 x 401.8 um for the current bank, 1.62:1.
 
 - Pair k holds ``u_bank{2k}`` on the west (R0) and ``u_bank{2k+1}`` on the east (MY), so every bank has its
   pins on the spine side.
@@ -106,13 +108,20 @@ north band up: 246.9 x 399.6 um for the current bank, 1.62:1.
   um on M3, M5 and M7 together before power, or 19 um at full use. Power, the spine's own cells and their
   wiring take the rest. M7 over a bank can't carry trunks, because no free horizontal layer above the bank
   leads back into the spine.
-- The channels between the banks of a column are 4.32 um, under the 12 um limit. The banks' row keep-out is
+- Each pair's lower edge sits on an 8.64 um grid, on which the top's rows (0.27 um) and its M4 and M6 tracks
+  (0.192 um together) coincide, so every bank pin is on a top track in both orientations. The channels
+  between the banks of a column are at least 4.32 um, rounded up to that grid (6.48 um with the current
+  bank), under the 12 um limit. The banks' row keep-out above and below is
   half a channel, so no row and no top logic is left in a channel.
-- Lookup and AHB pins are on the north edge and fill and write-back on the south, each row 120 um wide and
-  centred on the spine, alternating between M5 and M7. The scan and BIST pins sit at the spine's two ends,
-  ``clk`` at the south end where its trunk starts, and ``hclk`` at the north end beside the AHB pins.
-- The south band (17.28 um) holds the fill and write-back port registers and the north band (12.96 um)
-  the lookup and AHB ones.
+- Lookup and AHB pins are on the north edge and fill and write-back on the south, alternating between M5
+  and M7. Each edge has a 120 um pin window centred on the spine, in three segments: lookup (north) and
+  fill (south) on the west up to the spine, the spine's own width, and AHB (north) and write-back (south) on
+  the east. The spine segments hold the clocks, resets, scan and BIST pins: ``clk``, ``rst_n``, ``scan_en``,
+  ``scan_in`` and ``mbist_en`` at the south end, where the clock trunk starts, and ``hclk``, ``hresetn``,
+  ``scan_out``, ``mbist_done`` and ``mbist_fail`` at the north end.
+- The south band (15.12 um) holds the fill and write-back port registers and the north band (12.96 um)
+  the lookup and AHB ones. Their height is set by the horizontal wiring from the pin windows into the spine
+  (about 340 fill wires cross into the spine at one edge) more than by their cells.
 
 Power grid
 ----------
@@ -127,10 +136,25 @@ extraction rules' 8.4e-3 and 8.9e-3. The M6 to M7 vias use a cut pitch of 0.078 
 Placement
 ---------
 
+The stage stops on a constraint that names nothing (in every stage that reads the SDC), and on an
+unconstrained endpoint, an unclocked register or a combinational loop (``check_setup``). The top allows
+unconstrained endpoints for now, because the banks' scan outputs have no timing arcs until the chains are
+stitched. The test enables held by case analysis (``scan_en``, and ``mbist_en`` at the top) are released
+while ports are buffered and nets repaired, since both commands skip a constant net, and held again for
+timing repair and the reports.
+
 Ports are buffered, then global placement runs timing driven, ``repair_design`` fixes slew, capacitance and
-fanout, and detailed placement legalizes. The stage reports setup at SS in the functional mode, with 30 ps
-of uncertainty and 5% derates, and hold at FF, both with ideal clocks, and it runs ``check_placement`` and
-``check_power_grid``.
+fanout, and detailed placement legalizes. At the top, ``repair_timing`` (sizing, buffering and Vt swaps,
+SLVT included) closes setup before legalization; the bank does not need it. The stage reports setup at SS in
+the functional mode, with 30 ps of uncertainty and 5% derates, and hold at FF, both with ideal clocks, and it
+runs ``check_placement`` and ``check_power_grid``.
+
+The bank's views for the top's early stages are written from the placed bank into
+``build/stash_bank/abstract/``, one corner a session, and ``block_views`` in the top's settings names the
+folder that the top reads. Before the clock tree
+the bank's clock net is unbuffered, so its views would carry several nanoseconds of clock tree delay; since
+the top is also timed with ideal clocks then, ``flow/abstract.tcl`` sets the views' clock tree paths to zero.
+Figures that rest on these views, or on the SRAMs' typical-only view, are estimates.
 
 Constraints
 -----------

@@ -23,7 +23,7 @@ Results
 The figures are from ``make model`` on the shared build machine, with two
 verifier threads for the passing runs and one thread for the failing runs. The
 times are the verifier's own. A full run, with Rumur and the C compiler, takes
-about four and a half minutes.
+about 260 s.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ stash with leaf 0. The model has three actors:
   choice among more than K eligible blocks is allowed.
 
 The stash's handlers assert the state that they expect, for example that a
-fill bucket arrives only for a path that the stash has admitted,
-so a message that arrives in a state that does not expect it is an error and
-is never dropped silently.
+fill bucket arrives only for a path that the stash has admitted, so a message
+that arrives in a state that does not expect it is an error and is never
+dropped silently.
 
 We check these properties in every state:
 
@@ -270,7 +270,11 @@ with leaf 0. Paths N and N + 1 are both background evictions on leaf 0. The
 memory issues N's three reads and N + 1's read of the level-2 bucket, which is
 still empty. N fills, is evicted, and its write-back writes A and B into that
 level-2 bucket. N + 1's copy of the bucket is the empty one, so A and B are
-lost when write-back N + 1 overwrites the bucket.
+lost when write-back N + 1 overwrites the bucket. Collecting further errors
+from the same configuration (``--max-errors``) also gives the duplicated block.
+After write-back N has put A and B into that bucket, paths N + 1 and N + 2,
+both on leaf 0, read it before either is written back, so both fills carry A
+and B.
 
 Directed test: path N on leaf 0x000000 brings A and B, both with leaf
 0x000000, in its root bucket (beats 192 to 195). After the evict lookup,

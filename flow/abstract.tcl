@@ -4,33 +4,29 @@ source flow/open.tcl
 set corner $::env(VIEW_CORNER)
 read_views
 read_libraries $corner
-read_db $level_dir/$view_stage.odb
+read_db $level_dir/place.odb
 
 # The view's SDC leaves out the driving cell, which write_timing_model would add to every arc.
 set timing_view 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
-if {$view_stage ni {floorplan pdn place}} {
-  set_propagated_clock [all_clocks]
-}
 set_clock_latency -source 0 [all_clocks]
-set view $level_dir/${top}_$corner.lib
+file mkdir $view_folder
+set view $view_folder/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $view
 
 # Before the tree, the model would carry the unbuffered clock net's delay (several ns) as the bank's clock
 # tree. The top is then timed with ideal clocks, so the view's clock tree paths are set to zero to match.
-if {$view_stage in {floorplan pdn place}} {
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set clock_tree {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
-  set text [regsub -all $clock_tree $text {\10\20}]
-  set file [open $view w]
-  puts -nonewline $file $text
-  close $file
-}
+set file [open $view]
+set text [read $file]
+close $file
+set clock_tree {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*}
+set text [regsub -all $clock_tree $text {\10\20}]
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$top.lef.partial
-  file rename -force $level_dir/$top.lef.partial $level_dir/$top.lef
+  write_abstract_lef -bloat_occupied_layers $view_folder/$top.lef.partial
+  file rename -force $view_folder/$top.lef.partial $view_folder/$top.lef
 }

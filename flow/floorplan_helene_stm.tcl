@@ -15,8 +15,10 @@ set bank_height [master_um [lindex $banks 0] getHeight]
 set west_x $core_margin
 set east_x [snap [expr {$west_x + $bank_width + $spine_width}] $column_grid]
 set core_width [expr {ceil(($east_x + $bank_width - $core_margin) / $site_width) * $site_width}]
-set pair_pitch [expr {ceil(($bank_height + $channel) / $macro_grid) * $macro_grid}]
-set core_height [snap [expr {$south_band + 3 * $pair_pitch + $bank_height + $north_band}] $macro_grid]
+# Bank rows sit on an 8.64 um grid, so that the banks' M4 and M6 pins are on the top's tracks.
+set bank_bottom [snap [expr {$core_margin + $south_band}] $bank_grid]
+set pair_pitch [expr {ceil(($bank_height + $channel) / $bank_grid) * $bank_grid}]
+set core_height [snap [expr {$bank_bottom - $core_margin + 3 * $pair_pitch + $bank_height + $north_band}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -29,7 +31,7 @@ set_layers
 # Pair k holds u_bank{2k} on the west (R0) and u_bank{2k+1} on the east (MY), so that both face the spine.
 set spine_left [expr {$west_x + $bank_width}]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set y [expr {$core_margin + $south_band + $pair * $pair_pitch}]
+  set y [expr {$bank_bottom + $pair * $pair_pitch}]
   set west [[ord::get_db_block] findInst u_bank[expr {2 * $pair}]]
   set east [[ord::get_db_block] findInst u_bank[expr {2 * $pair + 1}]]
   place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation R0
@@ -92,6 +94,7 @@ foreach term [[ord::get_db_block] getBTerms] {
 
 # ROWS AND TAPS
 # The halo above and below each bank is half a channel, so the channels keep no rows and no top logic.
+set bank_halo_y [expr {($pair_pitch - $bank_height) / 2}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $bank_halo_x -halo_width_y $bank_halo_y
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]

@@ -7,10 +7,10 @@ set_thread_count $::env(THREADS)
 # Output-pin timing groups in the kit's Liberty
 suppress_message STA 1212
 
-# Physical views: the kit's, then the abstracts of hardened blocks.
+# Physical views: the kit's, then the abstracts of hardened blocks, from the folder that block_views names.
 proc read_views {} {
   foreach lef $::env(LEFS) { read_lef $lef }
-  foreach block $::blocks_hardened { read_lef build/$block/$block.lef }
+  dict for {block folder} $::block_views { read_lef $folder/$block.lef }
 }
 
 # Liberty by corner; the first corner named is the one the flow repairs against.
@@ -20,14 +20,20 @@ proc read_libraries {corners} {
     foreach lib [concat $::env(LIBS_$corner) $::env(LIBS_MACRO)] {
       read_liberty -corner $corner $lib
     }
-    foreach block $::blocks_hardened {
-      read_liberty -corner $corner build/$block/${block}_$corner.lib
+    dict for {block folder} $::block_views {
+      read_liberty -corner $corner $folder/${block}_$corner.lib
     }
   }
 }
 
+# A constraint that names nothing stops the flow.
 proc read_constraints {sdc} {
+  utl::teeStringBegin
   read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING STA-\d+\] .* not found\.$} $messages line]} {
+    error "$sdc: $line"
+  }
   source $::kit/setRC.tcl
   foreach {layer resistance} $::supply_layer_resistance { set_layer_rc -layer $layer -resistance $resistance }
 }

@@ -2,6 +2,14 @@ source flow/open.tcl
 
 load_stage pdn {SS FF}
 set_dont_use $dont_use
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock] && $strict_endpoints} {
+  error "unconstrained endpoints, unclocked registers or loops"
+}
+
+# TEST ENABLES
+# buffer_ports and repair_design skip a port held by case analysis, so the test enables are released
+# while the flow buffers and repairs them, and held again before timing repair and the reports.
+foreach {port value} $held_ports { unset_case_analysis [get_ports $port] }
 
 # GLOBAL PLACEMENT
 # Ports are buffered first, so that each port drives one cell placed next to it.
@@ -11,6 +19,7 @@ global_placement -timing_driven -density $place_density
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+foreach {port value} $held_ports { set_case_analysis $value [get_ports $port] }
 if {$repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -sequence $repair_sequence
 }

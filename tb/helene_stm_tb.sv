@@ -220,6 +220,7 @@ module helene_stm_tb;
     reg_ctrl = 32'h3;
     reg_threshold = '0;
     id_value = '0;
+    clear_faults();
   end
 
   always @(posedge clk) begin
@@ -440,8 +441,22 @@ module helene_stm_tb;
     `WAIT_UNTIL(chan.paths[id].state == chan.DONE, limit, "directed write-back")
   endtask
 
+  // INDEX SETS: the specification's hash, so that a test can choose the set of every address
+  function automatic logic [5:0] index_set(logic [31:0] addr);
+    return addr[5:0] ^ addr[11:6] ^ addr[17:12] ^ addr[23:18] ^ addr[29:24] ^ {4'b0000, addr[31:30]};
+  endfunction
+
+  function automatic logic [31:0] address_in_set(logic [5:0] set);
+    logic [31:0] addr;
+    do begin
+      addr = ($urandom % 32'hEFFF_0000) + 32'h100;
+      addr[5:0] = addr[5:0] ^ index_set(addr) ^ set;
+    end while (!chan.claim_address(addr));
+    return addr;
+  endfunction
+
   // count new blocks in the empty buckets below the root of a path, with leaves that match it only at the root
-  function automatic int add_stuck_blocks(logic [23:0] path_leaf, int count);
+  function automatic int add_stuck_blocks(logic [23:0] path_leaf, int count, bit low_sets = 0);
     int made;
     made = 0;
     for (int level = 24; level >= 1 && made < count; level--) begin
@@ -449,7 +464,7 @@ module helene_stm_tb;
         logic [23:0] leaf;
         leaf = $urandom;
         leaf[23] = ~path_leaf[23];
-        if (tree.create(chan.fresh_address(), leaf, level, path_leaf))
+        if (tree.create(low_sets ? address_in_set(6'($urandom_range(31))) : chan.fresh_address(), leaf, level, path_leaf))
           made++;
       end
     end
@@ -466,6 +481,38 @@ module helene_stm_tb;
           made++;
     return made;
   endfunction
+
+  // stuck blocks through one path until the persistent occupancy reaches target
+  task automatic raise_persistent(int target, logic [23:0] leaf);
+    for (int round = 0; round < 8 && sb.persistent < target; round++) begin
+      int count;
+      count = (target - sb.persistent > 96) ? 96 : target - sb.persistent;
+      void'(add_stuck_blocks(leaf, count, 1));
+      directed_access(leaf, 4000);
+    end
+    if (sb.persistent != target)
+      sb.fail($sformatf("bench: persistent occupancy %0d, wanted %0d", sb.persistent, target));
+  endtask
+
+  // Blocks of 16 in a row share an index set in the upper half, so each bank takes two of a set in
+  // succession: the second rebuilds the first one's way from its slot flops. phase shifts the pairs.
+  function automatic int add_paired_blocks(logic [23:0] path_leaf, int from_level, int phase);
+    int made;
+    made = 0;
+    for (int level = 24; level >= from_level; level--)
+      for (int k = 0; k < 4; k++)
+        if (tree.create(address_in_set(6'(32 + ((4 * (24 - level) + k + phase) / 16) % 32)), path_leaf, level, path_leaf))
+          made++;
+    return made;
+  endfunction
+
+  task automatic lookup_stash();
+    logic [31:0] list[$];
+    tree.stashed_list(list);
+    foreach (list[i])
+      look.push(list[i], 0, '0, 0);
+    `WAIT_UNTIL(look.idle(), 20000, "lookups of the stash")
+  endtask
 
   // NO BLOCK LOST: every stashed block hits, and the occupancy register agrees after the last write-back
   task automatic final_sweep();
@@ -509,6 +556,7 @@ module helene_stm_tb;
     chan.combined_pct = 100;
     chan.stash_target_pct = 10;
     sb.flag_check_enable = 1;
+    look.ready_wait_limit = 8;
     run_paths(44, 40000);
     warm = 8;
     count = sb.wb_end_cycle.size() - warm;
@@ -567,8 +615,24 @@ module helene_stm_tb;
     final_sweep();
   endtask
 
-  // BIST: traffic stops, every macro passes, the stash is empty after
-  task automatic run_bist(output int bist_cycles);
+  // FAULTS IN THE MACRO MODELS: one read bit stuck in every data macro and in every index macro
+  function automatic void clear_faults();
+    fakeram7_64x256_faults::stuck_mask = '0;
+    fakeram7_64x256_faults::stuck_value = '0;
+    fakeram7_64x28_faults::stuck_mask = '0;
+    fakeram7_64x28_faults::stuck_value = '0;
+  endfunction
+
+  function automatic void set_faults(int data_bit, int index_bit);
+    clear_faults();
+    fakeram7_64x256_faults::stuck_mask[data_bit] = 1'b1;
+    fakeram7_64x256_faults::stuck_value[data_bit] = 1'($urandom_range(1));
+    fakeram7_64x28_faults::stuck_mask[index_bit] = 1'b1;
+    fakeram7_64x28_faults::stuck_value[index_bit] = 1'($urandom_range(1));
+  endfunction
+
+  // BIST: traffic stops, the macros fail as expected, the stash is empty after
+  task automatic run_bist(logic [15:0] expected, output int bist_cycles);
     logic [31:0] status;
     longint start;
     @(posedge clk);
@@ -582,19 +646,20 @@ module helene_stm_tb;
     sb.quiet = 0;
     `WAIT_UNTIL(mbist_done === 1'b1, 5000, "mbist_done")
     bist_cycles = int'(cycle - start);
-    if (mbist_fail !== 1'b0)
-      sb.fail("mbist_fail with the fault-free macro models");
+    if (mbist_fail !== (|expected))
+      sb.fail($sformatf("mbist_fail %0d, expected %0d", mbist_fail, |expected));
     for (int i = 0; i < 50; i++) begin
       ahb.read(STATUS, status);
       if (status[18])
         break;
     end
-    if (!status[18] || status[19])
+    if (!status[18] || status[19] !== (|expected))
       sb.fail($sformatf("STATUS after BIST reads %h", status));
-    ahb.check(BIST, 32'hFFFF, 32'h0, "BIST");
+    ahb.check(BIST, 32'hFFFF, expected, "BIST");
     cycles(20);
     if (mbist_done !== 1'b1)
       sb.fail("mbist_done fell while mbist_en is high");
+    clear_faults();
     #(0.3 * period_ns);
     mbist_en = 0;
     ready_low = 0;
@@ -614,7 +679,7 @@ module helene_stm_tb;
     tree.stashed_list(old_blocks);
     if (old_blocks.size() == 0)
       sb.fail("bench: nothing in the stash before BIST");
-    run_bist(bist_cycles);
+    run_bist(16'h0000, bist_cycles);
     $display("FIGURE mbist_cycles %0d", bist_cycles);
 
     // BIST cut short: no result, the register keeps the last one, the stash is empty
@@ -638,6 +703,58 @@ module helene_stm_tb;
     if (mbist_done !== 1'b0)
       sb.fail("mbist_done high after an aborted run");
 
+    // A stuck bit in one byte of the data word and in one of the four groups of the index word,
+    // group by group: every macro must fail in every run.
+    for (int group = 0; group < 32; group++) begin
+      cycles(100);
+      set_faults(8 * group + $urandom_range(7), 7 * (group % 4) + $urandom_range(6));
+      run_bist(16'hFFFF, bist_cycles);
+    end
+
+    // an aborted run keeps the failing result, and both resets clear it
+    cycles(100);
+    @(posedge clk);
+    #(0.41 * period_ns);
+    mbist_en = 1;
+    abandon_traffic();
+    #(4.0 * period_ns);
+    ready_low = 1;
+    valid_low = 1;
+    sb.quiet = 0;
+    cycles(300);
+    #(0.3 * period_ns);
+    mbist_en = 0;
+    ready_low = 0;
+    valid_low = 0;
+    cycles(10);
+    ahb.check(BIST, 32'hFFFF, 32'hFFFF, "BIST after an aborted run that followed a failing one");
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 0;
+    abandon_traffic();
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 0;
+    #(4.0 * period_ns);
+    ready_low = 1;
+    valid_low = 1;
+    sb.quiet = 0;
+    repeat (10) @(posedge hclk);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+    ready_low = 0;
+    valid_low = 0;
+    @(posedge hclk);
+    #(0.2);
+    hresetn = 1;
+    reg_ctrl = 32'h3;
+    reg_threshold = clamp;
+    sb.threshold = clamp;
+    sb.overflow_en = 1;
+    read_registers(1);
+    run_bist(16'h0000, bist_cycles);
+
     foreach (old_blocks[i])
       look.push(old_blocks[i], 0, '0, 0);
     drain(4000);
@@ -655,7 +772,7 @@ module helene_stm_tb;
     chan.engine_limit = chan.engine_created + 6;
     chan.engine_on = 1;
     cycles($urandom_range(300, 700));
-    run_bist(bist_cycles);
+    run_bist(16'h0000, bist_cycles);
     $display("BIST in traffic took %0d cycles", bist_cycles);
     run_paths(5, 8000);
     final_sweep();
@@ -857,6 +974,66 @@ module helene_stm_tb;
     chan.probes = 2;
     run_paths(4, 8000);
     final_sweep();
+    chan.probes = 0;
+    test_deep_slots();
+    final_sweep();
+  endtask
+
+  // The stash runs near full, so that the highest slots of every bank are used. Stuck blocks use the
+  // lower 32 index sets and the deep blocks the upper 32, in pairs per bank (see add_paired_blocks).
+  task automatic test_deep_slots();
+    logic [23:0] leaf_s;
+    logic [23:0] leaf_a;
+    logic [23:0] leaf_b;
+    logic [23:0] leaf_c;
+    int a;
+    int b;
+    int c;
+    int made;
+    int present;
+    leaf_s = 24'h2D5A3C;
+    look.ready_wait_limit = 8;
+
+    // held blocks in the high slots: path b shares levels 0 to 3 with path a, and its blocks of
+    // levels 24 to 4 arrive before a's evict lookup
+    for (int round = 0; round < 2; round++) begin
+      leaf_a = 24'h5C3A5E ^ 24'(round << 21);
+      leaf_b = leaf_a ^ 24'h100000;
+      raise_persistent(8 * sb.slots - 116, leaf_s);
+
+      // own blocks of path a, so that 102 slots are free when path b starts
+      present = 0;
+      for (int level = 0; level <= 24; level++)
+        present += tree.count_in(tree.key(level, leaf_a));
+      for (int i = 0; i < 8 * sb.slots - 102 - sb.persistent - present; i++)
+        void'(tree.create(chan.fresh_address(), leaf_a, 24 - i / 4, leaf_a));
+      a = directed_path(leaf_a);
+      `WAIT_UNTIL(chan.paths[a].state == chan.OPEN, 4000, "path before the held blocks")
+      made = add_paired_blocks(leaf_b, 4, 8 * round);
+      b = chan.new_path(chan.DIRECTED, leaf_b, '0);
+      `WAIT_UNTIL(chan.paths[b].sent >= 2 * made, 4000, "held blocks in the high slots")
+      cycles(20);
+      lookup_stash();
+      evict_now();
+      `WAIT_UNTIL(chan.paths[a].state == chan.DONE, 4000, "write-back beside held blocks")
+      evict_now();
+      `WAIT_UNTIL(chan.paths[b].state == chan.DONE, 4000, "write-back of the held blocks")
+      if (made != 84)
+        sb.fail($sformatf("bench: %0d held blocks made", made));
+    end
+
+    // every slot of every bank: persistent occupancy at the admission limit, then a path of 100 blocks
+    leaf_c = 24'h75C1A7;
+    raise_persistent(8 * sb.slots - 100, leaf_s);
+    made = add_paired_blocks(leaf_c, 1, 4);
+    c = directed_path(leaf_c);
+    `WAIT_UNTIL(chan.paths[c].state == chan.OPEN, 4000, "path that fills the stash")
+    if (tree.stash_count() != 8 * sb.slots)
+      sb.fail($sformatf("bench: stash holds %0d blocks, not all slots", tree.stash_count()));
+    lookup_stash();
+    evict_now();
+    `WAIT_UNTIL(chan.paths[c].state == chan.DONE, 4000, "write-back of a full stash")
+    look.ready_wait_limit = 0;
   endtask
 
   // Blocks with leaves in the upper half are stuck in the stash while demand paths stay in the lower half,
@@ -926,6 +1103,7 @@ module helene_stm_tb;
     look.rsp_stall_pct = 40;
     look.request_gap_pct = 20;
     sb.flag_check_enable = 1;
+    look.ready_wait_limit = 8;
     fork
       run_paths(36, 40000);
       begin
@@ -1155,6 +1333,38 @@ module helene_stm_tb;
       expect_error(1, "FILL_LENGTH (short path behind a waiting path)");
       tree.lost_on_overwrite = lost;
     end
+
+    // one candidate at every depth of the next path, brought in by a path that shares only the root,
+    // so that each bucket has exactly one block to take while the banks' clocks gate between levels
+    look.ready_wait_limit = 8;
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] leaf_p;
+      logic [23:0] leaf_q;
+      leaf_p = $urandom;
+      leaf_q = leaf_p ^ 24'h800000;
+      for (int depth = 1; depth <= 24; depth++) begin
+        logic [23:0] keep;
+        keep = ~(24'hFFFFFF >> depth);
+        leaf = (leaf_p & keep) | (24'($urandom) & ~keep);
+        if (depth < 24)
+          leaf[23 - depth] = ~leaf_p[23 - depth];
+        void'(tree.create(chan.fresh_address(), leaf, depth, leaf_q));
+      end
+      directed_access(leaf_q, 3000);
+      directed_access(leaf_p, 3000);
+    end
+
+    // Over stuck blocks in the low slots, paths of 24 blocks on their own leaf: a bank whose block
+    // was granted at one level offers its next blocks at the level after, as the first bank of the
+    // rotating merge order when the rounds line up.
+    void'(add_stuck_blocks(24'h4B4B4B, 40));
+    directed_access(24'h4B4B4B, 3000);
+    for (int round = 0; round < 8; round++) begin
+      leaf = 24'h3000F0 ^ 24'(round << 17);
+      void'(add_path_blocks(leaf, 4, 19));
+      directed_access(leaf, 3000);
+    end
+    look.ready_wait_limit = 0;
 
     final_sweep();
   endtask

@@ -45,6 +45,9 @@ module tb_lookup (
   int hits;
   bit rsp_hold;
   logic [257:0] rsp_hold_value;
+  int ready_wait_limit;                // cycles a plain lookup may wait once none is outstanding, 0: unchecked
+  int ready_waited;
+  bit ready_armed;                     // a lookup was taken since the check was enabled
 
   initial begin
     presenting = 0;
@@ -63,6 +66,9 @@ module tb_lookup (
     hits = 0;
     rsp_hold = 0;
     rsp_hold_value = '0;
+    ready_wait_limit = 0;
+    ready_waited = 0;
+    ready_armed = 0;
     lookup_req_valid = 0;
     lookup_req_addr = '0;
     lookup_req_remap = 0;
@@ -116,6 +122,9 @@ module tb_lookup (
     active = 0;
     lookup_req_valid = 0;
     rsp_hold = 0;
+    ready_wait_limit = 0;
+    ready_waited = 0;
+    ready_armed = 0;
   endfunction
 
   // DRIVE AT THE FALLING EDGE
@@ -182,11 +191,22 @@ module tb_lookup (
     if (active && lookup_req_ready)
       helene_stm_tb.sb.fail("lookup_req_ready high while a lookup is outstanding");
 
+    // Only evict and remap lookups have reasons of their own to wait, so a plain lookup must be
+    // taken soon after the previous answer, also while a select loop runs.
+    if (ready_wait_limit > 0 && ready_armed && presenting && !active && !current.remap && !current.evict && !lookup_req_ready) begin
+      ready_waited++;
+      if (ready_waited == ready_wait_limit)
+        helene_stm_tb.sb.fail($sformatf("plain lookup of %h not accepted within %0d cycles", current.addr, ready_wait_limit));
+    end else begin
+      ready_waited = 0;
+    end
+
     if (lookup_req_valid && lookup_req_ready) begin
       if (active)
         helene_stm_tb.sb.fail("lookup request accepted while another is outstanding");
       presenting = 0;
       active = 1;
+      ready_armed = ready_wait_limit > 0;
       outstanding = current;
       expected = helene_stm_tb.sb.expect_lookup(current.addr, cycle);
       request_cycle = cycle;

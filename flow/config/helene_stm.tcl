@@ -2,23 +2,22 @@ set top helene_stm
 
 # CONSTRAINTS AND VIEWS
 set flow_sdc constraints/helene_stm_func.sdc
-set blocks_hardened {stash_bank}
+set block_views {stash_bank build/stash_bank/abstract} ;# the placed bank's views until its final ones exist
 set top_routing_layer M7
 
 # FLOORPLAN
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
-set macro_grid 2.16                 ;# rows and M4 tracks coincide every 2.16 um
+set bank_grid 8.64                  ;# rows and the M4 and M6 tracks coincide every 8.64 um
 set column_grid 1.728               ;# sites, M5 and M7 tracks coincide every 1.728 um
 set core_margin 2.16
 set spine_width 35.0                ;# from the trunks; see the floorplan notes
-set channel 4.32                    ;# between the banks of one column
-set south_band 17.28                ;# fill and write-back port registers
+set channel 4.32                    ;# least gap between the banks of one column
+set south_band 15.12                ;# fill and write-back port registers
 set north_band 12.96                ;# lookup and AHB port registers
 set pin_window 120.0                ;# width of each pin row, centred on the spine
 set bank_halo_x 1.08
-set bank_halo_y 2.16                ;# half the channel, so that no row is left in a channel
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layers {M5 M7}
@@ -53,7 +52,9 @@ set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3} ;# the kit's M8 and M9 have no
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set strict_endpoints 0               ;# the banks' scan outputs have no arcs until the chains are stitched
+set held_ports {scan_en 0 mbist_en 0}   ;# case analysis of the functional mode
 set place_density 0.55
-set repair_setup 0
+set repair_setup 1
 set setup_margin 0
 set repair_sequence {unbuffer,sizeup,swap,buffer,vt_swap}

@@ -2,9 +2,9 @@ set top stash_bank
 
 # CONSTRAINTS AND VIEWS
 set flow_sdc constraints/stash_bank_func.sdc
-set blocks_hardened {}
+set block_views {}
 set top_routing_layer M6
-set view_stage place
+set view_folder build/stash_bank/abstract  ;# views of the placed bank, for the top's early stages
 
 # FLOORPLAN
 set utilization 0.52
@@ -43,6 +43,8 @@ set supply_layer_resistance {}
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set strict_endpoints 1
+set held_ports {scan_en 0}              ;# case analysis of the functional mode
 set place_density 0.62
 set repair_setup 0
 set setup_margin 0

@@ -1,4 +1,9 @@
 // Behavioural model of the 64x28 single-port SRAM macro.
+package fakeram7_64x28_faults;
+  logic [27:0] stuck_mask = '0;      // read bits held at stuck_value, set by the testbench
+  logic [27:0] stuck_value = '0;
+endpackage
+
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
   input  logic [5:0]  addr_in,
@@ -15,7 +20,7 @@ module fakeram7_64x28 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end else begin
-        rd_out <= memory[addr_in];
+        rd_out <= (memory[addr_in] & ~fakeram7_64x28_faults::stuck_mask) | (fakeram7_64x28_faults::stuck_value & fakeram7_64x28_faults::stuck_mask);
       end
     end
   end

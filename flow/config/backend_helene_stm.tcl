@@ -1,0 +1,41 @@
+source flow/config/backend_common.tcl
+
+# SCAN
+# Chains 0 to 31 run through the banks and are wired in the RTL; the spine's own flops take 32 to 39.
+set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
+set scan_exclude {*sync_stage*}
+set scan_max_length 1100
+set scan_strip_height 5.4
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# A trunk from the clk pin at the south end up the spine, split into equal branches to the four pairs.
+# Each pair's tap drives its two banks' clock pins and, behind a delay chain, the tree of the spine's
+# registers at that height, so that they are clocked with the banks' registers.
+set trunk_clock clk
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_repeater_distance 60.0         ;# um between trunk buffers
+set tap_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set bank_master stash_bank
+set pairs {{u_bank0 u_bank1} {u_bank2 u_bank3} {u_bank4 u_bank5} {u_bank6 u_bank7}}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_cluster_size 16
+set tree_cluster_diameter 20
+set tree_macro_masters {}
+set macro_clock_pin clk
+set insertion_budget_ps 230             ;# clk pin to the banks' clock pins
+set skew_budget_ps 100
+set report_clocks {clk hclk}
+
+# TIMING REPAIR
+set setup_margin_ps 10
+set hold_margin_ps 12
+set repair_max_utilization 75
+set electrical_margin_pct 10             ;# slew and capacitance, so that routing keeps them inside the limits
+
+# ROUTING
+set layer_adjustment {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_gate_overflow 0
+set route_gate_setup_ps -50

@@ -1,0 +1,167 @@
+# TRUNK
+# Buffers every trunk_repeater_distance along the spine's centre line, from the clk pin to the middle
+# of the four pairs, then two equal branches to the middle of each half, and two more to each pair.
+proc repeat {input name from to last_master} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($::trunk_repeater_distance * [dbu]))))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set master [expr {$step == $steps ? $last_master : $::trunk_buffer}]
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set net [new_buffer $master ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+set clock_net [[$block findBTerm $trunk_clock] getNet]
+set taps {}
+set spine_x {}
+foreach pair $pairs {
+  lassign $pair west east
+  set west [$block findInst $west]
+  set east [$block findInst $east]
+  lappend spine_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  lappend taps [lindex [pin_center [$west findITerm $macro_clock_pin]] 1]
+}
+set x [expr {[tcl::mathop::+ {*}$spine_x] / [llength $spine_x]}]
+lassign $taps y0 y1 y2 y3
+set south [expr {($y0 + $y1) / 2}]
+set north [expr {($y2 + $y3) / 2}]
+set middle [expr {($south + $north) / 2}]
+lassign [pin_center [lindex [$clock_net getBTerms] 0]] port_x port_y
+set core [$block getCoreArea]
+set start [list $port_x [expr {max($port_y, [$core yMin])}]]
+
+set root [new_buffer $trunk_buffer clk_trunk_0 {*}$start $clock_net]
+set centre [repeat $root clk_trunk [list $x $middle] $trunk_buffer]
+set halves [list [repeat $centre clk_branch_south [list $x $south] $trunk_buffer] \
+  [repeat $centre clk_branch_north [list $x $north] $trunk_buffer]]
+set tap_nets {}
+foreach index {0 1 2 3} y $taps {
+  set half [lindex $halves [expr {$index / 2}]]
+  lappend tap_nets [repeat $half clk_tap_$index [list $x $y] $tap_buffer]
+}
+
+# SINKS ON THE TAPS
+# The banks' clock pins hang on their pair's tap. The spine's registers go to the tap nearest in height,
+# each pair's behind a root buffer whose tree the tree builder makes.
+set register_roots {}
+foreach index {0 1 2 3} pair $pairs tap $tap_nets y $taps {
+  foreach bank $pair {
+    set iterm [[$block findInst $bank] findITerm $macro_clock_pin]
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  lappend register_roots [new_buffer $tree_root_buffer clk_registers_$index $x $y $tap]
+}
+set register_pair {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_trunk_* [$inst getName]]} continue
+  set y [lindex [pin_center $iterm] 1]
+  set nearest 0
+  foreach index {1 2 3} tap_y [lrange $taps 1 end] {
+    if {abs($y - $tap_y) < abs($y - [lindex $taps $nearest])} { set nearest $index }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $register_roots $nearest]
+  dict set register_pair [$inst getName] $nearest
+}
+
+set tree_nets {}
+foreach net $register_roots { lappend tree_nets [$net getName] }
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name ne $trunk_clock} { lappend tree_nets [[[$block findBTerm $name] getNet] getName] }
+}
+clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
+
+# BALANCE
+# The banks' registers are clocked the view's insertion delay after the bank pin. A chain of delay
+# buffers between each tap and its register tree brings the spine's registers to the same mean at SS.
+set view [open build/$bank_master/${bank_master}_SS.lib]
+set text [read $view]
+close $view
+set inside {}
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"}]
+  if {![regexp $pattern $text -> value]} {
+    error "the bank's SS view has no $kind clock tree path"
+  }
+  lappend inside $value
+}
+set inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2.0}]
+puts "bank insertion delay from its SS view: $inside ps"
+
+# Mean latency at SS of each pair's bank clock pins and of the spine's registers on its tap, in ps.
+proc pair_latencies {register_pair pairs} {
+  estimate_parasitics -placement
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] $::trunk_clock] {
+    set inst [sta::get_full_name [$pin instance]]
+    if {[dict exists $register_pair $inst]} {
+      dict lappend registers [dict get $register_pair $inst] [sta::time_sta_ui [dict get $corners SS]]
+    }
+  }
+  set result {}
+  foreach index {0 1 2 3} pair $pairs {
+    set banks {}
+    foreach bank $pair {
+      set vertex [lindex [[sta::get_pin_error pin $bank/$::macro_clock_pin] vertices] 0]
+      lappend banks [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::trunk_clock SS]]
+    }
+    set register [dict get $registers $index]
+    lappend result [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}] [expr {[tcl::mathop::+ {*}$register] / [llength $register]}]
+  }
+  return $result
+}
+
+# The first round assumes 25 ps a buffer, more than one gives, so that it stops short. Later rounds
+# take the buffer's delay from the change that the round before made.
+set_propagated_clock [all_clocks]
+set previous {}
+for {set round 0} {$round < 3} {incr round} {
+  set latencies [pair_latencies $register_pair $pairs]
+  set added 0
+  foreach index {0 1 2 3} {bank register} $latencies root $register_roots {
+    set missing [expr {$bank + $inside - $register}]
+    set step_delay 25.0
+    if {[dict exists $previous $index]} {
+      lassign [dict get $previous $index] last_register last_count
+      if {$last_count > 0} { set step_delay [expr {max(1.0, ($register - $last_register) / $last_count)}] }
+    }
+    set count [expr {$round == 0 ? int(floor($missing / $step_delay)) : int(round($missing / $step_delay))}]
+    set count [expr {max(0, $count)}]
+    puts [format "pair %d: bank pin %.1f ps, registers %.1f ps, missing %.1f ps, adding %d delay buffers" \
+      $index $bank $register $missing $count]
+    dict set previous $index [list $register $count]
+    set driver [[$root getFirstOutput] getInst]
+    for {set step 0} {$step < $count} {incr step} {
+      set input [[$driver findITerm A] getNet]
+      lassign [$driver getLocation] dx dy
+      set net [new_buffer $delay_buffer clk_delay_${index}_${round}_$step $dx $dy $input]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $net
+      incr added
+    }
+  }
+  if {$added == 0} break
+}
+
+# At the top the budget ends at the banks' clock pins, and the banks' registers follow the view's insertion
+# delay later, so the skew takes the bank pins plus that delay against the spine's registers.
+proc trunk_figures {figures} {
+  global register_pair pairs inside
+  set pins {}
+  foreach {bank register} [pair_latencies $register_pair $pairs] {
+    lappend pins $bank
+    puts [format "bank pins %.1f ps, their registers %.1f ps, spine registers %.1f ps" $bank [expr {$bank + $inside}] $register]
+  }
+  set latency [tcl::mathfunc::max {*}$pins]
+  set low [expr {min([dict get $figures clk_SS_register_latency_min_ps], [tcl::mathfunc::min {*}$pins] + $inside)}]
+  set high [expr {max([dict get $figures clk_SS_register_latency_max_ps], $latency + $inside)}]
+  set skew [expr {$high - $low}]
+  return [list $latency $skew]
+}

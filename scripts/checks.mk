@@ -1,0 +1,34 @@
+# OWN CHECKS
+# The targets that the sign-off command does not measure. None builds the flow: each reads what the flow and
+# sign-off left in the build and fails where an input is missing. CHECK_JOBS bounds the parallel sessions.
+CHECK_JOBS ?= 2
+CHECK_STAGE ?= final
+CHECKS := four-state slvt-share clock-tree flat-timing ir-sum idle-power scan-shift
+
+.PHONY: own-checks $(addprefix check-,$(CHECKS))
+
+own-checks: $(addprefix check-,$(CHECKS))
+
+check-four-state:
+	python3 scripts/four_state.py --out $(BUILD)/checks/four_state
+
+check-slvt-share:
+	$(OPENROAD) -python -no_splash -exit scripts/slvt_share.py $(BUILD)/stash_bank/$(CHECK_STAGE).odb \
+	  $(BUILD)/helene_stm/$(CHECK_STAGE).odb
+
+check-clock-tree:
+	python3 scripts/flat_sta.py clock_tree --jobs $(CHECK_JOBS) --out $(BUILD)/checks/clock_tree
+
+check-flat-timing:
+	python3 scripts/flat_sta.py flat_timing --jobs $(CHECK_JOBS) --out $(BUILD)/checks/flat_timing
+
+check-ir-sum:
+	python3 scripts/ir_sum.py
+
+check-idle-power:
+	python3 scripts/idle_power.py
+
+check-scan-shift:
+	python3 scripts/scan_shift.py stash_bank --db $(BUILD)/stash_bank/$(CHECK_STAGE).odb --out $(BUILD)/checks/scan
+	python3 scripts/scan_shift.py helene_stm --db $(BUILD)/helene_stm/$(CHECK_STAGE).odb \
+	  --bank-db $(BUILD)/stash_bank/$(CHECK_STAGE).odb --out $(BUILD)/checks/scan
