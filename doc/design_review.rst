@@ -4,21 +4,36 @@ Helene-STM design review
 The plan was reviewed against the requirements before any design work. Every
 finding was shown with a concrete failing case, and the plan was fixed as the
 table states. Findings R16 to R19 came from a second pass over the ordering,
-threshold and port-timing rules. The last column says what has been run. At
-this revision only the reference model's tests have been run. The bench runs,
-the protocol models and the flow checks are written or planned and have not
-been run for this table.
+threshold and port-timing rules, and R20 from the first trial route of the
+placed top. The last column says what has been run at this revision and what
+it gave. These runs count:
+
+* the top's bench (``signoff run --only design,bench`` on ``helene_stm``),
+  whose eleven runs all pass
+* ``make model``, in which every correct configuration of the protocol models
+  passes and every broken one fails on the expected property
+* the 23 tests of the reference model, which pass
+* the four-state simulation, which passes
+* bank sign-off run 2, the full sign-off run on the routed bank, which fails on
+  IR drop, on the control mutants (12 of 20 with the earlier bench, bar 14) and
+  on the record check, and passes every other check that it judges
+
+The mutant check on the top's draw catches 28 of 30 mutants (bar 26) and 17 of
+20 in the control logic (bar 14), and the run record "Mutant check" gives the
+reasoning for each survivor. The top is placed only. Its clock tree, routing and
+sign-off have not been run yet, and neither have the checks across both levels
+(flat timing, skew and insertion through the hierarchy, the IR sum).
 
 The bench runs named below are ``workload`` (sustained traffic through a
 shared channel model whose tree model samples each bucket at read issue, with
 prefetch), ``lookup``, ``bist`` and ``bist_traffic``, ``resets`` and
 ``fabric_reset``, the stress runs ``conflict`` (many addresses in few index
 sets), ``overflow`` (near-full stash) and ``stalls`` (random stalls on every
-port), and ``directed`` (the counterexamples and error cases). The project
-checks are the
-floorplan check, the skew and insertion script, the IR sum of the two levels,
-the four-state simulation, sign-off timing and the two protocol models (message
-level and select pipeline).
+port, run with two seeds), and ``directed`` (the counterexamples and error
+cases). The project checks are the floorplan check, the skew and insertion
+script, the IR sum of the two levels, the four-state simulation, sign-off
+timing and the protocol models (message level, admission and select
+pipeline).
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +55,9 @@ level and select pipeline).
      - Message-level protocol model with and without the rule, its
        counterexample in ``directed``, ``workload`` with long shared prefixes,
        reference model tests.
-     - Model tests pass. Bench and protocol model runs planned.
+     - Passes in the top's bench (``workload``, ``directed``), the message
+       model and the reference model tests. Without the rule the message
+       model fails on ownership.
    * - R2
      - The index cannot tell a live way from a stale one. Trusting valid bits
        fills every set after about 128 inserts, the fill stalls before its last
@@ -52,7 +69,8 @@ level and select pipeline).
        and lookups also compare all unindexed slots, so no block is refused.
      - ``conflict`` (many addresses of few sets), ``workload`` (fills and
        empties the stash and checks every lookup), reference model test.
-     - Model test passes. Bench run planned.
+     - Passes in the top's bench (``conflict``, ``workload``) and the
+       reference model test.
    * - R3
      - 400 beats per access over one channel is the channel's limit. Without
        overlap the stash adds about 17 cycles (417). At 20 slots admission
@@ -62,7 +80,8 @@ level and select pipeline).
        hidden by the next fill. Slots sized by
        ``8 * SLOTS >= 100 + P + R``, planned 32.
      - ``workload`` (``cycles_per_access`` at most 400, ``wb_bubbles`` 0).
-     - Planned.
+     - Passes in the top's bench with ``SLOTS`` = 32, ``cycles_per_access``
+       400 and ``wb_bubbles`` 0.
    * - R4
      - ``wb_ready`` falls for two cycles and moves a write-back read onto the
        cycle of a fill write in the same bank. A beat is lost or a dummy goes
@@ -72,7 +91,7 @@ level and select pipeline).
        bucket order against credits of the south buffer.
      - ``stalls`` (random ``wb_ready`` and ``fill_valid`` stalls with
        overlapping paths, data checked on every beat).
-     - Planned.
+     - Passes in the top's bench (``stalls`` and ``stalls +seed=2``).
    * - R5
      - With the bank's root gate closed during reset, the bank sees no edge,
        keeps stale valid slots and writes them back later as duplicates.
@@ -83,7 +102,8 @@ level and select pipeline).
      - ``resets`` (random start state, each reset alone in mid-traffic and at
        its minimum length, an access in the first cycle after reset),
        ``lookup`` (sleeping banks), four-state simulation.
-     - Planned.
+     - Passes in the top's bench (``resets``, ``lookup``) and in the
+       four-state simulation.
    * - R6
      - A flag on total occupancy stays high through every access, and a
        threshold above the bound allows a persistent state in which no path is
@@ -94,7 +114,9 @@ level and select pipeline).
        admissible path sets error OCCUPANCY.
      - ``overflow`` (near full with background evictions), reference model
        tests.
-     - Model tests pass. Bench run planned.
+     - Passes in the top's bench (``overflow``), the admission model and the
+       reference model tests. The admission model deadlocks with the
+       threshold one above the clamp.
    * - R7
      - After a reset of one domain the core and fabric copies of the
        configuration disagree, and a short fabric reset lets a stale
@@ -106,7 +128,7 @@ level and select pipeline).
      - ``fabric_reset`` and ``resets`` (each reset in every cycle of a
        register transfer, then a read-back of every register and a check of
        the traffic).
-     - Planned.
+     - Passes in the top's bench (``fabric_reset``, ``resets``).
    * - R8
      - One source point per bump at 50 um gives about 2.45% in the top and
        1.0% in the bank, 3.45% in all.
@@ -114,7 +136,10 @@ level and select pipeline).
      - Source points on every M9 strap under pads of at least 16 um, at most
        50 um apart per rail. Split 0.75% bank and 2.25% top.
      - IR check at both levels in sign-off, IR sum of the two levels per rail.
-     - Planned.
+     - Fails in the bank. Bank sign-off run 2 gives 0.779% on VDD, at the
+       index SRAM, against the bank's 0.75%. A third run with denser M5
+       straps over the SRAMs and M6 straps at 4.32 um is pending. The top's
+       IR check and the IR sum are not run yet.
    * - R9
      - The 35 um spine exceeds the 12 um channel limit if it counts as a
        channel.
@@ -124,7 +149,8 @@ level and select pipeline).
        and the limit binds the channels between rows.
      - Floorplan check (every gap between partitions, spine width with its
        derivation).
-     - Planned.
+     - The placed top has a 34.8 um spine and channels of 6.48 um. The
+       floorplan check has not been run on the top yet.
    * - R10
      - The SRAM model starts unknown, so a miss to an unwritten set makes
        ``lookup_rsp_hit`` unknown.
@@ -132,7 +158,9 @@ level and select pipeline).
      - Each bank writes all 64 index rows after reset and BIST before it
        reports ready.
      - Four-state simulation, reference model test.
-     - Model test passes. Simulation planned.
+     - Passes in the four-state simulation (no control output unknown for
+       600 cycles after reset, a miss answers ``lookup_rsp_hit`` 0) and the
+       reference model test.
    * - R11
      - BIST starts during a write-back and rewrites data rows of valid slots,
        which later go out as real blocks with pattern data.
@@ -141,7 +169,8 @@ level and select pipeline).
        forced on and the stash is cleared before ready returns.
      - ``bist_traffic`` (BIST entered in mid-traffic, then an empty stash and
        resumed traffic), ``bist``, reference model test.
-     - Model test passes. Bench run planned.
+     - Passes in the top's bench (``bist_traffic``, ``bist``) and the
+       reference model test.
    * - R12
      - An SRAM clock lead of 30 to 50 ps at SS counts inside the 100 ps skew,
        and there are 300 SRAM inputs per bank.
@@ -150,7 +179,9 @@ level and select pipeline).
        give the rest of the hold margin.
      - Skew and insertion script through the hierarchy, hold at FF and SS in
        sign-off.
-     - Planned.
+     - Bank sign-off run 2 passes hold (+8.9 ps at FF, +45.3 ps at SS) with
+       a clock skew of 25 ps. The skew and insertion script through the
+       hierarchy is not run yet, since the top has no clock tree.
    * - R13
      - A two-cycle wake-up lead puts the first answer at 8 or 9 cycles instead
        of 7.
@@ -158,7 +189,8 @@ level and select pipeline).
      - The spine sets ``clk_en`` in the cycle it registers the request, so the
        bank takes it on its first gated edge.
      - ``lookup`` (``lookup_cycles``, worst uncontended case, idle included).
-     - Planned.
+     - Passes in the top's bench, ``lookup_cycles`` 7 (worst case, which
+       includes lookups after 300 idle cycles with gating allowed).
    * - R14
      - A register in front of the root gate sits about 270 ps earlier than the
        other port registers and fails the port-register skew check.
@@ -166,7 +198,9 @@ level and select pipeline).
      - ``clk_en`` goes straight to the gate enable and is timed as a
        clock-gating check with a partition input budget.
      - Sign-off timing of the bank in both orientations.
-     - Planned.
+     - Bank sign-off run 2 passes setup (+1.3 ps at SS) and hold in
+       ``func``, ``bist`` and ``shift``, with a port register skew of 9 ps.
+       The MY instance is timed only in flat timing, which is not run yet.
    * - R15
      - A bank sized at 52% without macros reads 60% in sign-off, which counts
        them.
@@ -174,7 +208,9 @@ level and select pipeline).
      - Utilization is defined as cell area over core area less macros and
        halos, and the floorplan check computes it so.
      - Floorplan check on the placed bank.
-     - Planned.
+     - The floorplan check on the placed bank reads 51.3% with the scan
+       flops counted at their size (47.0% as placed before scan). Sign-off's
+       own figure for the same bank is 60.8%.
    * - R16
      - Paths 10 and 12 share levels 0 to 5 and path 11 shares only the root.
        A rule against the previous path only lets the prefetch of level 5 for
@@ -186,7 +222,10 @@ level and select pipeline).
      - ``workload`` (its tree model samples buckets at read issue, with
        prefetch), this case in ``directed``, the message-level protocol model,
        reference model tests.
-     - Model tests pass. Bench and protocol model runs planned.
+     - Passes in the top's bench (``workload``, ``directed``), the message
+       model and the reference model tests. With the rule against the
+       previous path only and three paths in flight, the message model fails
+       on ownership.
    * - R17
      - Several remap hits in one access, or a demand path admitted after the
        flag rose, let the persistent occupancy pass the threshold by more than
@@ -197,7 +236,8 @@ level and select pipeline).
        ``8 * SLOTS - 102`` leaves the growth of two demand accesses.
      - ``overflow``, the REMAP case in ``directed``, reference model tests
        (threshold 2 reaches exactly 4).
-     - Model tests pass. Bench run planned.
+     - Passes in the top's bench (``overflow``, ``directed``), the
+       admission model and the reference model tests.
    * - R18
      - Port budgets counted from the clock pin instead of the registers' mean
        arrival differ by the insertion delay, so the chip's timing of the
@@ -207,7 +247,9 @@ level and select pipeline).
        The integration notes state the expected insertion (about 560 ps, at
        most 595 ps) that the chip must match at each corner.
      - Sign-off timing (port budgets against the mean arrival).
-     - Planned.
+     - Bank sign-off run 2 passes with the port budgets counted from the
+       mean arrival (202 ps at SS). The insertion through the hierarchy is
+       not measured yet, since the top has no clock tree.
    * - R19
      - A fill that brings the root first cannot start before the previous
        write-back has written its root, so the two paths never overlap and an
@@ -215,4 +257,17 @@ level and select pipeline).
      - serious
      - Fill order leaf to root with the root last, stated in the interface.
      - ``workload`` (``cycles_per_access``).
-     - Planned.
+     - Passes in the top's bench, ``cycles_per_access`` 400.
+   * - R20
+     - Synthesis turned the read trunks into one 8-way AND-OR in a single
+       place, so the raw read data of every bank crossed the spine's middle
+       and doubled the wires there. The trial global route of the
+       first placement overflowed by 242,536.
+     - serious
+     - Each bank row joins its pair into the northward lookup chain and the
+       southward write-back chain in ``stm_read_join``, which is kept whole in
+       synthesis so that the chains are not rebalanced into one tree.
+     - Trial global route of the placed top (run record "Spine congestion at
+       the top").
+     - The trial route of the second placement has 0 overflow without layer
+       adjustment and 30,033 with 0.25. The top is not routed yet.

@@ -12,7 +12,8 @@ behaviour are specified in the interface document.
 Placement and pins
 ------------------
 
-The block is a rectangle of about 235 x 370 um (plan value), taller than wide.
+The block is a rectangle of 248.6 x 406.1 um (1.63:1) as placed, taller than
+wide. The top has not been routed yet.
 The fill and write-back ports sit on the south edge, toward the encryption and
 decryption engines. The lookup port and the AHB-Lite slave sit on the north
 edge, toward the ORAM front end and the configuration fabric. The ``clk`` pin
@@ -44,9 +45,11 @@ Clocks
      - Scan shift.
 
 The clock tree inside the block is built and balanced to its own port
-registers. The insertion delay from the ``clk`` pin to the registers is about
-560 ps and at most 595 ps at every corner, and the skew is at most 100 ps
-(measured values are set at the first clock tree). The port budgets of the
+registers. The insertion delay from the ``clk`` pin to the registers is planned
+at about 560 ps and is at most 595 ps at every corner, and the skew is at most
+100 ps. The top has no clock tree yet, so these figures have not been measured
+through the hierarchy. The bank's own tree measures 202 ps mean insertion at SS
+and 25 ps of skew (bank sign-off run 2). The port budgets of the
 interface document count from the mean clock arrival at these port registers.
 The logic on the other side of each port (the front end and the two engines)
 must therefore get its clock with a matching latency at each corner, or the
@@ -64,7 +67,8 @@ keeps the stash and only pauses traffic until the configuration has been sent
 again, which the block does by itself. No port accepts a transfer while the
 logic behind it is in reset, and a request presented early simply waits for
 ready. After a core reset the banks rewrite their indexes, so ready returns
-about 80 cycles after the reset ends (plan value).
+some cycles after the reset ends (72 in the four-state simulation, with both
+resets released together).
 
 Because a core reset or BIST loses the stash, the tree in DRAM no longer holds
 every block afterwards. The front end must restart its ORAM state (position
@@ -103,13 +107,17 @@ Software reads ID to find ``SLOTS``, may write CTRL and THRESHOLD at any time,
 and reads STATUS, ERROR and BIST. Writes reach the core a few cycles later, and
 STATUS bit ``config_synced`` shows when they have. ERROR bits are sticky and
 cleared by writing 1. Clock gating of the banks (CTRL bit 1) stays enabled in
-normal use, since it is what keeps idle power under 15% of full load.
+normal use, since it is what keeps idle power under 15% of full load (idle
+power has not been measured yet). ``ahb_hreadyout`` is low while the slave's
+synchronized reset is active, so the first transfer after ``hresetn`` rises
+can see wait states, and the bus must not expect it high during reset.
 
 Memory BIST
 -----------
 
 BIST runs March C- with two backgrounds on all 16 SRAM macros at once, at the
-core clock, in about 1,300 cycles (at most 2,000). The test controller raises
+core clock, in 1,303 cycles from the ``mbist_en`` pin in the testbench (at
+most 2,000). The test controller raises
 ``mbist_en``, waits for ``mbist_done`` and reads ``mbist_fail``, then drops
 ``mbist_en``. The per-macro result is kept in the BIST register. BIST destroys
 the stash contents, so it belongs to power-up or to a test program, not to
@@ -133,13 +141,18 @@ Static IR drop is limited to 3% per rail through the hierarchy, shared as
 point on every M9 strap under bump pads of at least 16 um, at most 50 um
 apart for each rail. The chip's bump plan must provide these pads over the
 block. The power figures assume 8 mW per 64x256 macro and 1.5 mW per 64x28
-macro (estimates from the abstract SRAM model), about 126 mW for the block at
-full load.
+macro (estimates from the abstract SRAM model), and the plan was about 126 mW
+for the block at full load. One bank measures 17.41 mW on the workload at TT
+(bank sign-off run 2, an estimate, since 12.86 mW of it is the macros'), so the
+eight banks alone come to about 139 mW. The top's power has not been measured
+yet. The bank's drop is 0.779% on VDD in that run, over its 0.75% share, and a
+run with a denser grid is pending.
 
 Hand-off views
 --------------
 
-The Makefile builds these views of the signed-off top and partition:
+The Makefile builds these views of the top and partition. Neither level is
+signed off at this revision.
 
 .. list-table::
    :header-rows: 1

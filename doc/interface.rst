@@ -202,9 +202,12 @@ The ``ahb_*`` ports form an AHB-Lite slave on ``hclk``: ``ahb_hsel``,
 ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready`` in, and
 ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp`` out. Only word accesses
 (``hsize`` 2) at word-aligned addresses of the register map are served, with no
-wait state. Any other size, or an address outside the map, gets the two-cycle
-ERROR response and has no effect. IDLE and BUSY transfers have no effect. A
-write to a read-only register is accepted and ignored.
+wait state once the slave is out of reset. While its synchronized reset is
+active ``ahb_hreadyout`` is low, so the first transfer after ``hresetn`` rises
+can see wait states (see "Requests that meet"). Any other size, or an address
+outside the map, gets the two-cycle ERROR response and has no effect. IDLE and
+BUSY transfers have no effect. A write to a read-only register is accepted and
+ignored.
 
 Test ports
 ~~~~~~~~~~
@@ -326,9 +329,10 @@ Lookup
   is running (from the answer of an evict lookup until every level of that
   write-back has been granted).
 * An uncontended lookup has its first answer beat valid at most 9 cycles after
-  the request handshake, also when the banks' clocks were gated off. The plan
-  is 7 cycles, or 8 from gated-off banks. Contention with a fill write in the
-  same bank can add cycles.
+  the request handshake, also when the banks' clocks were gated off. The
+  testbench measured at most 7 cycles (figure ``lookup_cycles``), after idle
+  gaps with gating allowed included. Contention with a fill write in the same
+  bank can add cycles.
 
 Write-back
 ----------
@@ -560,7 +564,8 @@ Memory BIST and scan
 While ``mbist_en`` is high the stash belongs to BIST, as the table above
 states. The controller runs March C- with a solid and a checkerboard
 background on all 16 macros at once. ``mbist_done`` rises within 2,000 cycles
-of ``mbist_en`` (plan about 1,300, figure ``mbist_cycles``).
+of ``mbist_en``. The testbench measured 1,303 cycles from the pin (figure
+``mbist_cycles``), 1,300 of them from the synchronized ``mbist_en``.
 
 In shift mode every clock runs at 100 MHz and ``scan_en`` is high. Each chain
 holds flops of one clock domain only and at most 1,100 flops.

@@ -12,7 +12,11 @@ eight hardened bank partitions (``stash_bank``, instances ``u_bank0`` to
 The ports, registers and the outcome of every collision that can be seen from
 outside are specified in the interface document. This document gives the
 structure, the clocks, modes and resets, and the derivation of the main sizes
-and margins.
+and margins. Where a figure has been measured, the run that gave it is named
+beside it. The top's bench is ``signoff run --only design,bench`` on
+``helene_stm``, and bank sign-off run 2 is the full sign-off run on the routed
+bank. Every figure on a path through an SRAM rests on the fakeram macros'
+typical-only timing and power model and is an estimate.
 
 Blocks and paths
 ----------------
@@ -64,11 +68,11 @@ Write-back
    centre takes the first four of the 32 offers in rotating bank order and
    returns grants. The bank that comes first rotates from level to level.
    Granted slots leave the eligible set. Their data rows are read in
-   bucket order against the credits of a write-back buffer at the south end,
-   so that reads wait for ``wb_ready`` and for fill writes without losing a
-   beat. Each bucket goes out as eight beats, granted blocks first and dummies
-   (zero data, ``real`` low) after. A slot is freed when its second row has
-   been read.
+   bucket order against the credits of a 16-beat write-back buffer (eight
+   blocks) at the south end, so that reads wait for ``wb_ready`` and for fill
+   writes without losing a beat. Each bucket goes out as eight beats, granted
+   blocks first and dummies (zero data, ``real`` low) after. A slot is freed
+   when its second row has been read.
 
 Overlap of two paths
    The first beat of a path is accepted only when at least 100 slots are free
@@ -103,10 +107,12 @@ Persistent occupancy and overflow
 Bank partition
 --------------
 
-Each bank holds ``SLOTS`` slots (planned 32, accepted 20 to 32), a 64x256 data
+Each bank holds ``SLOTS`` = 32 slots (accepted 20 to 32), a 64x256 data
 SRAM (``fakeram7_64x256``, rows ``{slot, beat}``) and a 64x28 index SRAM
 (``fakeram7_64x28``), each behind a wrapper. Every port but ``clk_en`` and the
-scan ports is registered inside the bank.
+scan ports is registered inside the bank. At 32 slots the bank synthesized to
+23,006 cells (3,922 flops), close to the estimate of 23,000, so ``SLOTS``
+stays at 32.
 
 Slot state
    Each slot has flops for valid, complete (second beat written), held,
@@ -148,6 +154,17 @@ height in one cycle each: fill northward, the lookup request southward, read
 data northward to the lookup port and southward to the write-back port (OR
 chains in which the two banks of a pair join at each row), and offers and
 grants to and from the merge. Trunk repeaters sit in the spine.
+
+Each bank row joins its pair into the two read chains in one ``stm_read_join``
+instance, which synthesis keeps whole. Left to itself, synthesis built one
+8-way AND-OR in a single place, which doubled the wires across the spine's
+middle, and the trial global route of that placement overflowed (run record
+"Spine congestion at the top").
+
+The spine synthesized to 41,790 cells (7,706 flops), about three times the
+estimate of 14,000 made before the RTL. Most of the difference is the
+write-back buffer (about 5,300 flops) and the read trunks. The planned size of
+28,000 cells allows up to 42,000 logic cells.
 
 Clocks and modes
 ----------------
@@ -244,8 +261,10 @@ must clear, with margin:
   required.
 
 The index rewrite (64 rows) and the configuration transfer come after the
-reset ends and are not part of its length. We plan about 80 core cycles from
-the end of the core reset to ``fill_ready``.
+reset ends and are not part of its length. We planned about 80 core cycles
+from the end of the core reset to ``fill_ready``. The four-state simulation,
+with both resets released together, sees ``fill_ready`` 72 cycles after the
+reset.
 
 Sizes and margins
 -----------------
@@ -266,7 +285,10 @@ is its last bucket. The deeper buckets of path N+1 could still be read from
 DRAM during the turnaround, but they would reach the stash only behind the
 root, so only part of the turnaround would be hidden and an access would take
 about 407 cycles in our estimate. This is why the fill order is leaf to root
-with the root last.
+with the root last. The ``workload`` run of the top's bench, with leaf-to-root
+fills through one shared channel, measures 400 cycles per access
+(``cycles_per_access``) and no idle cycle inside a write-back
+(``wb_bubbles`` 0).
 
 Path N+1 is admitted during the write-back of path N only while 100 slots are
 free beside the persistent blocks ``P`` and the real blocks ``R`` of path N
@@ -278,7 +300,7 @@ that wait for write-back:
 
 With half of a path's 100 places holding real blocks (``R`` about 50) and a
 persistent stash of up to 42 blocks, 24 slots per bank are needed
-(192 = 100 + 42 + 50). The plan keeps 32 slots, which leaves 156 places for
+(192 = 100 + 42 + 50). The design keeps 32 slots, which leaves 156 places for
 ``P + R``. At 20 slots only 60 places remain, and a path that does not fit
 waits for the previous write-back and costs the turnaround above.
 
@@ -315,11 +337,15 @@ the one demand path that the margin allows for. The path after it must first
 end its fill with a root that comes after the write-back's root, so at least
 eight beats later.
 
+The admission model (protocol models document) has no stuck state with the
+threshold at two below its error limit and deadlocks with it at one below,
+which is the same margin scaled down.
+
 Lookup latency
 ~~~~~~~~~~~~~~
 
 An uncontended lookup must give its first response beat within 9 cycles of the
-request handshake. We plan 7 cycles with the banks' clocks running:
+request handshake. The pipeline takes 7 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +367,11 @@ request handshake. We plan 7 cycles with the banks' clocks running:
      - North response register after the OR chain. ``lookup_rsp_valid`` is
        high.
 
-From gated-off banks the plan allows one cycle more (8) for the wake-up. A
-lookup that meets a fill write in the same bank waits for the SRAM port, so
+The plan allowed one cycle more (8) for the wake-up of gated-off banks. The
+``lookup`` run of the top's bench measured 7 cycles as its worst case
+(``lookup_cycles``), lookups after 300 idle cycles with bank clock gating
+allowed included, because the bank takes the request on its first gated edge.
+A lookup that meets a fill write in the same bank waits for the SRAM port, so
 the 9-cycle limit applies only without contention.
 
 Select loop
@@ -375,8 +404,8 @@ most eight cycles, registered ports included:
 
 The plan was 5 cycles. The bank registers the eligibility of its slots before
 the search for the first four, so its offer latency is two cycles and the loop
-takes 6, within the limit of 8. At 6 cycles the 25 levels take 150 cycles,
-ahead of the 200 beats of the write-back.
+of the RTL takes 6, within the limit of 8. At 6 cycles the 25 levels take
+150 cycles, ahead of the 200 beats of the write-back.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -386,7 +415,12 @@ up(r0)}``, 10 operations per row and background. Both macros of every bank
 have 64 rows and run in lock step, one operation per cycle, so two backgrounds
 (solid and checkerboard) take 2 x 10 x 64 = 1,280 cycles. The synchronizer on
 ``mbist_en``, the broadcast registers and the compare pipeline add about 20
-cycles, so we plan about 1,300 cycles against the limit of 2,000.
+cycles, so we planned about 1,300 cycles against the limit of 2,000. The
+``bist`` run of the top's bench measured 1,303 cycles from the pin
+(``mbist_cycles``), which is 1,300 from the synchronized ``mbist_en`` to
+``mbist_done``. The same run checks that a stuck bit in any byte of the data
+word and in any group of the index word sets ``mbist_fail``, through a fault
+hook in the SRAM models.
 
 Floorplan
 ~~~~~~~~~
@@ -406,33 +440,42 @@ Partition utilization is standard-cell area (scan flops and taps included, at
 placement) over the bank's core area less its macros and their halos, and it
 must be 52%. Sign-off's own utilization figure counts the macros and reads
 higher. A bank's area is therefore its standard-cell area divided by 0.52,
-plus its macros and halos:
+plus its macros and halos. The flow sizes the core from the synthesized cell
+area, with the growth of the scan flops, repair and the taps added:
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 25 20
+   :widths: 46 24 30
 
    * - Item
      - Plan
      - Measured
    * - Bank cells
      - 23,000
-     - set at the first synthesis
-   * - Bank standard-cell area (about 0.12 um2 per cell)
-     - 2,800 um2
-     - set at the first synthesis
+     - 23,006 at synthesis, 20,693 logic cells in the size check of bank
+       sign-off run 2
+   * - Bank standard-cell area
+     - 2,800 um2 (about 0.12 um2 per cell)
+     - 3,023 um2 at synthesis, 3,406 um2 with scan flops, repair and taps
    * - Cell area / 0.52
      - 5,400 um2
-     - set at the first synthesis
+     - 6,550 um2
    * - 64x256 macro with a 2 um halo (33.25 x 46.8 um)
      - 1,890 um2
-     -
+     - 1,929 um2 for both macros with their halos, as they lie in the core
    * - 64x28 macro with a 2 um halo (14.63 x 6.0 um)
      - 190 um2
      -
-   * - Bank
+   * - Bank core
      - 7,480 um2, about 100 x 75 um
-     - set at the first synthesis
+     - 8,461 um2, 100.44 x 84.24 um
+   * - Bank die
+     -
+     - 104.76 x 88.56 um
+
+The floorplan check measures 51.3% on the placed bank with the scan flops
+counted at their size (47.0% as placed before scan). Sign-off's own figure for
+the same bank is 60.8%.
 
 The spine's width is set by its trunks. About 1,200 vertical trunk wires cross
 its middle: fill 320, read data 640 (320 in each direction), the lookup
@@ -445,13 +488,19 @@ so the spine is about 35 um wide. M7 over a bank cannot carry trunks, because
 no horizontal layer above a bank is free to bring them back into the spine.
 The 12 um channel limit applies to the gaps between partitions that hold no
 top logic (between the rows on each side). A 12 um spine would give about 770
-tracks for 1,200 wires.
+tracks for 1,200 wires. With the read chains joined pair by pair, a trial
+global route of the placed top at a 35 um spine has no overflow without layer
+adjustment and 30,033 with the flow's adjustment of 0.25, on M3 and M5 (run
+record "Spine congestion at the top").
 
-The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um. The die
-height is four bank heights, three channels of at most 12 um and the north and
-south port bands of about 17 um each, 4 x 75 + 3 x 12 + 2 x 17 = 370 um. The
-ratio is 1.57 and the area 0.087 mm2. These are plan values, set again at the
-first synthesis from the measured cell areas.
+The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um in the
+plan. The die height is four bank heights, three channels of at most 12 um and
+the north and south port bands of about 17 um each, 4 x 75 + 3 x 12 + 2 x 17 =
+370 um. The ratio was 1.57 and the area 0.087 mm2. From the measured bank the
+die is 248.6 x 406.1 um (1.63:1, 0.101 mm2), with a spine of 34.8 um, channels
+of 6.48 um, and port bands of 15.12 um at the south and 12.96 um at the north.
+The top has been placed on this outline with a setup WNS of -1.4 ps (ideal
+clocks) and has not been routed.
 
 Routing stays on M6 in the banks and on M7 in the top. M8 and M9 carry power
 only.
@@ -470,8 +519,13 @@ register sees about the same arrival.
 The SRAM inputs (300 per bank) need 50 ps of hold at every corner. The skew
 figure counts the SRAM clock pins, so an early tap for the SRAMs must stay
 inside the 100 ps together with the registers. Delay cells on the SRAM inputs
-provide the rest of the hold margin. The measured insertion and skew are set
-at the first clock tree.
+provide the rest of the hold margin.
+
+Bank sign-off run 2 measures the bank's own tree at a mean insertion of 202 ps
+at SS (budget 330 ps), a skew of 25 ps and a skew of 9 ps at the port
+registers. Its hold slack is +8.9 ps at FF and +45.3 ps at SS in ``func``,
+``bist`` and ``shift``. The top has no clock tree yet, so the insertion and
+skew through the hierarchy have not been measured.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -486,23 +540,36 @@ M5 straps over the macros' M4 pins and its supply pins on M6. The top carries a
 mesh on M8 and M9 with M7 connections down to the banks' M6 pins. The project
 sums the two levels' drops per rail.
 
+Bank sign-off run 2 gives 17.41 mW for one bank on the workload at TT, of which
+12.86 mW is the two macros' figure from their model and the assumed values
+above, so the total is an estimate. Eight banks alone thus come to about
+139 mW, above the 126 mW planned for the whole block. The same run gives a
+static drop of 0.779% on VDD, at the index SRAM, against the bank's 0.75%, so
+the bank fails its IR check. A third run with denser M5 straps over the SRAMs
+and M6 straps at 4.32 um is pending. The top's power and IR drop and the sum
+of the two levels have not been run yet.
+
 Idle standard-cell power must stay under 15% of full load. With no traffic
 every bank's root gate is off and the spine's datapath registers are gated by
-their valid bits.
+their valid bits. Idle power has not been measured, because the bench does not
+yet print an idle window.
 
 Scan and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers use synchronous resets, so every flop but the reset synchronizers
 becomes a scan flop. A chain holds one clock domain and at most 1,100 flops. A
-bank has about 3,400 flops (32 slots of 74 state bits, about 800 port registers
-and about 250 pipeline registers), so four chains of about 850 serve it. The
-spine has seven chains on ``clk`` and one on ``hclk``. The numbering is given
-in the interface document. Flop counts are plan values, set at the first
-synthesis.
+bank was planned at about 3,400 flops (32 slots of 74 state bits, about 800
+port registers and about 250 pipeline registers) in four chains of about 850.
+It synthesized to 3,922 flops, and its four chains hold 980, 981, 980 and 981
+flops. The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,706
+flops at synthesis put the ``clk`` chains close to 1,100 flops each. The
+numbering is given in the interface document. The scan shift simulation passes
+on the bank and has not been run on the top.
 
 Cells are LVT and RVT, with SLVT only where timing needs it and at most 28% of
-cells.
+cells. The bank's final layout has no SLVT cell. The share in the top's final
+layout has not been measured, since the top is placed only.
 
 Reference model
 ---------------
@@ -518,7 +585,8 @@ with the previous write-back, and checks ownership, the prefix rule, at most
 four blocks per bucket, the greedy rule, the data of every block and the growth
 bound of the persistent occupancy. The tests in the same folder cover the
 collisions of the interface document and two planted faults (a selection that
-ignores the prefix rule and one that leaves buckets short).
+ignores the prefix rule and one that leaves buckets short). All 23 tests
+pass.
 
 The default run starts from 65,536 blocks packed from the root down in the
 25-level tree and makes 3,000 accesses, 5% of them background evictions:

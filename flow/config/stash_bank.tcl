@@ -35,9 +35,9 @@ set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.4
+set m6_pitch 4.32
 set m6_offset 0.513
-set sram_m5_pitch 2.16
+set sram_m5_pitch 1.08
 set sram_m5_offset 0.5
 set supply_layer_resistance {}
 

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at SS for setup and FF for hold,
+with 30 ps of setup and 8 ps of hold uncertainty and 5% derates; "flow" figures come from the
+flow's own reports, "sign-off" figures from ``signoff run``. Figures rest on the fakeram macros'
+typical-only timing view (10% derate) and are estimates for the SRAM paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - GR overflow
+     - DRC
+     - std-cell area (um2)
+   * - place-1
+     - stash_bank
+     - placement (ideal clocks)
+     - +106.7
+     - 0
+     - -5.8
+     - not run
+     - not run
+     - 3,067
+   * - place-1
+     - helene_stm
+     - placement (ideal clocks)
+     - -5.6
+     - -5.6
+     - +8.8
+     - 242,536 (trial)
+     - not run
+     - 5,885
+   * - place-2
+     - helene_stm
+     - placement, read trunks joined pair by pair
+     - -1.4
+     - -1.4
+     - +12.4
+     - 0 (trial, no adjustment), 30,033 (trial, 0.25 adjustment)
+     - not run
+     - 5,915
+   * - route-1
+     - stash_bank
+     - GDS, sign-off run 1
+     - +1.3 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 14,641 router and deck markers (ECO database lost the router's patches)
+     - 3,503
+   * - route-2
+     - stash_bank
+     - GDS, sign-off run 2
+     - +1.3 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0 (14,041 stock markers)
+     - 3,470
+
+Records
+-------
+
+- ``spine_congestion.rst``: the top's trial global route and the read trunk chains.
+- ``bank_signoff.rst``: the bank's sign-off runs.
+- ``mutants.rst``: the mutant check and the tests it led to.
+- ``own_checks.rst``: the project's own checks and the bad inputs that showed each failing.
