@@ -188,3 +188,172 @@ position, every signal pin on the east edge on M4 or M6, supply pins on M6, and 
 it checks the eight banks' pairs and orientations, every channel against 12 um, every pin's edge, and reports
 the spine's width. Once scan flops exist, it traces each chain from its ``scan_in`` and holds it to 1,100
 flops. Any failed item, or a check that can't run, exits non-zero.
+
+Back end
+--------
+
+The back end takes ``place.odb`` of a level to its final database, GDS and, for the bank, the views that
+the top reads. Its rules are in ``flow/backend.mk``, keyed like the front end's, and its settings in
+``flow/config/backend_LEVEL.tcl`` on top of ``flow/config/backend_common.tcl``. The top's trunk is in
+``flow/config/backend_helene_stm_trunk.tcl``.
+
+=========== ===================== ================ =======================================================
+target      script                checkpoint       work
+=========== ===================== ================ =======================================================
+scan        ``flow/scan.tcl``     ``scan.odb``     scan flops, chains stitched by location, legalization
+cts         ``flow/cts.tcl``      ``cts.odb``      clock tree, SDC read again, repair at SS and FF
+route       ``flow/route.tcl``    ``route.odb``    global route, repair, fill, detailed route, extraction
+eco         ``flow/eco.tcl``      ``eco.odb``      routed timing from that SPEF, an ECO round where it misses
+finish      ``flow/finish.tcl``   ``final.odb``    DEF, netlist, SPEF, SDC and the GDS (``flow/stream_gds.py``)
+views       ``flow/views.tcl``    ``views.txt``    the bank's abstract LEF and its SS, FF and TT Liberty
+=========== ===================== ================ =======================================================
+
+``make stash_bank-finish`` runs the bank from placement to GDS and ``make stash_bank-views`` writes its
+views into ``build/stash_bank/``, where the top's sign-off reads them. The top's back end reads these
+final views too, because its tree is balanced against the bank's own clock latency. Each stage writes
+``reports/STAGE_summary.txt`` with setup WNS and TNS at SS, hold WNS at SS and FF, the electrical
+violations and the clock's latency at every register and macro clock pin.
+
+Scan
+~~~~
+
+Every ``DFFHQNx*`` becomes the ``SDFHx*`` of the same drive and Vt, in place and under the same name. Both
+have only QN, so the functional logic keeps its polarity, and each chain inverts once a flop. The
+synchronizers stay out of the chains: the flops named ``sync_stage`` and, since synthesis names the last
+stage after its output, the flop that is the only load of the last named stage. The reset synchronizers are
+built from the same cell.
+
+A clock's flops are cut by height into one band a chain with equal counts, and each chain runs a
+serpentine over 5.4 um strips from the side of its ``scan_in`` pin. ``scan_in`` gets a buffer at its pin,
+and the tie that the RTL puts on ``scan_out`` gives way to the chain's last flop. At the top, clock gates
+whose test enable synthesis tied low get ``scan_en``. The chain map is ``reports/scan_chains.txt`` (chain,
+clock, length, polarity at ``scan_out``, first and last flop), and ``reports/scan_order.txt`` lists every
+flop with the polarity of its QN against the bit shifted in.
+
+======= ========= ============== ==========
+level   clock     chains         flops
+======= ========= ============== ==========
+bank    ``clk``   0 to 3         at most 1,100 each
+top     ``clk``   32 to 38       at most 1,100 each
+top     ``hclk``  39
+======= ========= ============== ==========
+
+The functional SDC holds ``scan_en`` at 0, which would leave every QN to SI path untimed. The back end
+releases it after each read of the SDC, so that shift paths get hold repair like any other path, and
+sign-off holds it again in each mode.
+
+Bank clock tree
+~~~~~~~~~~~~~~~
+
+The tree starts at the root gate ``u_clock_gate``. The tree builder would give the SRAMs a tree of their
+own and clock them well before the registers, so their clock pins are taken off the net before the tree is
+built. Afterwards each gets a buffer of its own beside its pin, a copy of the leaf buffer nearest to it and
+driven from the same parent, so that it sits at the registers' level. The tree is LVT buffers from
+``BUFx4`` to ``BUFx12f`` in clusters of 16 sinks within 20 um, and its wires are estimated on M5, where it
+is routed (19 ohm/um against the platform's 51).
+
+Once the tree is built, the SDC is read again with ``::clock_tree_built`` set, so that the port budgets
+count from the tree's mean arrival. Setup is repaired at SS with 10 ps of margin and hold at SS and FF
+together with 12 ps, since flat timing reads a block's hold 4 to 6 ps worse. The platform bars every
+``*xp*`` cell, and with it the HB delay cells; hold repair may use them, mostly on the SRAM inputs, which
+need 50 ps of hold at every corner. Slew and capacitance are repaired with 10% margin.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top builds its trunk by script. Buffers every 100 um run from the ``clk`` pin at the south end up the
+spine's centre line to the middle of the four pairs, where the trunk splits into two equal branches to the
+middle of each half and then into two more to each pair. Each pair's tap drives its two banks' clock pins,
+which face the spine at mid-height, and a root buffer for the spine's registers nearest in height, whose
+tree the tree builder makes (``-clk_nets``). The banks' registers are clocked the insertion delay of the
+bank's SS view after the bank pin, so a chain of delay buffers between each tap and its register root
+brings the spine's registers to the same mean latency. The budget of 230 ps ends at the banks' pins.
+
+Routing and finish
+~~~~~~~~~~~~~~~~~~
+
+Global routing uses layer adjustments from 0.35 on M2 to 0.15 on M5 and above. After repair on the global
+routes the stage stops, before detailed routing, at any overflow or with setup missed by more than 50 ps.
+Fill and decap of every Vt go in before detailed routing, so that the router sees them. The kit has no
+antenna rules, and ``check_antennas`` runs for the record.
+
+``finish`` writes ``final.odb`` and ``final.def`` before extraction, which drops the router's patches, then
+``final.v`` without the physical-only cells, ``final.spef`` from the kit's extraction rules and
+``final.sdc``. ``flow/stream_gds.py`` streams the DEF in KLayout with the platform's layer map and the
+cells' GDS, keeping cells as instances. Its LEF paths are absolute, because relative ones would count from
+the DEF's folder and lose the vias with only a warning. At the top the bank's ``final.gds`` is read as well.
+The kit ships no layout for the fakeram macros, so their cells stay empty. KLayout joins a wire's first or
+last segment into its neighbour where that segment is shorter than half the width and has its own
+extension, and the neighbour then loses its end extension. The script draws such wires again as
+rectangles, as the DEF gives them.
+
+The bank's views are written from ``final.odb`` and ``final.spef`` in one OpenROAD session a corner (FF,
+TT, then SS, which also writes the abstract LEF), because with several corners loaded every view gets the
+slow clock-to-output. They are read from an SDC without the driving cell, which ``write_timing_model`` would
+add to every arc.
+
+ECO
+~~~
+
+Extraction drops the router's patches from the database (min-area and end-of-line fill), so no stage
+writes a database after ``extract_parasitics``. ``route`` writes ``route.odb`` first and then
+``route.spef``, and ``eco`` times the routed database from that SPEF at SS and FF. Where setup, hold or
+an electrical limit misses, it runs one round: fill is removed, repair runs between ``global_route -start_incremental`` and
+``-end_incremental``, unchanged cells are locked while the new and resized ones are legalized, every net
+whose pins changed or moved loses its wires, and the design is routed and filled again. Otherwise it writes
+the routed database unchanged.
+
+Bank results
+~~~~~~~~~~~~
+
+One run of the bank from its placed database, on 4 threads: scan 12 s, clock tree 68 s, routing 1,280 s
+(of which detailed routing about 1,050 s), ECO 44 s with no edits, finish 52 s. The figures of sign-off
+come from its own extraction and timing, one corner a session.
+
+============================== ================ ================ =====================
+figure                         flow             sign-off         target
+============================== ================ ================ =====================
+setup WNS at SS                +1.3 ps          +1.3 ps          0 or more
+setup TNS at SS                0                0                0
+hold WNS at FF                 +8.9 ps          +8.9 ps          0 or more
+hold WNS at SS                 +45.3 ps         +45.3 ps         0 or more
+global-route overflow          0                                 0
+router violations              0                0                0
+DRC markers (judged rules)                      0                0
+clock latency at SS            187 to 219 ps    202 ps (mean)    330 ps
+skew at SS / FF                31.2 / 21.3 ps   25.5 ps          100 ps
+clock slew at TT                                22.4 ps          60 ps
+standard-cell area             3,503 um2        3,470 um2
+static IR drop, VDD                             0.779 %          0.75 %
+============================== ================ ================ =====================
+
+- The four chains hold 980, 981, 980 and 981 flops, and ``scan_out`` is inverted on chains 1 and 3.
+- Hold repair placed 625 ``HB4xp67`` delay cells, most of them on the SRAM inputs.
+- The SRAM clock pins are at 212 and 219 ps at SS against 187 to 213 ps at the registers.
+- The flow area counts taps and no fill; sign-off's leaves taps out.
+
+The first sign-off run failed routing (7,543 ``Min_Area`` markers on M2, and ``Corner_Spacing`` on M2 to
+M6) and DRC (``V1.M2.EN.2`` and corner spacing). The router itself had reported no violation. The ECO
+stage had extracted parasitics and then written its database, which dropped every patch. Since then
+``route`` writes its checkpoint before extraction and ``eco`` reads the SPEF. LVS also failed on eight M2
+stubs that KLayout had dropped when it joined a short last segment into its neighbour, and the stream
+script now draws those wires again. Both then passed. IR drop still misses by 0.03 points at the index
+SRAM, which belongs to the bank's grid.
+
+Top status
+~~~~~~~~~~
+
+The top has been run through scan and the clock tree only, on the placed top and the final bank views.
+
+- Chains 32 to 38 hold 1,085 or 1,086 flops each and chain 39 (``hclk``) 89. The 16 synchronizer flops
+  are left out.
+- The trunk reaches the banks' clock pins at 250 to 252 ps at SS, over the top's 230 ps, and the banks'
+  registers at about 425 ps with the view's 174 ps, inside the 595 ps through the hierarchy. The spine's
+  registers are 415 to 426 ps on average for each pair after one to three delay buffers, and the flat
+  skew estimate is 59 ps.
+- After repair at the tree, functional setup misses by 21 ps (TNS -2,014 ps) on the write-back read data
+  from the banks to ``wb_data`` at the south end. The scan ports miss by up to 150 ps, because the
+  functional SDC times ``scan_in`` and ``scan_out`` at 1 GHz. Hold is met (+12.0 ps at FF).
+- Global routing did not converge. After two congestion iterations it left 35,826 overflows, 23,661 of
+  them on M3 and 8,578 on M5, in the spine's lower half, on the read-data joins. Detailed routing was not
+  started.

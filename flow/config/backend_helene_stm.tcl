@@ -1,5 +1,9 @@
 source flow/config/backend_common.tcl
 
+# VIEWS
+# The tree is balanced against the banks' own clock latency, which only the final bank's views carry.
+set block_views {stash_bank build/stash_bank}
+
 # SCAN
 # Chains 0 to 31 run through the banks and are wired in the RTL; the spine's own flops take 32 to 39.
 set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
@@ -14,7 +18,7 @@ set scan_buffer BUFx2_ASAP7_75t_R
 # registers at that height, so that they are clocked with the banks' registers.
 set trunk_clock clk
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_repeater_distance 60.0         ;# um between trunk buffers
+set trunk_repeater_distance 100.0        ;# um between trunk buffers, for the 230 ps budget
 set tap_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set bank_master stash_bank
@@ -32,7 +36,7 @@ set report_clocks {clk hclk}
 # TIMING REPAIR
 set setup_margin_ps 10
 set hold_margin_ps 12
-set repair_max_utilization 75
+set repair_max_utilization 95             ;# the banks count into the core's utilization
 set electrical_margin_pct 10             ;# slew and capacitance, so that routing keeps them inside the limits
 
 # ROUTING

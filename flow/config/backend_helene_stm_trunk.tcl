@@ -1,8 +1,9 @@
 # TRUNK
 # Buffers every trunk_repeater_distance along the spine's centre line, from the clk pin to the middle
-# of the four pairs, then two equal branches to the middle of each half, and two more to each pair.
-proc repeat {input name from to last_master} {
-  lassign $from x0 y0
+# of the four pairs, then two equal branches to the middle of each half, and two more to each pair. Each
+# run of buffers starts at the buffer that drives it.
+proc repeat {input name to last_master} {
+  lassign [[[$input getFirstOutput] getInst] getLocation] x0 y0
   lassign $to x1 y1
   set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($::trunk_repeater_distance * [dbu]))))}]
   set net $input
