@@ -136,10 +136,10 @@ pipeline).
      - Source points on every M9 strap under pads of at least 16 um, at most
        50 um apart per rail. Split 0.75% bank and 2.25% top.
      - IR check at both levels in sign-off, IR sum of the two levels per rail.
-     - Fails in the bank. Bank sign-off run 2 gives 0.779% on VDD, at the
-       index SRAM, against the bank's 0.75%. A third run with denser M5
-       straps over the SRAMs and M6 straps at 4.32 um is pending. The top's
-       IR check and the IR sum are not run yet.
+     - Passes in the bank after a denser grid over the SRAMs: bank sign-off
+       run 3 gives 0.329% on VDD and 0.361% on VSS against the bank's 0.75%
+       (run 2 had 0.779% on VDD). The top's IR check and the IR sum are not
+       run yet.
    * - R9
      - The 35 um spine exceeds the 12 um channel limit if it counts as a
        channel.

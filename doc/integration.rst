@@ -145,8 +145,8 @@ macro (estimates from the abstract SRAM model), and the plan was about 126 mW
 for the block at full load. One bank measures 17.41 mW on the workload at TT
 (bank sign-off run 2, an estimate, since 12.86 mW of it is the macros'), so the
 eight banks alone come to about 139 mW. The top's power has not been measured
-yet. The bank's drop is 0.779% on VDD in that run, over its 0.75% share, and a
-run with a denser grid is pending.
+yet. With a denser grid over the SRAMs the bank's drop is 0.329% on VDD and
+0.361% on VSS (bank sign-off run 3), inside its 0.75% share.
 
 Hand-off views
 --------------

@@ -544,10 +544,10 @@ Bank sign-off run 2 gives 17.41 mW for one bank on the workload at TT, of which
 12.86 mW is the two macros' figure from their model and the assumed values
 above, so the total is an estimate. Eight banks alone thus come to about
 139 mW, above the 126 mW planned for the whole block. The same run gives a
-static drop of 0.779% on VDD, at the index SRAM, against the bank's 0.75%, so
-the bank fails its IR check. A third run with denser M5 straps over the SRAMs
-and M6 straps at 4.32 um is pending. The top's power and IR drop and the sum
-of the two levels have not been run yet.
+static drop of 0.779% on VDD, at the index SRAM, against the bank's 0.75%.
+With the M5 straps over the SRAMs at 1.08 um and the M6 straps at 4.32 um,
+bank sign-off run 3 gives 0.329% on VDD and 0.361% on VSS. The top's power and
+IR drop and the sum of the two levels have not been run yet.
 
 Idle standard-cell power must stay under 15% of full load. With no traffic
 every bank's root gate is off and the spine's datapath registers are gated by

@@ -63,6 +63,24 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 (14,041 stock markers)
      - 3,470
+   * - route-3
+     - stash_bank
+     - GDS, denser SRAM grid, sign-off run 3
+     - +25.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0 (14,432 stock markers)
+     - 3,473
+   * - cts-1
+     - helene_stm
+     - scan and clock tree; global route stopped unconverged
+     - -21.2 (flow)
+     - -2,014
+     - +12.0 (flow)
+     - 35,826 (two congestion iterations)
+     - not run
+     - not recorded
 
 Records
 -------

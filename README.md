@@ -8,13 +8,13 @@ each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`
 
 ![Placed top: four mirrored pairs of banks along the spine](runs/helene_stm_place.png)
 
-**Status: not signed off.** The bank partition is routed and streamed and passes sign-off but for
-its IR drop, its own mutant draw and its run record. The top is placed. Open items are listed below
+**Status: not signed off.** The bank partition is routed and streamed, and its last sign-off run passed
+every check but its own draw of control mutants (12 of 20, at least 14). The top is placed. Open items are listed below
 and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `COMMIT`. "Bank sign-off run 2" is `signoff run signoff/stash_bank.toml`
+Figures are from commit `COMMIT`. "Bank sign-off run 3" is `signoff run signoff/stash_bank.toml`
 on the routed bank; "bench" is `signoff run signoff/helene_stm.toml --only design,bench,mutants`.
 Timing of SRAM paths rests on the fakeram macros' typical-only view (derated 10%), so those
 figures are estimates.
@@ -24,19 +24,19 @@ figures are estimates.
 | throughput | 400 cycles per path access | 400, no write-back bubble | bench, workload run |
 | uncontended lookup | 9 cycles | 7, also from gated-off banks | bench, lookup run |
 | select loop | 8 cycles | 6 | RTL design, protocol model at 5 |
-| BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; passes in RTL and in gate simulation of the bank's synthesized and final netlists | bench, bank sign-off run 2 |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +1.3 ps (func, bist, shift); top placed only, -1.4 ps with ideal clocks | bank sign-off run 2; top placement |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +8.9 ps FF, +45.3 ps SS; top not timed | bank sign-off run 2 |
-| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | constraints pass early sign-off at both levels; the bank's port registers lie within 9 ps of the mean | early runs; bank sign-off run 2 |
+| BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; passes in RTL and in gate simulation of the bank's synthesized and final netlists | bench, bank sign-off run 3 |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +25.1 ps (func, bist, shift); top -21.2 ps after its first clock tree, not routed | bank sign-off run 3; top flow report |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +12.1 ps FF, +45.6 ps SS; top +12.0 ps FF (flow, no routing) | bank sign-off run 3 |
+| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | constraints pass early sign-off at both levels; the bank's port registers lie within 11 ps of the mean | early runs; bank sign-off run 3 |
 | SLVT share | at most 28% | bank 0%; placed top 0.1% | flow reports |
 | partition utilization | 52% | 51.3% (scan flops at their size) | floorplan check |
 | channels | at most 12 um | 6.48 um; spine 34.8 um (not a channel) | floorplan check |
-| insertion and skew through the hierarchy | 595 ps, 100 ps | bank alone 202 ps and 25 ps; through the hierarchy not measured | bank sign-off run 2 |
+| insertion and skew through the hierarchy | 595 ps, 100 ps | bank alone 201 ps and 27 ps; top trunk reaches the bank pins at about 251 ps at SS (budget 230); through the hierarchy not measured | bank sign-off run 3; top flow report |
 | idle standard-cell power | at most 15% of full load | not measured | |
-| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank VDD 0.779%, VSS 0.605%; top not run | bank sign-off run 2 |
+| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank VDD 0.329%, VSS 0.361%; top not run | bank sign-off run 3 |
 | scan chains | at most 1,100 flops | bank 980/981/980/981, shift simulation passes; top 1,085 to 1,086 (clk) and 89 (hclk), not simulated | scan report, own scan check |
 | mutants | 26 of 30, 14 of 20 | top's draw 28 of 30, 17 of 20 | bench |
-| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized (20,693 without buffers), 23,905 placed; spine 41,790 synthesized | flow reports, bank sign-off run 2 |
+| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized (20,693 without buffers), 23,931 placed; spine 41,790 synthesized | flow reports, bank sign-off run 3 |
 | outline | tall, near 1.6:1 | top 248.6 x 406.1 um (1.63:1); bank 104.76 x 88.56 um | floorplan reports |
 
 `SLOTS` is 32: the bank came out at the requirement's 23,000 cells at 32 slots, and 32 is
@@ -51,10 +51,12 @@ the bank's own control-mutant draw and the run record.
 
 Open (each with its figure in `signoff/pending`):
 
-- The bank's IR drop on VDD, 0.779% against its 0.75% share. A denser grid over the SRAMs is the
-  next run.
-- The top has scan chains and a placement but no clock tree, routing or sign-off. Its trial global
-  route overflows on M3 and M5 with the flow's layer adjustment (`runs/spine_congestion.rst`).
+- The bank's own mutant draw catches 12 of 20 control mutants (at least 14); most survivors touch
+  `stat_busy`, resets and single slots' index and remap enables.
+- The top has scan chains and a first clock tree (setup -21.2 ps at SS on the bank read data into
+  `wb_data`) but no routing or sign-off. Its global route does not converge in the lower spine,
+  where the read trunks' joins crowd M3 and M5 (`runs/spine_congestion.rst`). A wider spine or a
+  different trunk wiring has to be reviewed before the next route.
 - Nothing across both levels has run yet: flat timing, insertion and skew through the hierarchy,
   the summed IR drop, the idle power (the bench does not yet mark an idle window) and the top's
   scan shift.
