@@ -514,6 +514,23 @@ module helene_stm_tb;
     `WAIT_UNTIL(look.idle(), 20000, "lookups of the stash")
   endtask
 
+  // A remap lookup of every stored block, so that every slot takes a remap: the new leaf differs
+  // from the old one at level 24 alone, which leaves 4 blocks of the path on its leaf for the leaf
+  // bucket. Every hit after the first sets error REMAP.
+  task automatic remap_stash(logic [23:0] path_leaf);
+    logic [31:0] list[$];
+    int kept;
+    kept = 0;
+    tree.stashed_list(list);
+    foreach (list[i]) begin
+      if (tree.blocks[list[i]].leaf == path_leaf && kept < 4)
+        kept++;
+      else
+        look.push(list[i], 1, tree.blocks[list[i]].leaf ^ 24'h1, 0);
+    end
+    `WAIT_UNTIL(look.idle(), 20000, "remap lookups of the stash")
+  endtask
+
   // NO BLOCK LOST: every stashed block hits, and the occupancy register agrees after the last write-back
   task automatic final_sweep();
     logic [31:0] list[$];
@@ -1030,9 +1047,10 @@ module helene_stm_tb;
     `WAIT_UNTIL(chan.paths[c].state == chan.OPEN, 4000, "path that fills the stash")
     if (tree.stash_count() != 8 * sb.slots)
       sb.fail($sformatf("bench: stash holds %0d blocks, not all slots", tree.stash_count()));
-    lookup_stash();
+    remap_stash(leaf_c);
     evict_now();
     `WAIT_UNTIL(chan.paths[c].state == chan.DONE, 4000, "write-back of a full stash")
+    expect_error(2, "REMAP");
     look.ready_wait_limit = 0;
   endtask
 
