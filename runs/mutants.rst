@@ -33,4 +33,11 @@ The remaining survivors, with the reasoning that no legal traffic changes an out
   during a select loop, and every block that arrives while a path is open is held.
 
 These figures are for the top's draw. The bank's own draw (``signoff/stash_bank.toml``) reached
-26 of 30 and 12 of 20 in the bank's second sign-off run, which used the earlier bench.
+26 of 30 and 12 of 20 in the bank's sign-off runs. A remap of every stored block in the full
+stash (conflict run) then caught the slot-21 remap enable, for 13 of 20 (at least 14). Of the
+rest, the index-position and ``stage_valid`` mutants leave every answer right (a slot without an
+index position is still found by the unindexed compare, one cycle sooner), the ``stat_busy``
+mutant only gates the clock less, and ``confirming`` reloads from steady inputs. The
+``stage_slot`` mutant can be caught by a block that stays in slot 31 while another block of its
+index set arrives, and the release-hold mutant by a lookup that meets a slot being freed and
+refilled under a response stall; neither case is written yet.

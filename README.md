@@ -8,14 +8,15 @@ each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`
 
 ![Placed top: four mirrored pairs of banks along the spine](runs/helene_stm_place.png)
 
-**Status: not signed off.** The bank partition is routed and streamed, and its last sign-off run passed
-every check but its own draw of control mutants (12 of 20, at least 14). The top is placed. Open items are listed below
-and in `signoff/pending`.
+**Status: not signed off.** The bank partition is routed and streamed, and its last sign-off run
+passed every check but its own draw of control mutants (13 of 20 after the last bench change, at
+least 14). The top is placed and has a first clock tree. Open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `COMMIT`. "Bank sign-off run 3" is `signoff run signoff/stash_bank.toml`
-on the routed bank; "bench" is `signoff run signoff/helene_stm.toml --only design,bench,mutants`.
+Figures are from commit `6ddde00`, the tree that bank sign-off run 3 used. "Bank sign-off run 3"
+is `signoff run signoff/stash_bank.toml` on the routed bank; "bench" is `signoff run signoff/helene_stm.toml --only design,bench,mutants`.
 Timing of SRAM paths rests on the fakeram macros' typical-only view (derated 10%), so those
 figures are estimates.
 
@@ -51,8 +52,8 @@ the bank's own control-mutant draw and the run record.
 
 Open (each with its figure in `signoff/pending`):
 
-- The bank's own mutant draw catches 12 of 20 control mutants (at least 14); most survivors touch
-  `stat_busy`, resets and single slots' index and remap enables.
+- The bank's own mutant draw catches 13 of 20 control mutants (at least 14); the survivors and the
+  two cases that would catch more are in `runs/mutants.rst`.
 - The top has scan chains and a first clock tree (setup -21.2 ps at SS on the bank read data into
   `wb_data`) but no routing or sign-off. Its global route does not converge in the lower spine,
   where the read trunks' joins crowd M3 and M5 (`runs/spine_congestion.rst`). A wider spine or a
