@@ -116,12 +116,19 @@ include scripts/checks.mk
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on each level and the
 # project's own checks; the bank is signed off first, since the top reads its run.
-.PHONY: signoff
+.PHONY: signoff bumps
 signoff:
 	$(MAKE) THREADS=$(THREADS) finish
+	$(MAKE) bumps
 	signoff run signoff/stash_bank.toml -j $(THREADS)
 	signoff run signoff/helene_stm.toml -j $(THREADS)
+	for level in stash_bank helene_stm; do for window in load idle; do \
+	  signoff run signoff/$${level}_$${window}.toml --only power -j $(THREADS) || exit 1; done; done
 	$(MAKE) -k own-checks
+
+# The top's bump pads as sign-off's IR feed points, from its power grid.
+bumps: $(BUILD)/helene_stm/pdn.odb
+	$(OPENROAD) -python -no_splash -exit scripts/bump_sources.py $< signoff/helene_stm.bumps.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

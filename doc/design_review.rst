@@ -271,3 +271,15 @@ pipeline).
        the top").
      - The trial route of the second placement has 0 overflow without layer
        adjustment and 30,033 with 0.25. The top is not routed yet.
+   * - R21
+     - With a 35 um spine, the global route of the top after its clock tree
+       does not converge (35,826 overflow after two iterations, nine tenths
+       of it vertical on M3 and M5 over the two middle pair rows), although
+       the trunks are those of the plan.
+     - serious
+     - The spine is 45 um wide, for a die of 259.0 x 406.1 um (1.57:1). The
+       channels and the banks are unchanged.
+     - Trial global routes of the placed top at 45 and 52 um, and the top's
+       route stage (run record "Spine congestion at the top").
+     - The trial at 45 um routes with 0 overflow after three iterations
+       (M3 32%, M5 33%).

@@ -100,14 +100,15 @@ Top floorplan
 -------------
 
 The die is two bank columns and the spine across, and the south band, four banks, three channels and the
-north band up: 248.6 x 401.8 um for the current bank, 1.62:1.
+north band up: 259.0 x 406.1 um for the current bank, 1.57:1.
 
 - Pair k holds ``u_bank{2k}`` on the west (R0) and ``u_bank{2k+1}`` on the east (MY), so every bank has its
   pins on the spine side.
-- The spine is 35 um wide. It carries about 1,200 vertical trunk wires against about 64 vertical tracks per
+- The spine is 45 um wide. It carries about 1,200 vertical trunk wires against about 64 vertical tracks per
   um on M3, M5 and M7 together before power, or 19 um at full use. Power, the spine's own cells and their
-  wiring take the rest. M7 over a bank can't carry trunks, because no free horizontal layer above the bank
-  leads back into the spine.
+  wiring take the rest. At 35 um the global route after the clock tree did not converge (run record "Spine
+  congestion at the top"). M7 over a bank can't carry trunks, because no free horizontal layer above the
+  bank leads back into the spine.
 - Each pair's lower edge sits on an 8.64 um grid, on which the top's rows (0.27 um) and its M4 and M6 tracks
   (0.192 um together) coincide, so every bank pin is on a top track in both orientations. The channels
   between the banks of a column are at least 4.32 um, rounded up to that grid (6.48 um with the current

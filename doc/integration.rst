@@ -12,7 +12,7 @@ behaviour are specified in the interface document.
 Placement and pins
 ------------------
 
-The block is a rectangle of 248.6 x 406.1 um (1.63:1) as placed, taller than
+The block is a rectangle of 259.0 x 406.1 um (1.57:1), taller than
 wide. The top has not been routed yet.
 The fill and write-back ports sit on the south edge, toward the encryption and
 decryption engines. The lookup port and the AHB-Lite slave sit on the north

@@ -233,7 +233,9 @@ Test ports
    * - ``scan_out``
      - out
      - 40
-     - Chain outputs, same numbering.
+     - Chain outputs, same numbering. A bank chain has a stage register on
+       ``clk`` at each port, so at the top it is two flops longer than in the
+       bank.
    * - ``mbist_en``
      - in
      - 1
@@ -598,4 +600,5 @@ delay is about 560 ps and at most 595 ps (see the integration notes).
 
 Every port is registered at the edge of the block, inputs and outputs.
 ``mbist_en``, ``rst_n`` and ``hresetn`` are asynchronous and synchronized
-inside. ``scan_in``, ``scan_out`` and ``scan_en`` are timed in shift mode.
+inside. ``scan_in`` and ``scan_out`` take the lookup ports' 500 ps in every mode
+and ``scan_en`` is timed in shift mode.

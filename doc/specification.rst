@@ -481,26 +481,30 @@ The spine's width is set by its trunks. About 1,200 vertical trunk wires cross
 its middle: fill 320, read data 640 (320 in each direction), the lookup
 request 60, offers and grants about 110, and BIST, scan and status about 70.
 The vertical layers M3, M5 and M7 give 28, 21 and 16 tracks per um, about 64
-in all, before power. The trunks alone fill 19 um of tracks. We plan on using
-about half of the tracks, because the power straps, the vias to the top's
+in all, before power. The trunks alone fill 19 um of tracks. We planned on
+using about half of the tracks, because the power straps, the vias to the top's
 cells and repeaters, and the connections toward the bank pins take the rest,
-so the spine is about 35 um wide. M7 over a bank cannot carry trunks, because
+which gave a spine of about 35 um. M7 over a bank cannot carry trunks, because
 no horizontal layer above a bank is free to bring them back into the spine.
 The 12 um channel limit applies to the gaps between partitions that hold no
 top logic (between the rows on each side). A 12 um spine would give about 770
-tracks for 1,200 wires. With the read chains joined pair by pair, a trial
-global route of the placed top at a 35 um spine has no overflow without layer
-adjustment and 30,033 with the flow's adjustment of 0.25, on M3 and M5 (run
-record "Spine congestion at the top").
+tracks for 1,200 wires.
+
+At 35 um the top did not route. After its clock tree the global route with the
+flow's layer adjustments stopped at 35,826 overflow, nine tenths of it vertical
+over the two middle pair rows, where the fill trunk, both read chains and the
+offers to the merge pass together. Trial routes of the placed top converged
+with 0 overflow at 45 and at 52 um (run record "Spine congestion at the top").
+The spine is therefore 45 um wide, which leaves about 40% of its vertical
+tracks to the trunks.
 
 The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um in the
 plan. The die height is four bank heights, three channels of at most 12 um and
 the north and south port bands of about 17 um each, 4 x 75 + 3 x 12 + 2 x 17 =
-370 um. The ratio was 1.57 and the area 0.087 mm2. From the measured bank the
-die is 248.6 x 406.1 um (1.63:1, 0.101 mm2), with a spine of 34.8 um, channels
-of 6.48 um, and port bands of 15.12 um at the south and 12.96 um at the north.
-The top has been placed on this outline with a setup WNS of -1.4 ps (ideal
-clocks) and has not been routed.
+370 um. The ratio was 1.57 and the area 0.087 mm2. From the measured bank and
+the 45 um spine the die is 259.0 x 406.1 um (1.57:1, 0.105 mm2), with a spine
+of 45.1 um, channels of 6.48 um, and port bands of 15.12 um at the south and
+12.96 um at the north.
 
 Routing stays on M6 in the banks and on M7 in the top. M8 and M9 carry power
 only.
@@ -563,8 +567,12 @@ bank was planned at about 3,400 flops (32 slots of 74 state bits, about 800
 port registers and about 250 pipeline registers) in four chains of about 850.
 It synthesized to 3,922 flops, and its four chains hold 980, 981, 980 and 981
 flops. The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,706
-flops at synthesis put the ``clk`` chains close to 1,100 flops each. The
-numbering is given in the interface document. The scan shift simulation passes
+flops at synthesis put the ``clk`` chains close to 1,100 flops each. Each
+bank chain passes a stage register at the scan input and one at the scan
+output of the top, because the top's 500 ps port budget, the bank's 350 ps and
+up to 380 um of spine do not fit in a core cycle. The stage registers have no
+reset and stay out of the spine's chains. The numbering is given in the
+interface document. The scan shift simulation passes
 on the bank and has not been run on the top.
 
 Cells are LVT and RVT, with SLVT only where timing needs it and at most 28% of

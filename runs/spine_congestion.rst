@@ -37,9 +37,58 @@ cannot rebalance the chains. The bench passed unchanged. The spine stays at 35 u
      - 30,033 (M3 19,648, M5 8,275)
      - -1.4
 
-Open
-----
+Spine width
+-----------
 
-With the flow's adjustment of 0.25 the spine still overflows on M3 and M5, so the top's routing
-settings and the trunk wiring need another look before its detailed routing. The top has not
-been routed in this revision.
+The clock tree and its repair added about 1,200 cells to the placed top, and the route stage's global
+route of that database (spine 35 um, the flow's adjustments of 0.25 on M3 and 0.15 on M5 and M7) did
+not converge:
+
+.. code-block:: text
+
+   M3   1112076   436435   39.25%   1 /  9 / 23661
+   M5    898722   335291   37.31%   1 /  7 /  8578
+   M7    608757   191980   31.54%   1 /  4 /  1855
+   Total         4812974  1485520   30.86%  20 / 24 / 35826
+
+Nine tenths of the overflow was vertical, between y = 60 and 240 um, that is over the two middle
+pair rows, where the fill trunk, both read chains and the offers to the central merge all pass. Over
+the banks (x 80 to 100 and 150 to 160) it was M7 only. The wires are those of the plan, so the spine
+needs more vertical tracks, not other wiring. We placed the same netlist at two more widths and
+routed each globally with the route stage's adjustments and ten congestion iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine (um)
+     - die (um)
+     - ratio
+     - placed setup WNS (ps)
+     - overflow
+     - iterations
+     - M3 / M5 / M7 usage
+   * - 34.8
+     - 248.6 x 406.1
+     - 1.63
+     - -1.4
+     - 35,826 (after the tree)
+     - 2 of 50, stopped
+     - 39 / 37 / 32%
+   * - 45.1
+     - 259.0 x 406.1
+     - 1.57
+     - -0.5
+     - 0
+     - 3
+     - 32 / 33 / 22%
+   * - 52.1
+     - 265.9 x 406.1
+     - 1.53
+     - -0.7
+     - 0
+     - 2
+     - 31 / 30 / 18%
+
+The spine is now 45 um. It routes globally with the flow's adjustments and keeps the outline at
+1.57:1. The 52 um spine adds little margin for a further 0.05 of the ratio. The change is entry R21
+of the review table.

@@ -12,6 +12,7 @@ CELL_MODELS = [f"platforms/asap7/verilog/stdcell/asap7sc7p5t_{group}.v" for grou
 SRAM_MODELS = ["rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram7_64x28.sv"]
 BENCH = "tests/cases/scan_shift_tb.sv"
 BANK_CHAINS = 4
+PORT_STAGES = 2                 # a bank chain at the top has one stage register at each port
 TOP_CHAINS = 40
 STEP_SECONDS = 3600
 KIT_CELL = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)\b")
@@ -128,7 +129,8 @@ def main():
                     raise CannotRun(f"{chain_map} lists chain {chain}, which runs through a bank")
                 if chain % BANK_CHAINS not in bank:
                     raise CannotRun(f"{args.bank_chains} has no chain {chain % BANK_CHAINS}")
-                chains[chain] = bank[chain % BANK_CHAINS]
+                length, inverted = bank[chain % BANK_CHAINS]
+                chains[chain] = (length + PORT_STAGES, inverted)
         count = TOP_CHAINS if args.level == "helene_stm" else BANK_CHAINS
         if sorted(chains) != list(range(count)):
             raise CannotRun(f"the chain maps give chains {sorted(chains)}, not 0 to {count - 1}")

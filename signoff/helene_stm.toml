@@ -1,4 +1,4 @@
-include = "signoff/helene_stm.limits.toml"
+include = ["signoff/helene_stm.limits.toml", "signoff/helene_stm.bumps.toml"]
 design = "designs/helene_stm.json"
 patience = 4.0
 

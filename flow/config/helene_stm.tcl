@@ -12,7 +12,7 @@ set row_height 0.27
 set bank_grid 8.64                  ;# rows and the M4 and M6 tracks coincide every 8.64 um
 set column_grid 1.728               ;# sites, M5 and M7 tracks coincide every 1.728 um
 set core_margin 2.16
-set spine_width 35.0                ;# from the trunks; see the floorplan notes
+set spine_width 45.0                ;# from the trunks and the trial global routes; see the floorplan notes
 set channel 4.32                    ;# least gap between the banks of one column
 set south_band 15.12                ;# fill and write-back port registers
 set north_band 12.96                ;# lookup and AHB port registers

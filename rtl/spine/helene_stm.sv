@@ -95,6 +95,20 @@ module helene_stm (
     bank_rst_n <= bank_rst_stage;
   end
 
+  // BANK SCAN PORT STAGES
+  // One register at each end of every bank chain keeps the scan port paths inside a core cycle. They
+  // carry scan data only and have no reset, so that a chain also shifts while a reset is held.
+  logic [31:0] scan_in_stage;
+  logic [31:0] bank_scan_out;
+  logic [31:0] scan_out_stage;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= bank_scan_out;
+  end
+
+  assign scan_out[31:0] = scan_out_stage;
+
   // MBIST
   logic        mbist_en_sync;
   logic        bist_active;
@@ -468,8 +482,8 @@ module helene_stm (
     .stat_busy       (stat_busy[0]),
     .stat_ready      (stat_ready[0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0])
+    .scan_in         (scan_in_stage[3:0]),
+    .scan_out        (bank_scan_out[3:0])
   );
 
   stash_bank u_bank1 (
@@ -521,8 +535,8 @@ module helene_stm (
     .stat_busy       (stat_busy[1]),
     .stat_ready      (stat_ready[1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4])
+    .scan_in         (scan_in_stage[7:4]),
+    .scan_out        (bank_scan_out[7:4])
   );
 
   stash_bank u_bank2 (
@@ -574,8 +588,8 @@ module helene_stm (
     .stat_busy       (stat_busy[2]),
     .stat_ready      (stat_ready[2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8])
+    .scan_in         (scan_in_stage[11:8]),
+    .scan_out        (bank_scan_out[11:8])
   );
 
   stash_bank u_bank3 (
@@ -627,8 +641,8 @@ module helene_stm (
     .stat_busy       (stat_busy[3]),
     .stat_ready      (stat_ready[3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12])
+    .scan_in         (scan_in_stage[15:12]),
+    .scan_out        (bank_scan_out[15:12])
   );
 
   stash_bank u_bank4 (
@@ -680,8 +694,8 @@ module helene_stm (
     .stat_busy       (stat_busy[4]),
     .stat_ready      (stat_ready[4]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:16]),
-    .scan_out        (scan_out[19:16])
+    .scan_in         (scan_in_stage[19:16]),
+    .scan_out        (bank_scan_out[19:16])
   );
 
   stash_bank u_bank5 (
@@ -733,8 +747,8 @@ module helene_stm (
     .stat_busy       (stat_busy[5]),
     .stat_ready      (stat_ready[5]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:20]),
-    .scan_out        (scan_out[23:20])
+    .scan_in         (scan_in_stage[23:20]),
+    .scan_out        (bank_scan_out[23:20])
   );
 
   stash_bank u_bank6 (
@@ -786,8 +800,8 @@ module helene_stm (
     .stat_busy       (stat_busy[6]),
     .stat_ready      (stat_ready[6]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[27:24]),
-    .scan_out        (scan_out[27:24])
+    .scan_in         (scan_in_stage[27:24]),
+    .scan_out        (bank_scan_out[27:24])
   );
 
   stash_bank u_bank7 (
@@ -839,8 +853,8 @@ module helene_stm (
     .stat_busy       (stat_busy[7]),
     .stat_ready      (stat_ready[7]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:28]),
-    .scan_out        (scan_out[31:28])
+    .scan_in         (scan_in_stage[31:28]),
+    .scan_out        (bank_scan_out[31:28])
   );
 
   // SPINE SCAN CHAINS
