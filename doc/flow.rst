@@ -134,6 +134,12 @@ straps are the top's supply pins. The kit gives M8 and M9 no resistance, so ever
 extraction rules' 8.4e-3 and 8.9e-3. The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias
 0.114 um, as the kit's spacing rules need.
 
+Sign-off's IR check feeds the top at the bump pads that the chip will place over it, not along whole
+straps. ``make bumps`` writes them from the top's power grid into ``signoff/helene_stm.bumps.toml``
+(``scripts/bump_sources.py``): a 16 um pad on every second M9 strap of each rail, every 50 um up the
+strap, the VSS pads half a pitch from the VDD pads in both directions, and three feed points on the
+strap under each pad. That is 40 VDD and 35 VSS pads on the current outline.
+
 Placement
 ---------
 

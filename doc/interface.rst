@@ -229,13 +229,12 @@ Test ports
      - 40
      - Chain inputs. Bank ``b`` chain ``c`` is chain ``4b + c`` (0 to 31),
        chains 32 to 38 are the spine's ``clk`` chains and chain 39 the spine's
-       ``hclk`` chain.
+       ``hclk`` chain. Each bank chain has one stage register in the spine at
+       each end, so at these ports it is two flops longer than in the bank.
    * - ``scan_out``
      - out
      - 40
-     - Chain outputs, same numbering. A bank chain has a stage register on
-       ``clk`` at each port, so at the top it is two flops longer than in the
-       bank.
+     - Chain outputs, same numbering.
    * - ``mbist_en``
      - in
      - 1
@@ -248,6 +247,10 @@ Test ports
      - out
      - 1
      - Valid with ``mbist_done``. Some macro failed.
+
+The data outputs ``lookup_rsp_data``, ``wb_data``, ``wb_hdr_addr`` and
+``wb_hdr_leaf`` are defined only while their valid is high. Their registers
+have no reset, so after a reset they are unknown until the first transfer.
 
 Block and path format
 ---------------------

@@ -161,10 +161,12 @@ instance, which synthesis keeps whole. Left to itself, synthesis built one
 middle, and the trial global route of that placement overflowed (run record
 "Spine congestion at the top").
 
-The spine synthesized to 41,790 cells (7,706 flops), about three times the
-estimate of 14,000 made before the RTL. Most of the difference is the
-write-back buffer (about 5,300 flops) and the read trunks. The planned size of
-28,000 cells allows up to 42,000 logic cells.
+The spine synthesized to 22,712 cells (7,771 flops and 67 clock gates),
+against the estimate of 14,000 made before the RTL. Most of the difference is
+the write-back buffer (about 5,300 flops) and the read trunks. The first
+synthesis gave 41,790 cells, because every datapath register then had a reset
+and a hold multiplexer in front of it. Clock gating removed those multiplexers.
+The planned size of 28,000 cells allows up to 42,000 logic cells.
 
 Clocks and modes
 ----------------
@@ -555,25 +557,38 @@ IR drop and the sum of the two levels have not been run yet.
 
 Idle standard-cell power must stay under 15% of full load. With no traffic
 every bank's root gate is off and the spine's datapath registers are gated by
-their valid bits. Idle power has not been measured, because the bench does not
-yet print an idle window.
+their valid bits. These registers (beat data, headers, addresses, leaves, the
+write-back buffer and the response data) have no reset and load only under
+their valid or handshake bit, so synthesis turns each such group of at least 8
+flops into an integrated clock gate. Control registers (valid bits, counters,
+state, credits, flags and ready) keep their synchronous reset and are not
+gated. At synthesis 67 gates cover 7,240 of the spine's 7,771 flops (93%).
+Idle power has not been measured, because the bench does not yet print an idle
+window.
 
 Scan and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Registers use synchronous resets, so every flop but the reset synchronizers
+Control registers use synchronous resets, and the spine's datapath registers
+have none (see Power and IR drop). Every flop but the reset synchronizers
 becomes a scan flop. A chain holds one clock domain and at most 1,100 flops. A
 bank was planned at about 3,400 flops (32 slots of 74 state bits, about 800
 port registers and about 250 pipeline registers) in four chains of about 850.
 It synthesized to 3,922 flops, and its four chains hold 980, 981, 980 and 981
-flops. The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,706
-flops at synthesis put the ``clk`` chains close to 1,100 flops each. Each
-bank chain passes a stage register at the scan input and one at the scan
-output of the top, because the top's 500 ps port budget, the bank's 350 ps and
-up to 380 um of spine do not fit in a core cycle. The stage registers have no
-reset and stay out of the spine's chains. The numbering is given in the
-interface document. The scan shift simulation passes
-on the bank and has not been run on the top.
+flops.
+
+At the top each bank chain passes one stage register in the spine at its
+``scan_in`` port and one at its ``scan_out`` port (``scan_in_stage`` and
+``scan_out_stage``). The top's port budget, the bank's own budget and about
+380 um of wire along the spine do not fit into one cycle at 1 GHz otherwise. A
+bank chain is therefore two flops longer at the top, 982 or 983 flops. The
+stages have no reset, so that they also shift while a reset is applied, and
+the flow keeps them out of the spine's own chains.
+
+The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,707 flops at
+synthesis, without the 64 stage registers, put the ``clk`` chains close to
+1,100 flops each. The numbering is given in the interface document. The scan
+shift simulation passes on the bank and has not been run on the top.
 
 Cells are LVT and RVT, with SLVT only where timing needs it and at most 28% of
 cells. The bank's final layout has no SLVT cell. The share in the top's final

@@ -58,7 +58,19 @@ synth -top $top -flatten -run :fine
 
 # INFERRED CLOCK GATES
 # Registers that load only under an enable get an ICG, so that idle datapath registers see no clock.
+# The pass counts cells, not bits, so memories and wide registers are mapped to single-bit flops first.
+# Flops whose synchronous reset overrides the enable are legalized to plain flops with the reset and
+# enable in logic, because gating them would skip a reset that arrives while the enable is low.
+# Registers that the flow finds by name are named here, before a port that they drive lends its name.
 if {$infer_clock_gates} {
+  memory_map
+  opt -full
+  techmap
+  foreach pattern $named_registers {
+    yosys rename -wire -suffix _reg w:$pattern %ci1 t:\$_DFF_P_ %i
+  }
+  opt -fast
+  dfflegalize -cell \$_DFF_P_ x -cell \$_DFFE_PP_ x -cell \$_DFFE_PN_ x
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 }
 

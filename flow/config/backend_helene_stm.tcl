@@ -7,7 +7,7 @@ set block_views {stash_bank build/stash_bank}
 # SCAN
 # Chains 0 to 31 run through the banks and are wired in the RTL; the spine's own flops take 32 to 39.
 set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
-set scan_exclude {*sync_stage* scan_in_stage* scan_out*} ;# synchronizers, and the bank chains' port stages (named after scan_out)
+set scan_exclude {*sync_stage* *scan_in_stage* *scan_out_stage*} ;# synchronizers, and the bank chains' port stages
 set scan_max_length 1100
 set scan_strip_height 5.4
 set scan_buffer BUFx2_ASAP7_75t_R

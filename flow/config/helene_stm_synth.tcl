@@ -3,3 +3,4 @@ set blocks {stash_bank bank}
 set clock_period_ps 1000
 set infer_clock_gates 1
 set clock_gate_min_flops 8
+set named_registers {*scan_in_stage* *scan_out_stage*}

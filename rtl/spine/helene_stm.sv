@@ -95,20 +95,6 @@ module helene_stm (
     bank_rst_n <= bank_rst_stage;
   end
 
-  // BANK SCAN PORT STAGES
-  // One register at each end of every bank chain keeps the scan port paths inside a core cycle. They
-  // carry scan data only and have no reset, so that a chain also shifts while a reset is held.
-  logic [31:0] scan_in_stage;
-  logic [31:0] bank_scan_out;
-  logic [31:0] scan_out_stage;
-
-  always_ff @(posedge clk) begin
-    scan_in_stage <= scan_in[31:0];
-    scan_out_stage <= bank_scan_out;
-  end
-
-  assign scan_out[31:0] = scan_out_stage;
-
   // MBIST
   logic        mbist_en_sync;
   logic        bist_active;
@@ -431,6 +417,21 @@ module helene_stm (
     .clk_en          (clk_en),
     .banks_ready     (banks_ready)
   );
+
+  // BANK SCAN PORT STAGES
+  // Each bank chain is registered once at each top port, because the top's port budget, the
+  // bank's own budget and the spine wire do not fit into one cycle. The stages have no reset, so
+  // that they shift during a reset too. The flow leaves them out of its own chains by name.
+  logic [31:0] scan_in_stage;
+  logic [31:0] scan_out_stage;
+  logic [31:0] bank_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[31:0];
+    scan_out_stage <= bank_scan_out;
+  end
+
+  assign scan_out[31:0] = scan_out_stage;
 
   // BANKS
   stash_bank u_bank0 (

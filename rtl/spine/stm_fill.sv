@@ -88,10 +88,9 @@ module stm_fill #(
     end
   end
 
+  // Data registers have no reset, so that synthesis gates their clock by the load enable.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      path_leaf <= '0;
-    end else if (handshake & !in_path) begin
+    if (handshake & !in_path) begin
       path_leaf <= fill_path_leaf;
     end
   end
@@ -117,11 +116,7 @@ module stm_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_addr <= '0;
-      input_leaf <= '0;
-      input_data <= '0;
-    end else if (handshake) begin
+    if (handshake) begin
       input_data <= fill_data;
       if (beat_first) begin
         input_addr <= fill_hdr_addr;
@@ -210,12 +205,14 @@ module stm_fill #(
     if (!rst_n) begin
       ins_first <= 1'b0;
       ins_held <= 1'b0;
-      ins_addr <= '0;
-      ins_leaf <= '0;
-      ins_data <= '0;
     end else if (input_valid & input_real) begin
       ins_first <= input_first;
       ins_held <= held_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid & input_real) begin
       ins_addr <= input_addr;
       ins_leaf <= input_leaf;
       ins_data <= input_data;
@@ -258,19 +255,20 @@ module stm_fill #(
   always_ff @(posedge clk) begin
     if (!rst_n | abort) begin
       waiting_count <= '0;
-      waiting_leaf[0] <= '0;
-      waiting_leaf[1] <= '0;
     end else begin
       waiting_count <= waiting_count + {1'b0, ends_now} - {1'b0, evict_accepted};
-      if (evict_accepted) begin
-        waiting_leaf[0] <= waiting_leaf[1];
-      end
-      if (ends_now) begin
-        if (waiting_count == 2'd0 | (waiting_count == 2'd1 & evict_accepted)) begin
-          waiting_leaf[0] <= path_leaf;
-        end else begin
-          waiting_leaf[1] <= path_leaf;
-        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_accepted) begin
+      waiting_leaf[0] <= waiting_leaf[1];
+    end
+    if (ends_now) begin
+      if (waiting_count == 2'd0 | (waiting_count == 2'd1 & evict_accepted)) begin
+        waiting_leaf[0] <= path_leaf;
+      end else begin
+        waiting_leaf[1] <= path_leaf;
       end
     end
   end

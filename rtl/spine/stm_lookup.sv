@@ -83,15 +83,19 @@ module stm_lookup (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_addr <= '0;
       req_remap <= 1'b0;
-      req_leaf <= '0;
       request_evict <= 1'b0;
     end else if (request_handshake) begin
-      req_addr <= lookup_req_addr;
       req_remap <= lookup_req_remap;
-      req_leaf <= lookup_req_leaf;
       request_evict <= lookup_req_evict;
+    end
+  end
+
+  // Data registers have no reset, so that synthesis gates their clock by the load enable.
+  always_ff @(posedge clk) begin
+    if (request_handshake) begin
+      req_addr <= lookup_req_addr;
+      req_leaf <= lookup_req_leaf;
     end
   end
 
@@ -105,9 +109,7 @@ module stm_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wb_path_leaf <= '0;
-    end else if (request_handshake & lookup_req_evict) begin
+    if (request_handshake & lookup_req_evict) begin
       wb_path_leaf <= evict_leaf;
     end
   end
@@ -166,16 +168,11 @@ module stm_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_data[0] <= '0;
-      beat_data[1] <= '0;
-    end else begin
-      if (hit_first) begin
-        beat_data[0] <= answer_data;
-      end
-      if (hit_second) begin
-        beat_data[1] <= answer_data;
-      end
+    if (hit_first) begin
+      beat_data[0] <= answer_data;
+    end
+    if (hit_second) begin
+      beat_data[1] <= answer_data;
     end
   end
 
@@ -238,9 +235,7 @@ module stm_lookup (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_rsp_data <= '0;
-    end else if (response_advance & first_available) begin
+    if (response_advance & first_available) begin
       lookup_rsp_data <= first_data;
     end else if (response_advance & second_available) begin
       lookup_rsp_data <= beat_data[1];

@@ -84,10 +84,9 @@ module stm_writeback (
     end
   end
 
+  // Data registers have no reset, so that synthesis gates their clock by the load enable.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sel_path_leaf <= '0;
-    end else if (start) begin
+    if (start) begin
       sel_path_leaf <= start_path_leaf;
     end
   end
@@ -297,16 +296,21 @@ module stm_writeback (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sel_read_slot <= '0;
       sel_read_beat <= '0;
-      sel_read_tag <= '0;
     end else begin
       for (int bank = 0; bank < 8; bank++) begin
         if (issue_select[bank]) begin
-          sel_read_slot[5*bank +: 5] <= block_slot[issue_block];
           sel_read_beat[bank] <= issue_tag[0];
-          sel_read_tag[4*bank +: 4] <= issue_tag;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++) begin
+      if (issue_select[bank]) begin
+        sel_read_slot[5*bank +: 5] <= block_slot[issue_block];
+        sel_read_tag[4*bank +: 4] <= issue_tag;
       end
     end
   end
@@ -442,20 +446,22 @@ module stm_writeback (
   always_ff @(posedge clk) begin
     if (clear) begin
       wb_valid <= 1'b0;
-      wb_data <= '0;
       wb_hdr_real <= 1'b0;
-      wb_hdr_addr <= '0;
-      wb_hdr_leaf <= '0;
       wb_last <= 1'b0;
     end else begin
       wb_valid <= head_ready | (wb_valid & !wb_ready);
       if (handover) begin
-        wb_data <= block_dummy[head[3:1]] ? 256'd0 : head_data;
         wb_hdr_real <= head_header & head_real;
-        wb_hdr_addr <= head_header ? head_addr : 32'd0;
-        wb_hdr_leaf <= head_header ? head_leaf : 24'd0;
         wb_last <= head[0] & block_last[head[3:1]];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handover) begin
+      wb_data <= block_dummy[head[3:1]] ? 256'd0 : head_data;
+      wb_hdr_addr <= head_header ? head_addr : 32'd0;
+      wb_hdr_leaf <= head_header ? head_leaf : 24'd0;
     end
   end
 
