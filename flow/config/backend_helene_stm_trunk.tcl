@@ -73,6 +73,20 @@ foreach iterm [$clock_net getITerms] {
 
 set tree_nets {}
 foreach net $register_roots { lappend tree_nets [$net getName] }
+
+# GATED REGISTERS
+# Given a list of nets, the tree builder builds nothing behind a clock gate that the list leaves out, so
+# every gate's output net is listed. Its registers belong to the pair of the gate, for the balance below.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  lappend tree_nets [$gated getName]
+  if {![dict exists $register_pair [$inst getName]]} continue
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} { dict set register_pair [[$iterm getInst] getName] [dict get $register_pair [$inst getName]] }
+  }
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   if {$name ne $trunk_clock} { lappend tree_nets [[[$block findBTerm $name] getNet] getName] }
