@@ -46,18 +46,19 @@ foreach index {0 1 2 3} y $taps {
 }
 
 # SINKS ON THE TAPS
-# The banks' clock pins hang on their pair's tap. The spine's registers go to the tap nearest in height,
-# each pair's behind a root buffer whose tree the tree builder makes.
-set register_roots {}
-foreach index {0 1 2 3} pair $pairs tap $tap_nets y $taps {
+# The banks' clock pins hang on their pair's tap. The spine's sinks go to the tap nearest in height, behind
+# one of two root buffers of that pair whose trees the tree builder makes: one for the clock gates, whose
+# registers sit a gate and a second tree further down, and one for the registers that are clocked directly.
+# Each root gets its own delay chain below, so that both kinds are clocked with the banks' registers.
+foreach pair $pairs tap $tap_nets {
   foreach bank $pair {
     set iterm [[$block findInst $bank] findITerm $macro_clock_pin]
     $iterm disconnect
     $iterm connect $tap
   }
-  lappend register_roots [new_buffer $tree_root_buffer clk_registers_$index $x $y $tap]
 }
-set register_pair {}
+set roots {}
+set register_group {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clk_trunk_* [$inst getName]]} continue
@@ -66,33 +67,34 @@ foreach iterm [$clock_net getITerms] {
   foreach index {1 2 3} tap_y [lrange $taps 1 end] {
     if {abs($y - $tap_y) < abs($y - [lindex $taps $nearest])} { set nearest $index }
   }
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  set group ${nearest}_$kind
+  if {![dict exists $roots $group]} {
+    dict set roots $group [new_buffer $tree_root_buffer clk_$group $x [lindex $taps $nearest] [lindex $tap_nets $nearest]]
+  }
   $iterm disconnect
-  $iterm connect [lindex $register_roots $nearest]
-  dict set register_pair [$inst getName] $nearest
+  $iterm connect [dict get $roots $group]
+  dict set register_group [$inst getName] $group
 }
 
 set tree_nets {}
-foreach net $register_roots { lappend tree_nets [$net getName] }
+dict for {group net} $roots { lappend tree_nets [$net getName] }
 
 # GATED REGISTERS
 # Given a list of nets, the tree builder builds nothing behind a clock gate that the list leaves out, so
-# every gate's output net is listed. Its registers belong to the pair of the gate, for the balance below.
+# every gate's output net is listed. Its registers join the group of the gate.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   lappend tree_nets [$gated getName]
-  if {![dict exists $register_pair [$inst getName]]} continue
+  if {![dict exists $register_group [$inst getName]]} continue
+  set group [dict get $register_group [$inst getName]]
+  dict unset register_group [$inst getName]
   foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} { dict set register_pair [[$iterm getInst] getName] [dict get $register_pair [$inst getName]] }
+    if {[$iterm isInputSignal]} { dict set register_group [[$iterm getInst] getName] $group }
   }
 }
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {$name ne $trunk_clock} { lappend tree_nets [[[$block findBTerm $name] getNet] getName] }
-}
-clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
-
 # BALANCE
 # The banks' registers are clocked the view's insertion delay after the bank pin. A chain of delay
 # buffers between each tap and its register tree brings the spine's registers to the same mean at SS.
@@ -110,25 +112,31 @@ foreach kind {min max} {
 set inside [expr {([lindex $inside 0] + [lindex $inside 1]) / 2.0}]
 puts "bank insertion delay from its SS view: $inside ps"
 
-# Mean latency at SS of each pair's bank clock pins and of the spine's registers on its tap, in ps.
-proc pair_latencies {register_pair pairs} {
+# Mean latency at SS of each group's registers and of its pair's bank clock pins, in ps. The timer names
+# instances without the database's escapes, so each pin is mapped back to its database instance.
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+proc group_latencies {register_group pairs} {
   estimate_parasitics -placement
   set registers {}
   dict for {pin corners} [dict get [::clock_arrival::latencies {}] $::trunk_clock] {
-    set inst [sta::get_full_name [$pin instance]]
-    if {[dict exists $register_pair $inst]} {
-      dict lappend registers [dict get $register_pair $inst] [sta::time_sta_ui [dict get $corners SS]]
+    set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $register_group $inst]} {
+      dict lappend registers [dict get $register_group $inst] [sta::time_sta_ui [dict get $corners SS]]
     }
   }
-  set result {}
+  set banks {}
   foreach index {0 1 2 3} pair $pairs {
-    set banks {}
+    set pins {}
     foreach bank $pair {
       set vertex [lindex [[sta::get_pin_error pin $bank/$::macro_clock_pin] vertices] 0]
-      lappend banks [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::trunk_clock SS]]
+      lappend pins [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] $::trunk_clock SS]]
     }
-    set register [dict get $registers $index]
-    lappend result [expr {[tcl::mathop::+ {*}$banks] / [llength $banks]}] [expr {[tcl::mathop::+ {*}$register] / [llength $register]}]
+    dict set banks $index [mean $pins]
+  }
+  set result {}
+  dict for {group times} $registers {
+    dict set result $group [list [dict get $banks [lindex [split $group _] 0]] [mean $times]]
   }
   return $result
 }
@@ -138,25 +146,25 @@ proc pair_latencies {register_pair pairs} {
 set_propagated_clock [all_clocks]
 set previous {}
 for {set round 0} {$round < 3} {incr round} {
-  set latencies [pair_latencies $register_pair $pairs]
   set added 0
-  foreach index {0 1 2 3} {bank register} $latencies root $register_roots {
+  dict for {group latency} [group_latencies $register_group $pairs] {
+    lassign $latency bank register
     set missing [expr {$bank + $inside - $register}]
     set step_delay 25.0
-    if {[dict exists $previous $index]} {
-      lassign [dict get $previous $index] last_register last_count
+    if {[dict exists $previous $group]} {
+      lassign [dict get $previous $group] last_register last_count
       if {$last_count > 0} { set step_delay [expr {max(1.0, ($register - $last_register) / $last_count)}] }
     }
     set count [expr {$round == 0 ? int(floor($missing / $step_delay)) : int(round($missing / $step_delay))}]
     set count [expr {max(0, $count)}]
-    puts [format "pair %d: bank pin %.1f ps, registers %.1f ps, missing %.1f ps, adding %d delay buffers" \
-      $index $bank $register $missing $count]
-    dict set previous $index [list $register $count]
-    set driver [[$root getFirstOutput] getInst]
+    puts [format "%s: bank pin %.1f ps, registers %.1f ps, missing %.1f ps, adding %d delay buffers" \
+      $group $bank $register $missing $count]
+    dict set previous $group [list $register $count]
+    set driver [[[dict get $roots $group] getFirstOutput] getInst]
     for {set step 0} {$step < $count} {incr step} {
       set input [[$driver findITerm A] getNet]
       lassign [$driver getLocation] dx dy
-      set net [new_buffer $delay_buffer clk_delay_${index}_${round}_$step $dx $dy $input]
+      set net [new_buffer $delay_buffer clk_delay_${group}_${round}_$step $dx $dy $input]
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $net
       incr added
@@ -168,11 +176,13 @@ for {set round 0} {$round < 3} {incr round} {
 # At the top the budget ends at the banks' clock pins, and the banks' registers follow the view's insertion
 # delay later, so the skew takes the bank pins plus that delay against the spine's registers.
 proc trunk_figures {figures} {
-  global register_pair pairs inside
+  global register_group pairs inside
   set pins {}
-  foreach {bank register} [pair_latencies $register_pair $pairs] {
+  dict for {group latency} [group_latencies $register_group $pairs] {
+    lassign $latency bank register
     lappend pins $bank
-    puts [format "bank pins %.1f ps, their registers %.1f ps, spine registers %.1f ps" $bank [expr {$bank + $inside}] $register]
+    puts [format "%s: bank pins %.1f ps, their registers %.1f ps, spine registers %.1f ps" \
+      $group $bank [expr {$bank + $inside}] $register]
   }
   set latency [tcl::mathfunc::max {*}$pins]
   set low [expr {min([dict get $figures clk_SS_register_latency_min_ps], [tcl::mathfunc::min {*}$pins] + $inside)}]
