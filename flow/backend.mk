@@ -7,7 +7,7 @@ helene_stm_BLOCKS := stash_bank
 
 define backend_stages
 $(eval $(call stage_rule,$(1),scan,scan.odb,$(BUILD)/$(1)/place.odb $(BACKEND_COMMON) flow/scan.tcl flow/config/backend_$(1).tcl,$(openroad_version),$(call run_openroad,flow/scan.tcl)))
-$(eval $(call stage_rule,$(1),cts,cts.odb,$(BUILD)/$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/cts.tcl)))
+$(eval $(call stage_rule,$(1),cts,cts.odb,$(BUILD)/$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/config/backend_$(1).tcl $(wildcard flow/config/backend_$(1)_trunk.tcl) $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/cts.tcl)))
 $(eval $(call stage_rule,$(1),route,route.odb,$(BUILD)/$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/route.tcl)))
 $(eval $(call stage_rule,$(1),eco,eco.odb,$(BUILD)/$(1)/route.odb $(BACKEND_COMMON) flow/eco.tcl flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/eco.tcl)))
 $(eval $(call stage_rule,$(1),finish,final.odb,$(BUILD)/$(1)/eco.odb $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/finish.tcl) && $(PYTHON_EXE) flow/stream_gds.py $(1) $($(1)_BLOCKS)))
