@@ -22,6 +22,9 @@ same fault, so this mattered beyond the mutant check.
    * - SRAM stuck-bit hook, deep conflict and depth tests, lookup ready check
      - 28 of 30
      - 17 of 20
+   * - the same draw moved by later RTL edits, with the two bank cases below
+     - 27 of 30
+     - 17 of 20
 
 The remaining survivors, with the reasoning that no legal traffic changes an output:
 
@@ -32,12 +35,67 @@ The remaining survivors, with the reasoning that no legal traffic changes an out
 - ``bank_slots`` candidate recomputed every cycle: it differs only if an unheld block completes
   during a select loop, and every block that arrives while a path is open is held.
 
-These figures are for the top's draw. The bank's own draw (``signoff/stash_bank.toml``) reached
-26 of 30 and 12 of 20 in the bank's sign-off runs. A remap of every stored block in the full
-stash (conflict run) then caught the slot-21 remap enable, for 13 of 20 (at least 14). Of the
-rest, the index-position and ``stage_valid`` mutants leave every answer right (a slot without an
-index position is still found by the unindexed compare, one cycle sooner), the ``stat_busy``
-mutant only gates the clock less, and ``confirming`` reloads from steady inputs. The
-``stage_slot`` mutant can be caught by a block that stays in slot 31 while another block of its
-index set arrives, and the release-hold mutant by a lookup that meets a slot being freed and
-refilled under a response stall; neither case is written yet.
+In the moved draw the same kinds survive (way-1 liveness stuck live, ``collecting`` three times,
+the candidate reload), and one more: the reset value of ``wb_last`` inverted in
+``stm_writeback``. It shows only while ``wb_valid`` is low after a reset, and no run checks
+``wb_last`` outside a valid beat yet.
+
+These figures are for the top's draw.
+
+Bank draw
+---------
+
+The bank's own draw (``signoff/stash_bank.toml``) reached 26 of 30 and 12 of 20 in the bank's
+sign-off runs. A remap of every stored block in the full stash (conflict run) then caught the
+slot-21 remap enable, for 13 of 20 against the bar of 14. Two directed cases now catch two more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules (at least 26 of 30)
+     - control logic (at least 14 of 20)
+   * - full-stash remap (conflict run)
+     - 26 of 30
+     - 13 of 20
+   * - slot-31 reuse (conflict run) and slot release (directed run)
+     - 26 of 30
+     - 15 of 20
+
+- ``bank_index`` ``stage_slot`` never loaded (mutant 108). The slot number of the index stage
+  keeps its power-up value, which is 31 in mutant runs, so every insert writes its index position
+  into slot 31. A block that sits in slot 31 is found until another block of its index set
+  arrives in the same bank, which moves slot 31 to the other way or overwrites its entry. The new
+  end of the conflict run empties the stash with ``rst_n``, fills all slots but four with a held
+  path behind an open one, and then brings blocks in the index sets of the held path's last 12
+  blocks into every bank. The lookup of every stored block then misses the slot-31 block of each
+  full bank (``BENCH FAIL lookup of 6da42205 missed, expected a hit``).
+- ``bank_port`` ``release_hold`` never set (mutant 104). A granted block whose lookup answer still
+  owes data rows loses its slot at its second write-back read, and the next fill block for that
+  bank is written into it. The new rounds at the end of the directed run put one bank in charge of
+  levels 24 and 23 of a write-back, so that its port is busy with reads from before the target's
+  grant until after its release, and look the target up during the first level's reads while the
+  next path streams (``BENCH FAIL lookup of dcbc9264: wrong data in beat 1``).
+
+The remaining control survivors leave every output as it is in legal traffic, so no test at the
+ports can catch them:
+
+- ``bank_slots`` index position never written for slot 5 (mutant 90) or slot 10 (mutant 105).
+  The slot keeps the unindexed mark that every insert sets, so the unindexed compare finds it at
+  the same pipeline stage, with the same data and latency. Its index entry names a way that is
+  never live, and the next insert of that set overwrites it.
+- ``bank_index`` ``stage_valid`` reset condition inverted (mutant 92). Outside reset no index
+  position and no index row is written, so every block is found by the unindexed compare. Lookups
+  no longer wait for an insert write at the index port, so a lookup that meets one answers a cycle
+  sooner. The interface bounds the uncontended latency at 9 cycles and fixes no latency under
+  contention, and a shorter one breaks no bound.
+- ``stash_bank`` ``stat_busy`` with ``sel_read_valid_q`` inverted (mutant 94). Busy stays high, so
+  the spine never gates that bank's clock. Only power changes, because a gated bank takes a
+  lookup on its first gated edge and answers at the same latency as a running one.
+- ``bank_lookup`` ``answer_slot`` loaded in every cycle (mutant 101). Its sources (index row, way
+  masks, tag) change only with a new request, and the spine sends one only after the last answer
+  beat of the previous lookup has been taken, when every bank has answered.
+
+The four survivors of the draw over all modules (the ``stage_valid`` reset stuck inactive, the
+``stat_busy`` reset value, the bank clock gate's clock inverted, and the slot-20 granted flag
+without reset) are above the bar and were not examined further.

@@ -26,8 +26,8 @@ def standard_cell_power(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bank-load", type=Path, default=Path("build/signoff/stash_bank/report.json"))
-    parser.add_argument("--top-load", type=Path, default=Path("build/signoff/helene_stm/report.json"))
+    parser.add_argument("--bank-load", type=Path, default=Path("build/signoff/stash_bank_load/report.json"))
+    parser.add_argument("--top-load", type=Path, default=Path("build/signoff/helene_stm_load/report.json"))
     parser.add_argument("--bank-idle", type=Path, default=Path("build/signoff/stash_bank_idle/report.json"))
     parser.add_argument("--top-idle", type=Path, default=Path("build/signoff/helene_stm_idle/report.json"))
     args = parser.parse_args()

@@ -567,6 +567,7 @@ module helene_stm_tb;
     int count;
     longint span;
     int placed;
+    realtime idle_start;
     chan.leaf_mode = 1;
     placed = chan.populate(600, 12);
     chan.background_on = 1;
@@ -582,7 +583,20 @@ module helene_stm_tb;
     print_traffic();
     $display("FIGURE cycles_per_access %0d", (span + count - 1) / count);
     $display("FIGURE wb_bubbles %0d", chan.bubbles);
+    $display("FIGURE load_start_ns %0d", longint'(sb.wb_end_time[warm - 1]));
+    $display("FIGURE load_end_ns %0d", longint'(sb.wb_end_time[warm - 1 + 8]));
     final_sweep();
+
+    // IDLE WINDOW: no traffic and every input steady, once the banks' clock gates have closed
+    chan.drive_on = 0;
+    look.drive_on = 0;
+    cycles(100);
+    idle_start = $realtime;
+    cycles(1200);
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    chan.drive_on = 1;
+    look.drive_on = 1;
   endtask
 
   task automatic lookup_round(int count, int long_idle_every);
@@ -994,6 +1008,68 @@ module helene_stm_tb;
     chan.probes = 0;
     test_deep_slots();
     final_sweep();
+    core_reset(16, 0, '0);
+    drain(3000);
+    test_slot_reuse();
+    final_sweep();
+  endtask
+
+  // The highest slot of a full bank keeps its block while blocks of its index set arrive in that
+  // bank, so that the index row of that set is rebuilt around it. From an empty stash:
+  // 8 * SLOTS - 200 stuck blocks, path e of 100 blocks, then path f, whose blocks are held, fills
+  // all slots but four before e's evict lookup. The banks that are full took one of f's last blocks
+  // in their highest slot. Path g, held behind f, brings a round of eight blocks (one per bank) in
+  // the index set of each of f's last 12 blocks, and every stored block is looked up before f's
+  // write-back. Buckets of g's shallow levels may hold blocks from earlier paths, so fewer rounds
+  // can be made.
+  task automatic test_slot_reuse();
+    logic [23:0] leaf_t;
+    logic [23:0] leaf_e;
+    logic [23:0] leaf_f;
+    logic [23:0] leaf_g;
+    logic [5:0] sets[12];
+    int e;
+    int f;
+    int g;
+    int made;
+    leaf_t = 24'h1B2C3D;
+    leaf_e = 24'h3D4E5F;
+    leaf_f = 24'hC6A5B4;
+    leaf_g = 24'h7A1E93;
+    look.ready_wait_limit = 8;
+    raise_persistent(8 * sb.slots - 200, leaf_t);
+
+    void'(add_path_blocks(leaf_e, 4, 1));
+    e = directed_path(leaf_e);
+    `WAIT_UNTIL(chan.paths[e].state == chan.OPEN, 4000, "path before the full stash")
+    void'(add_path_blocks(leaf_f, 4, 1));
+    f = chan.new_path(chan.DIRECTED, leaf_f, '0);
+    `WAIT_UNTIL(chan.paths[f].sent >= 192, 4000, "held blocks up to the full stash")
+    cycles(20);
+    if (tree.stash_count() != 8 * sb.slots - 4)
+      sb.fail($sformatf("bench: stash holds %0d blocks, not all slots but four", tree.stash_count()));
+    evict_now();
+    `WAIT_UNTIL(chan.paths[e].state == chan.DONE && chan.paths[f].state == chan.OPEN, 4000, "write-back beside a full stash")
+
+    // f's last blocks in fill order: 4 per bucket, level 1 last
+    for (int m = 0; m < 12; m++)
+      sets[m] = index_set(chan.paths[f].addr[1 + m / 4][3 - m % 4]);
+    made = 0;
+    for (int level = 24; level >= 1; level--)
+      for (int k = 0; k < 4; k++)
+        if (tree.create(address_in_set(sets[(made / 8) % 12]), leaf_g, level, leaf_g))
+          made++;
+    g = chan.new_path(chan.DIRECTED, leaf_g, '0);
+    `WAIT_UNTIL(chan.paths[g].sent >= 192, 4000, "blocks in the index sets of the highest slots")
+    cycles(20);
+    lookup_stash();
+    evict_now();
+    `WAIT_UNTIL(chan.paths[f].state == chan.DONE, 4000, "write-back of the full banks")
+    evict_now();
+    `WAIT_UNTIL(chan.paths[g].state == chan.DONE, 4000, "write-back of the index set blocks")
+    if (made < 64)
+      sb.fail($sformatf("bench: only %0d blocks made in the index sets, fewer than eight rounds", made));
+    look.ready_wait_limit = 0;
   endtask
 
   // The stash runs near full, so that the highest slots of every bank are used. Stuck blocks use the
@@ -1385,6 +1461,71 @@ module helene_stm_tb;
     look.ready_wait_limit = 0;
 
     final_sweep();
+    test_slot_release();
+    final_sweep();
+  endtask
+
+  // A lookup that waits in its bank behind write-back reads meets the grant and the read of its own
+  // block, and a fill block for that bank arrives before the answer has been read. Path q's blocks
+  // come in bucket order, so that with every bank taking blocks in turn every eighth one goes to
+  // the same bank: the first (target, depth 23) and seven of depth 24 behind it. That bank alone
+  // supplies levels 24 and 23, and the target's slot is the lowest one it frees. The other blocks
+  // fill levels 22 to 1. Path r streams while q's write-back starts, and the target's lookup goes
+  // out at a delay after the evict answer that the rounds sweep, as does r's lead.
+  task automatic test_slot_release();
+    for (int round = 0; round < 12; round++) begin
+      logic [23:0] leaf_q;
+      logic [23:0] leaf_r;
+      logic [31:0] target;
+      int q;
+      int r;
+      int others;
+      int answered;
+      leaf_q = $urandom;
+      leaf_r = $urandom;
+      leaf_r[23] = ~leaf_q[23];
+      target = '0;
+      others = 0;
+      for (int level = 24; level >= 1; level--) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] addr;
+          logic [23:0] leaf;
+          logic [23:0] keep;
+          int index;
+          int depth;
+          index = 4 * (24 - level) + tree.count_in(tree.key(level, leaf_q));
+          addr = chan.fresh_address();
+          if (index < 64 && index % 8 == 0) begin
+            leaf = (index == 0) ? leaf_q ^ 24'h1 : leaf_q;
+            if (tree.create(addr, leaf, level, leaf_q) && index == 0)
+              target = addr;
+          end else begin
+            depth = 22 - others / 4;
+            keep = ~(24'hFFFFFF >> depth);
+            leaf = (leaf_q & keep) | (24'($urandom) & ~keep);
+            leaf[23 - depth] = ~leaf_q[23 - depth];
+            if (tree.create(addr, leaf, level, leaf_q))
+              others++;
+          end
+        end
+      end
+      if (target == '0)
+        sb.fail("bench: no target block for the slot release case");
+      q = directed_path(leaf_q);
+      chan.paths[q].ordered = 1;
+      `WAIT_UNTIL(chan.paths[q].state == chan.OPEN, 4000, "path of the slot release case")
+      void'(add_path_blocks(leaf_r, 4, 1));
+      r = chan.new_path(chan.DIRECTED, leaf_r, '0);
+      `WAIT_UNTIL(chan.paths[r].sent >= 2 + 2 * (round % 8), 4000, "lead of the refilling path")
+      answered = look.answered;
+      evict_now();
+      `WAIT_UNTIL(look.answered > answered, 400, "evict answer of the slot release case")
+      cycles(round % 12);
+      look.push(target, 0, '0, 0);
+      `WAIT_UNTIL(chan.paths[q].state == chan.DONE, 4000, "write-back of the slot release case")
+      evict_now();
+      `WAIT_UNTIL(chan.paths[r].state == chan.DONE, 4000, "write-back of the refilling path")
+    end
   endtask
 
   // MAIN: starts after every unit has set its own state at time zero

@@ -51,6 +51,7 @@ module tb_channel (
     int length;
     int last_beat;                    // beat that carries fill_last, -1 for none
     bit wait_idle;                    // start only when no write-back is owed
+    bit ordered;                      // blocks in bucket order, not shuffled
     int held_by;
     longint fill_end;
   } path_t;
@@ -219,6 +220,7 @@ module tb_channel (
     p.length = 200;
     p.last_beat = 199;
     p.wait_idle = 0;
+    p.ordered = 0;
     p.held_by = -1;
     p.fill_end = -1;
     paths[id] = p;
@@ -308,7 +310,8 @@ module tb_channel (
         n = helene_stm_tb.tree.read(i, level, paths[i].leaf, got);
         for (int k = 0; k < 4; k++)
           order[k] = k;
-        order.shuffle();
+        if (!paths[i].ordered)
+          order.shuffle();
         for (int k = 0; k < n; k++) begin
           paths[i].addr[level][order[k]] = got[k];
           paths[i].is_real[level][order[k]] = 1;

@@ -28,6 +28,7 @@ module tb_scoreboard;
   bit block_unknown;             // real header that the model cannot place: its data is not checked
   int write_backs;
   longint wb_end_cycle[$];
+  realtime wb_end_time[$];
 
   // OCCUPANCY AND FLAGS
   int persistent;
@@ -250,6 +251,7 @@ module tb_scoreboard;
     wb_index = 0;
     write_backs++;
     wb_end_cycle.push_back(helene_stm_tb.cycle);
+    wb_end_time.push_back($realtime);
     flag_expected = overflow_en && (persistent > threshold);
     flag_check_cycle = helene_stm_tb.cycle + 9;
     if (persistent > 8 * slots - 100)

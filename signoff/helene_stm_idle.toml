@@ -1,0 +1,5 @@
+include = "signoff/helene_stm.toml"
+
+[power]
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"

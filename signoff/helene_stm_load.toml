@@ -1,0 +1,5 @@
+include = "signoff/helene_stm.toml"
+
+[power]
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
