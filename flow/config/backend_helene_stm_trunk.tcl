@@ -77,8 +77,12 @@ foreach iterm [$clock_net getITerms] {
   dict set register_group [$inst getName] $group
 }
 
+# A gates root drives its pair's few clock gates directly. Listed, the tree builder takes the gates for
+# part of its own tree and builds nothing behind them.
 set tree_nets {}
-dict for {group net} $roots { lappend tree_nets [$net getName] }
+dict for {group net} $roots {
+  if {[string match *_registers $group]} { lappend tree_nets [$net getName] }
+}
 
 # GATED REGISTERS
 # Given a list of nets, the tree builder builds nothing behind a clock gate that the list leaves out, so
