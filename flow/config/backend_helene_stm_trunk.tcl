@@ -47,9 +47,8 @@ foreach index {0 1 2 3} y $taps {
 
 # SINKS ON THE TAPS
 # The banks' clock pins hang on their pair's tap. The spine's sinks go to the tap nearest in height, behind
-# one of two root buffers of that pair whose trees the tree builder makes: one for the clock gates, whose
-# registers sit a gate and a second tree further down, and one for the registers that are clocked directly.
-# Each root gets its own delay chain below, so that both kinds are clocked with the banks' registers.
+# a root buffer of that pair whose tree the tree builder makes. The clock gates sit on that tree only while
+# it is built (see GATES below).
 foreach pair $pairs tap $tap_nets {
   foreach bank $pair {
     set iterm [[$block findInst $bank] findITerm $macro_clock_pin]
@@ -59,6 +58,7 @@ foreach pair $pairs tap $tap_nets {
 }
 set roots {}
 set register_group {}
+set gate_pair {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clk_trunk_* [$inst getName]]} continue
@@ -67,38 +67,57 @@ foreach iterm [$clock_net getITerms] {
   foreach index {1 2 3} tap_y [lrange $taps 1 end] {
     if {abs($y - $tap_y) < abs($y - [lindex $taps $nearest])} { set nearest $index }
   }
-  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
-  set group ${nearest}_$kind
+  set group ${nearest}_registers
   if {![dict exists $roots $group]} {
     dict set roots $group [new_buffer $tree_root_buffer clk_$group $x [lindex $taps $nearest] [lindex $tap_nets $nearest]]
   }
   $iterm disconnect
   $iterm connect [dict get $roots $group]
-  dict set register_group [$inst getName] $group
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_pair [$inst getName] $nearest
+  } else {
+    dict set register_group [$inst getName] $group
+  }
 }
 
-# A gates root drives its pair's few clock gates directly. Listed, the tree builder takes the gates for
-# part of its own tree and builds nothing behind them.
 set tree_nets {}
-dict for {group net} $roots {
-  if {[string match *_registers $group]} { lappend tree_nets [$net getName] }
+dict for {group net} $roots { lappend tree_nets [$net getName] }
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name ne $trunk_clock} { lappend tree_nets [[[$block findBTerm $name] getNet] getName] }
 }
 
 # GATED REGISTERS
 # Given a list of nets, the tree builder builds nothing behind a clock gate that the list leaves out, so
-# every gate's output net is listed. Its registers join the group of the gate.
+# every gate's output net is listed. A gate's registers form a group of their own in the gate's pair.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   lappend tree_nets [$gated getName]
-  if {![dict exists $register_group [$inst getName]]} continue
-  set group [dict get $register_group [$inst getName]]
-  dict unset register_group [$inst getName]
+  if {![dict exists $gate_pair [$inst getName]]} continue
+  set group [dict get $gate_pair [$inst getName]]_gates
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} { dict set register_group [[$iterm getInst] getName] $group }
   }
 }
+clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
+
+# GATES
+# Behind a gate its registers sit a gate and a second tree below the registers that are clocked directly.
+# Each pair's gates therefore leave the register tree for a root of their own on the tap, which the balance
+# below delays like the register root. The move comes after the tree builder, which builds nothing behind
+# a gate on a net that it does not build itself.
+dict for {name index} $gate_pair {
+  set group ${index}_gates
+  if {![dict exists $roots $group]} {
+    dict set roots $group [new_buffer $tree_root_buffer clk_$group $x [lindex $taps $index] [lindex $tap_nets $index]]
+  }
+  set iterm [[$block findInst $name] findITerm CLK]
+  $iterm disconnect
+  $iterm connect [dict get $roots $group]
+}
+
 # BALANCE
 # The banks' registers are clocked the view's insertion delay after the bank pin. A chain of delay
 # buffers between each tap and its register tree brings the spine's registers to the same mean at SS.
