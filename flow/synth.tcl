@@ -71,6 +71,11 @@ if {$infer_clock_gates} {
   }
   opt -fast
   dfflegalize -cell \$_DFF_P_ x -cell \$_DFFE_PP_ x -cell \$_DFFE_PN_ x
+  # A gate clocks its registers late and must see its enable early, so registers whose enable comes from a
+  # top port keep a multiplexer: a gate would leave the port's budget too little of the cycle.
+  foreach pattern $ungated_registers {
+    dffunmap -ce-only w:$pattern %ci1 t:\$_DFFE_* %i
+  }
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 }
 

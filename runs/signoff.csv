@@ -1,5 +1,9 @@
 name,figure,value
 stash_bank,bench_cycles_per_access,400
+stash_bank,bench_idle_end_ns,19206
+stash_bank,bench_idle_start_ns,18006
+stash_bank,bench_load_end_ns,6523
+stash_bank,bench_load_start_ns,3323
 stash_bank,bench_lookup_cycles,7
 stash_bank,bench_mbist_cycles,1303
 stash_bank,bench_wb_bubbles,0
@@ -10,7 +14,7 @@ stash_bank,excepted_endpoints,0
 stash_bank,exceptions,1
 stash_bank,hold_slack_ns,0.01208
 stash_bank,period_ns,1
-stash_bank,power_mw,17.4091
+stash_bank,power_mw,16.8935
 stash_bank,setup_slack_ns,0.025084
 stash_bank,synth_cells,23006
 stash_bank,timed_endpoints,25500

@@ -105,13 +105,14 @@ clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
 
 # GATES
 # Behind a gate its registers sit a gate and a second tree below the registers that are clocked directly.
-# Each pair's gates therefore leave the register tree for a root of their own on the tap, which the balance
-# below delays like the register root. The move comes after the tree builder, which builds nothing behind
+# Each pair's gates therefore leave the register tree for a strong root of their own ahead of the tap,
+# which the balance below delays like the register root. The move comes after the tree builder, which builds nothing behind
 # a gate on a net that it does not build itself.
 dict for {name index} $gate_pair {
   set group ${index}_gates
   if {![dict exists $roots $group]} {
-    dict set roots $group [new_buffer $tree_root_buffer clk_$group $x [lindex $taps $index] [lindex $tap_nets $index]]
+    set tap_input [[[[[lindex $tap_nets $index] getFirstOutput] getInst] findITerm A] getNet]
+    dict set roots $group [new_buffer $trunk_buffer clk_$group $x [lindex $taps $index] $tap_input]
   }
   set iterm [[$block findInst $name] findITerm CLK]
   $iterm disconnect
