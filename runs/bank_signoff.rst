@@ -49,29 +49,60 @@ open item.
      - run 1
      - run 2
      - run 3
+     - run 4
    * - setup slack at SS (ps)
      - +1.3
      - +1.3
+     - +25.1
      - +25.1
    * - hold slack at FF / SS (ps)
      - +8.9 / +45.3
      - +8.9 / +45.3
      - +12.1 / +45.6
+     - +12.1 / +45.6
    * - router markers
      - 348 and more
+     - 0
      - 0
      - 0
    * - drop on VDD / VSS
      - 0.779% / 0.605%
      - 0.779% / 0.605%
      - 0.329% / 0.361%
+     - 0.349% (worst rail)
    * - clock insertion (mean, SS) / skew
      - 202 ps / 25 ps
      - 202 ps / 25 ps
+     - 201 ps / 27 ps
      - 201 ps / 27 ps
    * - power on the workload, TT
      - 17.41 mW
      - 17.41 mW
      - 17.41 mW (12.86 mW of it the SRAMs, an estimate)
+     - 16.89 mW (12.65 mW of it the SRAMs, an estimate)
+   * - control mutants caught
+     - 
+     - 
+     - 12 of 20
+     - 15 of 20
 
 Not judged by these runs: anything across both levels (see ``own_checks.rst``).
+
+Run 4
+-----
+
+Run 4 is the same layout as run 3 with the bench of the two new directed cases (``mutants.rst``) and
+the spine RTL with its clock gates, through which the bank is tested. It is the first whole run that
+passes:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 956 s
+   PASS  gatesim      22 of 22 items passed, 1091 s
+   PASS  mutants      2 of 2 items passed, 1262 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   SIGNOFF PASS stash_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Coverage reached 98.9% of lines and 97.8% of branches, mutants 26 of 30 and 15 of 20, and the run
+recorded its figures in ``runs/signoff.csv``. The workload's power fell from 17.41 to 16.89 mW
+because the workload run is longer and ends in its idle window.

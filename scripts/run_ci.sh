@@ -36,8 +36,8 @@ THREADS=${CI_THREADS:-8}
 
 step lock signoff lock
 step reference_model python3 -m pytest -q model
-step top_function signoff_step build/ci/signoff_top run signoff/helene_stm.toml --only lock,design,bench,mutants
-step bank_function signoff_step build/ci/signoff_bank run signoff/stash_bank.toml --only lock,design,bench
+step top_function signoff_step build/ci/signoff_top run signoff/helene_stm.toml --only lock,design,bench,mutants,coverage
+step bank_function signoff_step build/ci/signoff_bank run signoff/stash_bank.toml --only lock,design,bench,coverage
 step bank_place make THREADS="$THREADS" stash_bank-place
 step bank_floorplan_check make check-floorplan-stash_bank
 step bank_early signoff_step build/ci/early_bank run signoff/stash_bank.toml --early build/stash_bank/place.odb
