@@ -58,6 +58,7 @@ foreach pair $pairs tap $tap_nets {
 }
 set roots {}
 set register_group {}
+set group_input {}
 set gate_pair {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -70,6 +71,7 @@ foreach iterm [$clock_net getITerms] {
   set group ${nearest}_registers
   if {![dict exists $roots $group]} {
     dict set roots $group [new_buffer $tree_root_buffer clk_$group $x [lindex $taps $nearest] [lindex $tap_nets $nearest]]
+    dict set group_input $group [list [[[dict get $roots $group] getFirstOutput] getInst] A]
   }
   $iterm disconnect
   $iterm connect [dict get $roots $group]
@@ -90,13 +92,15 @@ foreach clock [all_clocks] {
 # GATED REGISTERS
 # Given a list of nets, the tree builder builds nothing behind a clock gate that the list leaves out, so
 # every gate's output net is listed. A gate's registers form a group of their own in the gate's pair.
+set gate_count 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
   lappend tree_nets [$gated getName]
   if {![dict exists $gate_pair [$inst getName]]} continue
-  set group [dict get $gate_pair [$inst getName]]_gates
+  set group [dict get $gate_pair [$inst getName]]_gate_[incr gate_count]
+  dict set group_input $group [list $inst CLK]
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} { dict set register_group [[$iterm getInst] getName] $group }
   }
@@ -106,8 +110,8 @@ clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
 # GATES
 # Behind a gate its registers sit a gate and a second tree below the registers that are clocked directly.
 # Each pair's gates therefore leave the register tree for a strong root of their own ahead of the tap,
-# which the balance below delays like the register root. The move comes after the tree builder, which builds nothing behind
-# a gate on a net that it does not build itself.
+# and the balance below delays each gate as needed. The move comes after the tree builder, which builds
+# nothing behind a gate on a net that it does not build itself.
 dict for {name index} $gate_pair {
   set group ${index}_gates
   if {![dict exists $roots $group]} {
@@ -121,7 +125,8 @@ dict for {name index} $gate_pair {
 
 # BALANCE
 # The banks' registers are clocked the view's insertion delay after the bank pin. A chain of delay
-# buffers between each tap and its register tree brings the spine's registers to the same mean at SS.
+# buffers ahead of each register root and each clock gate brings the spine's registers, group by group,
+# to the same mean at SS. A gate with few registers has a shallow tree and needs the most.
 set view [open build/$bank_master/${bank_master}_SS.lib]
 set text [read $view]
 close $view
@@ -184,13 +189,13 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "%s: bank pin %.1f ps, registers %.1f ps, missing %.1f ps, adding %d delay buffers" \
       $group $bank $register $missing $count]
     dict set previous $group [list $register $count]
-    set driver [[[dict get $roots $group] getFirstOutput] getInst]
+    lassign [dict get $group_input $group] driver pin
     for {set step 0} {$step < $count} {incr step} {
-      set input [[$driver findITerm A] getNet]
+      set input [[$driver findITerm $pin] getNet]
       lassign [$driver getLocation] dx dy
       set net [new_buffer $delay_buffer clk_delay_${group}_${round}_$step $dx $dy $input]
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $net
+      [$driver findITerm $pin] disconnect
+      [$driver findITerm $pin] connect $net
       incr added
     }
   }
