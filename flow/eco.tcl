@@ -29,6 +29,32 @@ proc pin_signature {net} {
   return [lsort $pins]
 }
 
+# A pin beside the edits can lose every access point to wires that were kept (DRT-1231). The wires of
+# that pin's cell go too, and the router runs again.
+proc route_eco {report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} { error $message }
+    global_route -start_incremental
+    foreach {line pin} $pins {
+      set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "no instance for pin $pin" }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "pin $pin had no access point: its cell's nets are routed again"
+    }
+    global_route -end_incremental
+  }
+  error "detailed routing of the ECO failed after [expr {$attempt - 1}] attempts"
+}
+
 if {[llength $misses]} {
   puts "routed misses: $misses; running an ECO round"
   set before {}
@@ -71,7 +97,7 @@ if {[llength $misses]} {
   global_route -end_incremental -verbose
   filler_placement $filler_cells
   check_placement -verbose
-  detailed_route -output_drc $level_dir/reports/eco_drc.rpt -verbose 1
+  route_eco $level_dir/reports/eco_drc.rpt
   global_connect
 } else {
   puts "routed timing and electrical limits met: no ECO edits"
