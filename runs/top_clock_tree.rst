@@ -65,4 +65,4 @@ register tree while it runs and move to their own root afterwards.
 In cts-2e the trunk reaches the bank pins at 260.5 ps at SS, against the plan's 230 ps for the top. The
 bank's own tree takes 172.7 ps of its 330 ps, so the registers of both levels lie between 392 and 460 ps,
 inside the 595 ps insertion and the 100 ps skew of the specification. 6,280 of the spine's 7,771 flops
-sit behind 65 gates.
+sit behind 61 gates.
