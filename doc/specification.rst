@@ -161,11 +161,12 @@ instance, which synthesis keeps whole. Left to itself, synthesis built one
 middle, and the trial global route of that placement overflowed (run record
 "Spine congestion at the top").
 
-The spine synthesized to 22,712 cells (7,771 flops and 67 clock gates),
+The spine synthesized to 23,809 cells (7,771 flops and 61 clock gates),
 against the estimate of 14,000 made before the RTL. Most of the difference is
 the write-back buffer (about 5,300 flops) and the read trunks. The first
 synthesis gave 41,790 cells, because every datapath register then had a reset
-and a hold multiplexer in front of it. Clock gating removed those multiplexers.
+and a hold multiplexer in front of it. Clock gating removed most of those
+multiplexers.
 The planned size of 28,000 cells allows up to 42,000 logic cells.
 
 Clocks and modes
@@ -562,9 +563,15 @@ write-back buffer and the response data) have no reset and load only under
 their valid or handshake bit, so synthesis turns each such group of at least 8
 flops into an integrated clock gate. Control registers (valid bits, counters,
 state, credits, flags and ready) keep their synchronous reset and are not
-gated. At synthesis 67 gates cover 7,240 of the spine's 7,771 flops (93%).
-Idle power has not been measured, because the bench does not yet print an idle
-window.
+gated. Registers loaded on a port's handshake (the lookup request and
+response registers, the fill input registers and the write-back output
+registers, 960 flops) are not gated either. A gate's clock arrives before its
+registers' clock, so its enable must settle earlier, and an enable that comes
+from a port with 400 or 500 ps of the cycle taken outside missed it by up to
+105 ps after the clock tree (run record "Clock tree of the top with clock
+gates"). At synthesis 61 gates cover 6,280 of the spine's 7,771 flops (81%).
+The workload run marks a full-load window and an idle window for the power
+runs of the idle-power check.
 
 Scan and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
