@@ -140,11 +140,14 @@ Static IR drop is limited to 3% per rail through the hierarchy, shared as
 0.75% in the banks and 2.25% in the top. The top's share assumes a source
 point on every M9 strap under bump pads of at least 16 um, at most 50 um
 apart for each rail. The chip's bump plan must provide these pads over the
-block. The power figures assume 8 mW per 64x256 macro and 1.5 mW per 64x28
+block. Sign-off assumes 40 VDD and 35 VSS pads of 16 um, each centred on an M9
+strap of its rail, every second strap and every 50 um up the strap, with the VSS
+pads half a pitch from the VDD pads in both directions (``make bumps`` writes
+the map from the top's power grid). The power figures assume 8 mW per 64x256 macro and 1.5 mW per 64x28
 macro (estimates from the abstract SRAM model), and the plan was about 126 mW
-for the block at full load. One bank measures 17.41 mW on the workload at TT
-(bank sign-off run 2, an estimate, since 12.86 mW of it is the macros'), so the
-eight banks alone come to about 139 mW. The top's power has not been measured
+for the block at full load. One bank measures 16.89 mW on the workload at TT
+(bank sign-off run 4, an estimate, since 12.65 mW of it is the macros'), so the
+eight banks alone come to about 135 mW. The top's power has not been measured
 yet. With a denser grid over the SRAMs the bank's drop is 0.329% on VDD and
 0.361% on VSS (bank sign-off run 3), inside its 0.75% share.
 
