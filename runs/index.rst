@@ -82,10 +82,30 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - not run
      - not recorded
 
+   * - route-1
+     - helene_stm
+     - spine 45 um, RTL before the clock gates; routed, ECO stopped
+     - -80.4 (routed, flow)
+     - -14,552
+     - +7.6 (flow)
+     - 0
+     - 0 router markers; the ECO's reroute hit DRT-1231 and was stopped once route-2 was ahead
+     - 6,813
+   * - route-2
+     - helene_stm
+     - spine 45 um, clock gates; routed
+     - -97.4 (routed, flow)
+     - -13,808
+     - -9.4 (flow)
+     - 0
+     - 0 router markers
+     - 5,893
+
 Records
 -------
 
-- ``spine_congestion.rst``: the top's trial global route and the read trunk chains.
+- ``spine_congestion.rst``: the top's trial global route, the read trunk chains and the spine's width.
+- ``top_clock_tree.rst``: the top's clock tree once the spine's registers were gated.
 - ``bank_signoff.rst``: the bank's sign-off runs.
 - ``mutants.rst``: the mutant check and the tests it led to.
 - ``own_checks.rst``: the project's own checks and the bad inputs that showed each failing.
