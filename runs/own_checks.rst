@@ -105,6 +105,7 @@ ir_sum      hand-made reports, 4.9 mV bank and 17 mV top   ``FAIL ir_sum VDD: ba
             on VDD                                         3.129% of 0.7 V (at most 3.0%, 21 mV)``
 idle_power  hand-made reports, bank idle 1.5 of 4.5 mW     ``FAIL idle_power: 15 mW idle against 56 mW at full
                                                            load, 26.8% (at most 15%)``
+bumps       the bank's ``pdn.odb``, which has no M9        ``FAIL bump_sources: net VDD has no M9 strap``, exit 1
 =========== ============================================== =======================================================
 
 The missing-input case was also seen for every check (for example ``FAIL ir_sum:
