@@ -20,48 +20,9 @@ foreach key {slew_violations capacitance_violations fanout_violations} {
 
 # ECO ROUND
 # Only where routed timing or an electrical limit misses. Unchanged cells are locked during legalization, so that only new and
-# resized ones move, and every net whose pins changed or moved loses its wires before it is routed again.
-proc pin_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[join [[$iterm getInst] getLocation] ,]:[[[$iterm getInst] getMaster] getName]
-  }
-  return [lsort $pins]
-}
-
-# A pin beside the edits can lose every access point to wires that were kept (DRT-1231). The wires of
-# that pin's cell go too, and the router runs again.
-proc route_eco {report} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $report -verbose 1 } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} { error $message }
-    global_route -start_incremental
-    foreach {line pin} $pins {
-      set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "no instance for pin $pin" }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "pin $pin had no access point: its cell's nets are routed again"
-    }
-    global_route -end_incremental
-  }
-  error "detailed routing of the ECO failed after [expr {$attempt - 1}] attempts"
-}
-
+# resized ones move, and the whole block is then routed again along its global routes.
 if {[llength $misses]} {
   puts "routed misses: $misses; running an ECO round"
-  set before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before [$net getName] [pin_signature $net]
-  }
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
@@ -83,21 +44,19 @@ if {[llength $misses]} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  # Every signal net loses its wires and keeps its guides. Rerouting only the touched nets left pins beside
+  # the edits without an access point (DRT-1231) at the top, and a retry after that error did not converge.
   set rewired 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [pin_signature $net]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rewired
-    }
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
   puts "nets rerouted after the ECO edits: $rewired"
   global_route -end_incremental -verbose
   filler_placement $filler_cells
   check_placement -verbose
-  route_eco $level_dir/reports/eco_drc.rpt
+  detailed_route -output_drc $level_dir/reports/eco_drc.rpt -verbose 1
   global_connect
 } else {
   puts "routed timing and electrical limits met: no ECO edits"
