@@ -100,12 +100,31 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 router markers
      - 5,893
+   * - route-2, ECO
+     - helene_stm
+     - GDS, top sign-off run 1
+     - -69.4 (sign-off)
+     - -4,853
+     - +7.1 (sign-off)
+     - 0
+     - 0 (141,791 stock markers)
+     - 5,826
+   * - route-3, run 4
+     - stash_bank
+     - bank sign-off run 4 (same layout as route-3): SIGNOFF PASS
+     - +25.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - 3,473
 
 Records
 -------
 
 - ``spine_congestion.rst``: the top's trial global route, the read trunk chains and the spine's width.
 - ``top_clock_tree.rst``: the top's clock tree once the spine's registers were gated.
+- ``top_signoff.rst``: the top's first whole sign-off run, its misses and their causes.
 - ``bank_signoff.rst``: the bank's sign-off runs.
 - ``mutants.rst``: the mutant check and the tests it led to.
 - ``own_checks.rst``: the project's own checks and the bad inputs that showed each failing.

@@ -1,4 +1,25 @@
 name,figure,value
+helene_stm,bench_cycles_per_access,400
+helene_stm,bench_idle_end_ns,19206
+helene_stm,bench_idle_start_ns,18006
+helene_stm,bench_load_end_ns,6523
+helene_stm,bench_load_start_ns,3323
+helene_stm,bench_lookup_cycles,7
+helene_stm,bench_mbist_cycles,1303
+helene_stm,bench_wb_bubbles,0
+helene_stm,cell_area_um2,5825.88
+helene_stm,core_area_um2,102314
+helene_stm,die_area_um2,105168
+helene_stm,excepted_endpoints,308
+helene_stm,exceptions,8
+helene_stm,hold_slack_ns,0.007135
+helene_stm,max_delays_ns,1
+helene_stm,period_ns,1
+helene_stm,power_mw,142.831
+helene_stm,setup_slack_ns,-0.06942
+helene_stm,synth_cells,23809
+helene_stm,timed_endpoints,59044
+helene_stm,wire_length_um,766398
 stash_bank,bench_cycles_per_access,400
 stash_bank,bench_idle_end_ns,19206
 stash_bank,bench_idle_start_ns,18006

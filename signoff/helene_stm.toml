@@ -58,3 +58,29 @@ reason = "outside reset pins, each synchronized by two flops in its own domain"
 scheme = "synchroniser"
 from = ["mbist_en"]
 reason = "test controller pin, asynchronous to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req_reg", "cfg_ack_reg", "sts_req_reg", "sts_ack_reg"]
+reason = "requests and acknowledges of the configuration and status handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_data[*]_reg"]
+to = ["gate_en_reg", "overflow_en_reg", "threshold[*]_reg"]
+reason = "configuration word held by the fabric side from its request until the acknowledge; the core loads it when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sts_data[*]_reg"]
+reason = "status word held by the core from its request until the acknowledge; the fabric loads it when the synchronized request arrives"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "read-data bits that every register reads as 0: the identification word has 0 there and no other register is that wide"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers every word transfer alike, so only htrans[1] (idle or busy against a transfer) is needed"
