@@ -59,28 +59,38 @@ How the checks work
 - Idle power. Standard-cell power is ``power_mw`` less ``macro_power_mw`` and ``pad_power_mw``. The spine
   and eight banks at idle must be at most 15% of the same at full load. The idle figures come from a second
   sign-off run of each level with ``power.from_ns`` and ``power.to_ns`` set to the bench's idle window
-  (``build/signoff/LEVEL_idle/report.json``); both runs must have measured the same database.
+  (``signoff/LEVEL_idle.toml``), and the full-load figures from one set to its full-load window
+  (``signoff/LEVEL_load.toml``); both runs must have measured the same database.
 
-Results so far
---------------
+Results
+-------
 
-The top had reached placement and the bank its final database when these were run.
+On the final databases of both levels (bank route-3, top route-2 after its ECO), with bank sign-off run 4
+and top sign-off run 1, and the power runs of both windows:
 
 ================ ===================================================================================
 check            result
 ================ ===================================================================================
 four_state       pass: ready 72 cycles after reset, miss answered with hit 0, no unknown in 600 cycles
-scan_shift       bank pass on ``scan.odb`` and on ``final.odb``: chains of 980, 981, 980 and 981 flops;
-                 top not stitched yet. On the top's placement netlist with the final bank, chains 0 to
-                 31 passed through all eight banks (13 minutes in Icarus), and chains 32 to 39 failed
-                 as expected, since they are still tied low
-slvt_share       fails for want of the top's ``final.odb``; bank final 0.00%, top placement 0.25%,
-                 both levels 0.05%
-clock_tree       fails for want of the top's final netlist and SPEF
-flat_timing      fails for want of the top's final netlist and SPEF
-ir_sum           fails for want of both sign-off reports
-idle_power       fails for want of the sign-off reports, and the bench prints no idle window yet
+scan_shift       pass at both levels: bank chains of 980, 981, 980 and 981 flops; top chains 0 to 31
+                 through the banks and their port stages (982 and 983), 32 to 38 of 1,086 and 39
+                 (``hclk``) of 89
+slvt_share       pass: both levels 0.73% (1,660 SLVT of 226,998 cells)
+clock_tree       pass in all nine sessions: at SS 478.0 to 555.9 ps, skew 77.8 ps (spine registers
+                 478 to 556, bank registers 483 to 532, SRAM clock pins 508 to 537); at FF skew
+                 68.1 ps, at TT 70.9 ps. The largest clock-network slew is 201.9 ps at TT in shift mode,
+                 at the clock pin of a gate (``_31862_``) on a gates root; the SDC sets no clock-path
+                 limit, so it is reported and not judged
+flat_timing      fail: setup -71.8 ps at SS in func and bist (TNS -4,332 ps), worst from the spine's
+                 ``ins_data[45]_reg`` to ``u_bank7/data_write_data[45]_reg``; hold -0.1 ps at FF, +31.2 ps
+                 at SS. Top sign-off, which times the banks by their views, gives -69.4 ps and +7.1 ps
+ir_sum           fail: VDD 2.23 + 20.6 = 22.8 mV (3.26%), VSS 2.44 + 22.7 = 25.1 mV (3.59%), at most 21 mV
+idle_power       pass: 4.64 mW idle against 45.2 mW at full load, 10.3% (bank 0.011 of 4.62 mW, spine
+                 4.55 of 8.21 mW; windows of 1,200 and 3,200 ns)
 ================ ===================================================================================
+
+The spine keeps 55% of its full-load power when idle: its trunk, gate roots and 1,491 ungated
+registers see every clock edge. Only the banks' root gates make the figure pass.
 
 Seen to fail
 ------------

@@ -6,74 +6,88 @@ the ORAM front end, and writes each path back leaf to root. It runs at 1.0 GHz w
 cycle on every data port, and is built in ASAP7 as eight hardened bank partitions (`stash_bank`, 32 slots
 each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`helene_stm`).
 
-![Placed top: four mirrored pairs of banks along the spine](runs/helene_stm_place.png)
+![Routed top: four mirrored pairs of banks along the 45 um spine](runs/helene_stm_final.png)
 
-**Status: not signed off.** The bank partition is routed and streamed, and its last sign-off run
-passed every check but its own draw of control mutants (13 of 20 after the last bench change, at
-least 14). The top is placed and has a first clock tree. Open items are listed below and in
-`signoff/pending`.
+**Status: not signed off.** The bank partition passes its sign-off (`SIGNOFF PASS stash_bank`,
+run 4). The top is routed and streamed to GDS, and its first whole sign-off run is recorded in
+`runs/top_signoff.rst`; its misses are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit `6ddde00`, the tree that bank sign-off run 3 used. "Bank sign-off run 3"
-is `signoff run signoff/stash_bank.toml` on the routed bank; "bench" is `signoff run signoff/helene_stm.toml --only design,bench,mutants`.
-Timing of SRAM paths rests on the fakeram macros' typical-only view (derated 10%), so those
-figures are estimates.
+Figures are from commit `c570649` (the tree that built the top's final database; the RTL is that of `664121c``. "Bank run 4" is `signoff run signoff/stash_bank.toml`
+on the routed bank, "top run 1" the same for the top, and "own checks" are `make own-checks`
+(`runs/own_checks.rst`). Timing of SRAM paths rests on the fakeram macros' typical-only view
+(derated 10%), and their power on the specification's 8 and 1.5 mW per macro, so those figures are
+estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 400 cycles per path access | 400, no write-back bubble | bench, workload run |
 | uncontended lookup | 9 cycles | 7, also from gated-off banks | bench, lookup run |
 | select loop | 8 cycles | 6 | RTL design, protocol model at 5 |
-| BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; passes in RTL and in gate simulation of the bank's synthesized and final netlists | bench, bank sign-off run 3 |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +25.1 ps (func, bist, shift); top -21.2 ps after its first clock tree, not routed | bank sign-off run 3; top flow report |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +12.1 ps FF, +45.6 ps SS; top +12.0 ps FF (flow, no routing) | bank sign-off run 3 |
-| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | constraints pass early sign-off at both levels; the bank's port registers lie within 11 ps of the mean | early runs; bank sign-off run 3 |
-| SLVT share | at most 28% | bank 0%; placed top 0.1% | flow reports |
+| BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; passes in RTL and in gate simulation of the bank's synthesized and final netlists | bench, bank run 4 |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +25.1 ps; top -69.4 ps on 293 endpoints (port and read-chain paths) | bank run 4, top run 1 |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +12.1 ps FF, +45.6 ps SS; top +7.1 ps FF, +31.4 ps SS | bank run 4, top run 1 |
+| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | set as specified at both levels; the top's worst path starts at `lookup_req_valid`; port registers within 11 ps (bank) and 43 ps (top) of the mean | bank run 4, top run 1 |
+| SLVT share | at most 28% | 0.73% of both levels (bank 0%, top's own cells 4.1%) | own checks |
 | partition utilization | 52% | 51.3% (scan flops at their size) | floorplan check |
-| channels | at most 12 um | 6.48 um; spine 34.8 um (not a channel) | floorplan check |
-| insertion and skew through the hierarchy | 595 ps, 100 ps | bank alone 201 ps and 27 ps; top trunk reaches the bank pins at about 251 ps at SS (budget 230); through the hierarchy not measured | bank sign-off run 3; top flow report |
-| idle standard-cell power | at most 15% of full load | not measured | |
-| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank VDD 0.329%, VSS 0.361%; top not run | bank sign-off run 3 |
-| scan chains | at most 1,100 flops | bank 980/981/980/981, shift simulation passes; top 1,085 to 1,086 (clk) and 89 (hclk), not simulated | scan report, own scan check |
-| mutants | 26 of 30, 14 of 20 | top's draw 28 of 30, 17 of 20 | bench |
-| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized (20,693 without buffers), 23,931 placed; spine 41,790 synthesized | flow reports, bank sign-off run 3 |
-| outline | tall, near 1.6:1 | top 248.6 x 406.1 um (1.63:1); bank 104.76 x 88.56 um | floorplan reports |
+| channels | at most 12 um | 6.48 um; spine 45.1 um (not a channel) | floorplan check of both levels |
+| insertion and skew through the hierarchy | 595 ps, 100 ps | 478 to 556 ps at SS, skew 77.8 ps (68.1 ps at FF, 70.9 ps at TT), flat with extracted parasitics; the top's trunk reaches the bank pins at 318 to 339 ps against the plan's 230 | own checks |
+| idle standard-cell power | at most 15% of full load | 10.3% (banks 0.2% of their full load, spine 55%) | own checks |
+| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.35%; top 2.94% on VDD and 3.24% on VSS, over its 2.25%; summed 3.26% and 3.59%, over 3% | bank run 4, top run 1, own checks |
+| scan chains | at most 1,100 flops | bank 980 and 981; top 1,086 (`clk`), 89 (`hclk`), bank chains 982 and 983 through their port stages; the shift simulation passes through all 40 top chains and the bank's four | scan reports, own checks |
+| mutants | 26 of 30, 14 of 20 | top's draw 27 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20 | bench, bank run 4 |
+| coverage | 90% of lines and branches | top 99.6% and 99.3%; bank 98.9% and 97.8% | coverage runs, bank run 4 |
+| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized (20,693 without buffers); spine 23,809 synthesized, 39,650 in the routed top; 187,427 in both levels | flow reports |
+| outline | tall, near 1.6:1 | top 259.0 x 406.1 um (1.57:1); bank 104.76 x 88.56 um | floorplan reports |
 
 `SLOTS` is 32: the bank came out at the requirement's 23,000 cells at 32 slots, and 32 is
 above the throughput bound of about 24.
 
+## RTL freeze
+
+The RTL is frozen at commit `664121c` (the spine's clock gates). Coverage runs in CI from then on.
+A later RTL change needs a reason from a report, a review entry or a failing test.
+
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the Murphi models (`make model`); the
-RTL of both levels at full size; the testbench (eleven runs, all passing, with the mutant bars met
-on the top's draw); the flow through GDS for the bank, whose sign-off passes every check but IR,
-the bank's own control-mutant draw and the run record.
+Closed: the specification, interface and review table (R1 to R21); the Murphi models (`make model`);
+the RTL of both levels; the testbench (eleven runs, all passing, mutant bars met at both levels); the
+bank through GDS with a passing sign-off; the top through GDS.
 
-Open (each with its figure in `signoff/pending`):
+Open (each with its figure in `signoff/pending`, causes in `runs/top_signoff.rst`):
 
-- The bank's own mutant draw catches 13 of 20 control mutants (at least 14); the survivors and the
-  two cases that would catch more are in `runs/mutants.rst`.
-- The top has scan chains and a first clock tree (setup -21.2 ps at SS on the bank read data into
-  `wb_data`) but no routing or sign-off. Its global route does not converge in the lower spine,
-  where the read trunks' joins crowd M3 and M5 (`runs/spine_congestion.rst`). A wider spine or a
-  different trunk wiring has to be reviewed before the next route.
-- Nothing across both levels has run yet: flat timing, insertion and skew through the hierarchy,
-  the summed IR drop, the idle power (the bench does not yet mark an idle window) and the top's
-  scan shift.
-- The spine is about three times the 14,000-cell estimate, mostly the 16-beat write-back buffer.
-  Its enabled registers get no clock gates, because their synchronous reset overrides the enable,
-  so idle power is at risk.
-- RTL freeze has not been declared, so coverage is not yet in CI.
+- Top setup: -69.4 ps at SS. The worst paths run from `lookup_req_valid` through about 390 ps of
+  logic to the banks' clock-enable registers, and from the banks' read data through three rows of
+  read chains, where repair left weak repeaters. A register after `lookup_req_valid` (an RTL change
+  after freeze, with this report as its reason) and stronger chain repeaters are the next steps.
+- Top slew: 32 to 43 read-chain pins over 320 ps, and 8 register clock pins over 60 ps at TT. The
+  gates' roots drive up to 28 clock gates each with 200 ps slews at TT, which no check of ours
+  judges, since the SDC sets no clock-path limit.
+- IR drop: the top drops 2.94% and 3.24% against its 2.25% share, and the sum is over 3% on both
+  rails. The SRAM estimates draw 135 of the 143 mW through M7 straps of 0.544 um every 10.8 um.
+- The top was placed with the bank's placed abstract and routed with its final views, which gives 12
+  LEF differences (`macros`) and one top wire shorted into `u_bank6` (`lvs`). The top's floorplan must
+  read the final views.
+- `rtl`: 168 registers from two-dimensional arrays and unit ports are not matched by name to the RTL,
+  and what they feed then differs. `equiv` and the bench on both netlists pass, so we take it for
+  naming, which is not proved.
+- `crossings` and `structure`: the `clk`/`hclk` handshakes and six constant AHB read bits lacked their
+  entries in the run; the entries are written but have not run.
+- Flat timing across both levels: setup -71.8 ps at SS (the fill insertion into the northern
+  bank), hold -0.1 ps at FF.
+- The bank's database was built before the ECO script's last change (it reroutes every net after
+  edits; the bank needed no edits), so `make` would run the bank's ECO and later stages again.
+
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, reference model tests, bench and mutants on the RTL, the bank through placement with its floorplan check, early sign-off of both levels |
+| `make ci` | the test command: lock, reference model tests, bench, mutants and coverage on the RTL, the bank through placement with its floorplan check, early sign-off of both levels |
 | `make stash_bank-place`, `make helene_stm-place` | one level through placement (`make place` both) |
 | `make stash_bank-finish`, `make helene_stm-finish` | a level through scan, clock tree, routing, ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the bump map, `signoff run` on each level and on its full-load and idle windows, and the project's own checks |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make own-checks` | four-state simulation, scan shift, SLVT share, flat timing, clock tree, IR sum, idle power |
 
