@@ -18,11 +18,12 @@ it gave. These runs count:
   IR drop, on the control mutants (12 of 20 with the earlier bench, bar 14) and
   on the record check, and passes every other check that it judges
 
-The mutant check on the top's draw catches 28 of 30 mutants (bar 26) and 17 of
-20 in the control logic (bar 14), and the run record "Mutant check" gives the
-reasoning for each survivor. The top is placed only. Its clock tree, routing and
-sign-off have not been run yet, and neither have the checks across both levels
-(flat timing, skew and insertion through the hierarchy, the IR sum).
+The mutant check on the top's draw catches 27 of 30 mutants (bar 26) and 17 of
+20 in the control logic (bar 14), the bank's own draw 26 of 30 and 15 of 20, and
+the run record "Mutant check" gives the reasoning for each survivor. The bank
+passes its sign-off. The top is routed, and its first sign-off run and the
+checks across both levels have run (run records "Top sign-off run 1" and "Own
+checks").
 
 The bench runs named below are ``workload`` (sustained traffic through a
 shared channel model whose tree model samples each bucket at read issue, with
@@ -149,8 +150,8 @@ pipeline).
        and the limit binds the channels between rows.
      - Floorplan check (every gap between partitions, spine width with its
        derivation).
-     - The placed top has a 34.8 um spine and channels of 6.48 um. The
-       floorplan check has not been run on the top yet.
+     - The floorplan check passes on the placed top: a 45.1 um spine (R21)
+       and channels of 6.48 um.
    * - R10
      - The SRAM model starts unknown, so a miss to an unwritten set makes
        ``lookup_rsp_hit`` unknown.
@@ -179,9 +180,10 @@ pipeline).
        give the rest of the hold margin.
      - Skew and insertion script through the hierarchy, hold at FF and SS in
        sign-off.
-     - Bank sign-off run 2 passes hold (+8.9 ps at FF, +45.3 ps at SS) with
-       a clock skew of 25 ps. The skew and insertion script through the
-       hierarchy is not run yet, since the top has no clock tree.
+     - Bank sign-off run 4 passes hold (+12.1 ps at FF, +45.6 ps at SS) with
+       a clock skew of 27 ps. Through the hierarchy, with parasitics, the
+       skew is 77.8 ps at SS and 68.1 ps at FF; flat hold at FF is -0.1 ps
+       (own checks).
    * - R13
      - A two-cycle wake-up lead puts the first answer at 8 or 9 cycles instead
        of 7.
@@ -247,9 +249,9 @@ pipeline).
        The integration notes state the expected insertion (about 560 ps, at
        most 595 ps) that the chip must match at each corner.
      - Sign-off timing (port budgets against the mean arrival).
-     - Bank sign-off run 2 passes with the port budgets counted from the
-       mean arrival (202 ps at SS). The insertion through the hierarchy is
-       not measured yet, since the top has no clock tree.
+     - Bank sign-off run 4 passes with the port budgets counted from the
+       mean arrival (201 ps at SS). Through the hierarchy the registers are
+       clocked 478 to 556 ps after the pin at SS (own checks).
    * - R19
      - A fill that brings the root first cannot start before the previous
        write-back has written its root, so the two paths never overlap and an
@@ -270,7 +272,7 @@ pipeline).
      - Trial global route of the placed top (run record "Spine congestion at
        the top").
      - The trial route of the second placement has 0 overflow without layer
-       adjustment and 30,033 with 0.25. The top is not routed yet.
+       adjustment and 30,033 with 0.25. The 45 um spine (R21) routes.
    * - R21
      - With a 35 um spine, the global route of the top after its clock tree
        does not converge (35,826 overflow after two iterations, nine tenths

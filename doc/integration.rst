@@ -13,7 +13,7 @@ Placement and pins
 ------------------
 
 The block is a rectangle of 259.0 x 406.1 um (1.57:1), taller than
-wide. The top has not been routed yet.
+wide.
 The fill and write-back ports sit on the south edge, toward the encryption and
 decryption engines. The lookup port and the AHB-Lite slave sit on the north
 edge, toward the ORAM front end and the configuration fabric. The ``clk`` pin
@@ -47,9 +47,9 @@ Clocks
 The clock tree inside the block is built and balanced to its own port
 registers. The insertion delay from the ``clk`` pin to the registers is planned
 at about 560 ps and is at most 595 ps at every corner, and the skew is at most
-100 ps. The top has no clock tree yet, so these figures have not been measured
-through the hierarchy. The bank's own tree measures 202 ps mean insertion at SS
-and 25 ps of skew (bank sign-off run 2). The port budgets of the
+100 ps. Through the hierarchy, with parasitics, the registers lie between 478
+and 556 ps at SS, 314 and 382 ps at FF and 374 and 445 ps at TT, with at most
+77.8 ps of skew. The mean at the top's registers is 525 ps at SS. The port budgets of the
 interface document count from the mean clock arrival at these port registers.
 The logic on the other side of each port (the front end and the two engines)
 must therefore get its clock with a matching latency at each corner, or the
@@ -108,7 +108,7 @@ and reads STATUS, ERROR and BIST. Writes reach the core a few cycles later, and
 STATUS bit ``config_synced`` shows when they have. ERROR bits are sticky and
 cleared by writing 1. Clock gating of the banks (CTRL bit 1) stays enabled in
 normal use, since it is what keeps idle power under 15% of full load (idle
-power has not been measured yet). ``ahb_hreadyout`` is low while the slave's
+power measures 10.3% of full load with them). ``ahb_hreadyout`` is low while the slave's
 synchronized reset is active, so the first transfer after ``hresetn`` rises
 can see wait states, and the bus must not expect it high during reset.
 
@@ -147,14 +147,15 @@ the map from the top's power grid). The power figures assume 8 mW per 64x256 mac
 macro (estimates from the abstract SRAM model), and the plan was about 126 mW
 for the block at full load. One bank measures 16.89 mW on the workload at TT
 (bank sign-off run 4, an estimate, since 12.65 mW of it is the macros'), so the
-eight banks alone come to about 135 mW. The top's power has not been measured
-yet. With a denser grid over the SRAMs the bank's drop is 0.329% on VDD and
+eight banks alone come to about 135 mW. The whole block draws 142.8 mW in its
+first sign-off run (an estimate, since the SRAMs' figures are), and its drop is
+over the top's share (2.94% on VDD, 3.24% on VSS). With a denser grid over the SRAMs the bank's drop is 0.329% on VDD and
 0.361% on VSS (bank sign-off run 3), inside its 0.75% share.
 
 Hand-off views
 --------------
 
-The Makefile builds these views of the top and partition. Neither level is
+The Makefile builds these views of the top and partition. Only the partition is
 signed off at this revision.
 
 .. list-table::

@@ -531,8 +531,11 @@ provide the rest of the hold margin.
 Bank sign-off run 2 measures the bank's own tree at a mean insertion of 202 ps
 at SS (budget 330 ps), a skew of 25 ps and a skew of 9 ps at the port
 registers. Its hold slack is +8.9 ps at FF and +45.3 ps at SS in ``func``,
-``bist`` and ``shift``. The top has no clock tree yet, so the insertion and
-skew through the hierarchy have not been measured.
+``bist`` and ``shift``. Through the hierarchy, with the parasitics of both
+levels, the registers and SRAM clock pins lie between 478 and 556 ps at SS
+(skew 77.8 ps), inside 595 and 100 ps. The top's trunk takes 318 to 339 ps to
+the bank pins, over its planned 230 ps, and the bank's tree 173 ps of its 330.
+The run record "Clock tree of the top with clock gates" gives the structure.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -553,8 +556,9 @@ above, so the total is an estimate. Eight banks alone thus come to about
 139 mW, above the 126 mW planned for the whole block. The same run gives a
 static drop of 0.779% on VDD, at the index SRAM, against the bank's 0.75%.
 With the M5 straps over the SRAMs at 1.08 um and the M6 straps at 4.32 um,
-bank sign-off run 3 gives 0.329% on VDD and 0.361% on VSS. The top's power and
-IR drop and the sum of the two levels have not been run yet.
+bank sign-off run 3 gives 0.329% on VDD and 0.361% on VSS. The top's first
+sign-off run draws 142.8 mW and drops 2.94% on VDD and 3.24% on VSS with the
+bump map, over its 2.25% share, so the sum (3.26% and 3.59%) is over 3%.
 
 Idle standard-cell power must stay under 15% of full load. With no traffic
 every bank's root gate is off and the spine's datapath registers are gated by
@@ -594,12 +598,13 @@ the flow keeps them out of the spine's own chains.
 
 The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,707 flops at
 synthesis, without the 64 stage registers, put the ``clk`` chains close to
-1,100 flops each. The numbering is given in the interface document. The scan
-shift simulation passes on the bank and has not been run on the top.
+1,100 flops each (1,086 after stitching). The numbering is given in the
+interface document. The scan shift simulation passes on the bank and through
+all 40 chains of the top.
 
 Cells are LVT and RVT, with SLVT only where timing needs it and at most 28% of
-cells. The bank's final layout has no SLVT cell. The share in the top's final
-layout has not been measured, since the top is placed only.
+cells. The bank's final layout has no SLVT cell and the top's 4.1%, so both
+levels together have 0.73%.
 
 Reference model
 ---------------
