@@ -72,8 +72,8 @@ Open (each with its figure in `signoff/pending`, causes in `runs/top_signoff.rst
 - `rtl`: 168 registers from two-dimensional arrays and unit ports are not matched by name to the RTL,
   and what they feed then differs. `equiv` and the bench on both netlists pass, so we take it for
   naming, which is not proved.
-- `crossings` and `structure`: the `clk`/`hclk` handshakes and six constant AHB read bits lacked their
-  entries in the run; the entries are written but have not run.
+- `crossings` and `structure` failed in the run for want of entries for the `clk`/`hclk` handshakes and
+  six constant AHB read bits; with the entries, `--only crossings,structure` on the same layout passes.
 - Flat timing across both levels: setup -71.8 ps at SS (the fill insertion into the northern
   bank), hold -0.1 ps at FF.
 - The bank's database was built before the ECO script's last change (it reroutes every net after
