@@ -14,7 +14,8 @@ run 4). The top is routed and streamed to GDS, and its first whole sign-off run 
 
 ## Targets and results
 
-Figures are from commit `c570649` (the tree that built the top's final database; the RTL is that of `664121c``. "Bank run 4" is `signoff run signoff/stash_bank.toml`
+Figures are from commit `c570649`, the tree that built the top's final database (its RTL is that of
+`664121c`). "Bank run 4" is `signoff run signoff/stash_bank.toml`
 on the routed bank, "top run 1" the same for the top, and "own checks" are `make own-checks`
 (`runs/own_checks.rst`). Timing of SRAM paths rests on the fakeram macros' typical-only view
 (derated 10%), and their power on the specification's 8 and 1.5 mW per macro, so those figures are
