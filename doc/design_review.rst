@@ -284,4 +284,5 @@ pipeline).
      - Trial global routes of the placed top at 45 and 52 um, and the top's
        route stage (run record "Spine congestion at the top").
      - The trial at 45 um routes with 0 overflow after three iterations
-       (M3 32%, M5 33%).
+       (M3 32%, M5 33%). Both routed runs of the top at 45 um end with 0
+       overflow and 0 router markers.
