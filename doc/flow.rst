@@ -272,9 +272,15 @@ The top builds its trunk by script. Buffers every 100 um run from the ``clk`` pi
 spine's centre line to the middle of the four pairs, where the trunk splits into two equal branches to the
 middle of each half and then into two more to each pair. Each pair's tap drives its two banks' clock pins,
 which face the spine at mid-height, and a root buffer for the spine's registers nearest in height, whose
-tree the tree builder makes (``-clk_nets``). The banks' registers are clocked the insertion delay of the
-bank's SS view after the bank pin, so a chain of delay buffers between each tap and its register root
-brings the spine's registers to the same mean latency. The budget of 230 ps ends at the banks' pins.
+tree the tree builder makes (``-clk_nets``). The output net of every clock gate is listed too, since the
+tree builder builds nothing behind a gate that it is not given. After the tree is built, each pair's
+gates move to a root of their own ahead of the tap, because a gate's registers sit a gate and a second
+tree below the others. The banks' registers are clocked the insertion delay of the bank's SS view after
+the bank pin, so a chain of delay buffers ahead of each register root and each gate brings every group
+of the spine's registers to the same mean latency. The timer's instance names lack the database's
+escapes, so each clock pin is mapped back through its database instance. The budget of 230 ps ends at
+the banks' pins; after routing the trunk takes 318 to 339 ps at SS (run record "Clock tree of the top
+with clock gates").
 
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
@@ -306,9 +312,11 @@ Extraction drops the router's patches from the database (min-area and end-of-lin
 writes a database after ``extract_parasitics``. ``route`` writes ``route.odb`` first and then
 ``route.spef``, and ``eco`` times the routed database from that SPEF at SS and FF. Where setup, hold or
 an electrical limit misses, it runs one round: fill is removed, repair runs between ``global_route -start_incremental`` and
-``-end_incremental``, unchanged cells are locked while the new and resized ones are legalized, every net
-whose pins changed or moved loses its wires, and the design is routed and filled again. Otherwise it writes
-the routed database unchanged.
+``-end_incremental``, unchanged cells are locked while the new and resized ones are legalized, every signal
+net loses its wires and keeps its guides, and the design is routed and filled again. Rerouting only the
+nets whose pins changed left scan-flop pins beside the edits without an access point at the top
+(DRT-1231), and a retry after that error stalled at 3,078 markers. Otherwise the stage writes the routed
+database unchanged. At the top the round took 22 minutes on 14 threads.
 
 Bank results
 ~~~~~~~~~~~~
