@@ -155,13 +155,11 @@ module stm_lookup (
   logic [7:0]   answered;
   logic         hit_first;
   logic         hit_second;
-  logic [255:0] answer_data;
   logic         hit;
   logic [255:0] beat_data [2];
   logic         second_arrived;
 
   assign answer = {8{collecting}} & rd_valid & ~rd_kind;
-  assign answer_data = north_data & {256{collecting}};
 
   assign hit_first = |(answer & rd_hit & ~rd_last);
   assign hit_second = |(answer & rd_hit & rd_last);
@@ -185,20 +183,20 @@ module stm_lookup (
     end
   end
 
+  // The beat registers end the lookup chain, which crosses the die height in the cycle. They take
+  // the chain with no logic ahead of them; the hit bank's beats are the only data on it.
   always_ff @(posedge clk) begin
     if (hit_first) begin
-      beat_data[0] <= answer_data;
+      beat_data[0] <= north_data;
     end
     if (hit_second) begin
-      beat_data[1] <= answer_data;
+      beat_data[1] <= north_data;
     end
   end
 
   // RESPONSE OUTPUT
-  // The output register takes the first beat at the edge that brings the last bank answer,
-  // straight from the answer OR when that answer carries the hit block's first beat.
-  logic         answered_next;
-  logic         hit_next;
+  // The output register takes the first beat one edge after the last bank answer, from the beat
+  // register, so that no path runs from the lookup chain to the port.
   logic [255:0] first_data;
   logic         first_loaded;
   logic         second_loaded;
@@ -209,10 +207,8 @@ module stm_lookup (
   logic         response_first;
   logic         remap_seen;
 
-  assign answered_next = &(answered | answer);
-  assign hit_next = hit | hit_first;
-  assign first_data = hit ? beat_data[0] : (answer_data & {256{hit_first}});
-  assign first_available = collecting & answered_next & !first_loaded;
+  assign first_data = hit ? beat_data[0] : 256'd0;
+  assign first_available = collecting & (&answered) & !first_loaded;
   assign second_available = second_arrived & first_loaded & !second_loaded;
   assign response_advance = !lookup_rsp_valid | lookup_rsp_ready;
   assign response_handshake = lookup_rsp_valid & lookup_rsp_ready;
@@ -236,8 +232,8 @@ module stm_lookup (
     end else if (response_advance) begin
       if (first_available) begin
         lookup_rsp_valid <= 1'b1;
-        lookup_rsp_hit <= hit_next;
-        lookup_rsp_last <= !hit_next;
+        lookup_rsp_hit <= hit;
+        lookup_rsp_last <= !hit;
         response_first <= 1'b1;
         first_loaded <= 1'b1;
       end else if (second_available) begin
@@ -252,8 +248,8 @@ module stm_lookup (
     end
   end
 
-  // The data register loads whenever the port lets it, so that lookup_rsp_ready passes one gate
-  // on its way to the 256 flops. Its value while valid is low is of no use.
+  // The data register loads whenever the port lets it, so that lookup_rsp_ready reaches only the
+  // enable of its clock gate. Its value while valid is low is of no use.
   always_ff @(posedge clk) begin
     if (response_advance) begin
       lookup_rsp_data <= first_available ? first_data : beat_data[1];
@@ -275,9 +271,9 @@ module stm_lookup (
       remap_seen <= 1'b0;
       remap_event <= 1'b0;
     end else begin
-      remap_event <= response_advance & first_available & req_remap & hit_next & remap_seen;
+      remap_event <= response_advance & first_available & req_remap & hit & remap_seen;
       if (response_advance & first_available) begin
-        remap_seen <= !request_evict & (remap_seen | (req_remap & hit_next));
+        remap_seen <= !request_evict & (remap_seen | (req_remap & hit));
       end
     end
   end
