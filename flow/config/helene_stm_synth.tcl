@@ -5,4 +5,7 @@ set infer_clock_gates 1
 set clock_gate_min_flops 8
 set named_registers {*scan_in_stage* *scan_out_stage*}
 set keep_register_copies 1
-set ungated_registers {*lookup_rsp_data *wb_data *wb_hdr_addr *wb_hdr_leaf *req_addr *req_leaf u_lookup.wb_path_leaf u_fill.input_*} ;# loaded on a port's handshake
+# Loaded on an input port's handshake, and the fill trunk's drivers, which need the early clock of the
+# plain registers to reach the far banks in the cycle. The output registers that load on a ready are
+# gated: the ready then meets one gate's enable instead of a mux tree over several hundred flops.
+set ungated_registers {*req_addr *req_leaf u_lookup.wb_path_leaf u_fill.input_* *ins_data *ins_addr *ins_leaf}
