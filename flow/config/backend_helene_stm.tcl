@@ -27,6 +27,10 @@ set tree_cluster_diameter 15
 set tree_max_slew_ps 55                 ;# at SS, against the SDC's 75 ps clock-path limit
 set gate_cluster_size 6                 ;# clock gates behind one buffer of a pair's gate tree
 set gate_cluster_buffer BUFx12f_ASAP7_75t_L
+set gate_repeater_distance 50.0          ;# um of wire between a gates root and a cluster's buffer
+# The write-back chain reaches the return registers 40 ps after their edge at SS, and their own paths into
+# the buffer have several hundred ps to spare, so they are clocked later than the other registers.
+set late_registers {u_writeback.return_* 60}
 set tree_macro_masters {}
 set macro_clock_pin clk
 set insertion_budget_ps 230             ;# clk pin to the banks' clock pins

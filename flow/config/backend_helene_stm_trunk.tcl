@@ -2,10 +2,11 @@
 # Buffers every trunk_repeater_distance along the spine's centre line, from the clk pin to the middle
 # of the four pairs, then two equal branches to the middle of each half, and two more to each pair. Each
 # run of buffers starts at the buffer that drives it.
-proc repeat {input name to last_master} {
+proc repeat {input name to last_master {distance ""}} {
+  if {$distance eq ""} { set distance $::trunk_repeater_distance }
   lassign [[[$input getFirstOutput] getInst] getLocation] x0 y0
   lassign $to x1 y1
-  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($::trunk_repeater_distance * [dbu]))))}]
+  set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / ($distance * [dbu]))))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
     set master [expr {$step == $steps ? $last_master : $::trunk_buffer}]
@@ -113,7 +114,8 @@ clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
 # Each pair's gates therefore leave the register tree for a strong root of their own ahead of the tap,
 # and the balance below delays each gate as needed. The move comes after the tree builder, which builds
 # nothing behind a gate on a net that it does not build itself. One root drove up to 28 gates along the
-# spine with 200 ps slews, so the gates are split by height into clusters, each behind a buffer of its own.
+# spine with 200 ps slews, so the gates are split by height into clusters, each behind a buffer of its own,
+# and the wire from the root to a far cluster is repeated (unrepeated, one reached 122 ps at SS).
 dict for {name index} $gate_pair {
   dict lappend pair_gates $index [$block findInst $name]
 }
@@ -134,8 +136,8 @@ dict for {index gates} $pair_gates {
       set sum_y [expr {$sum_y + $gy}]
     }
     set count [llength $members]
-    set net [new_buffer $gate_cluster_buffer clk_${index}_gates_$cluster \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $root]
+    set net [repeat $root clk_${index}_gates_$cluster [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      $gate_cluster_buffer $gate_repeater_distance]
     foreach gate $members {
       set iterm [$gate findITerm CLK]
       $iterm disconnect
@@ -166,6 +168,15 @@ puts "bank insertion delay from its SS view: $inside ps"
 # Mean latency at SS of each group's registers and of its pair's bank clock pins, in ps. The timer names
 # instances without the database's escapes, so each pin is mapped back to its database instance.
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# Groups with a register named in late_registers are balanced that much later (useful skew).
+set group_offset {}
+foreach {pattern offset} $late_registers {
+  dict for {inst group} $register_group {
+    if {[string match $pattern $inst]} { dict set group_offset $group $offset }
+  }
+}
+dict for {group offset} $group_offset { puts "group $group balanced $offset ps late" }
 
 proc group_latencies {register_group pairs} {
   estimate_parasitics -placement
@@ -200,7 +211,7 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {group latency} [group_latencies $register_group $pairs] {
     lassign $latency bank register
-    set missing [expr {$bank + $inside - $register}]
+    set missing [expr {$bank + $inside - $register + ([dict exists $group_offset $group] ? [dict get $group_offset $group] : 0)}]
     set step_delay 25.0
     if {[dict exists $previous $group]} {
       lassign [dict get $previous $group] last_register last_count
