@@ -53,6 +53,21 @@ proc reroute_nets {block nets} {
   return $count
 }
 
+# Pins that the router found without an access point (DRT-1231) in its captured messages.
+proc pins_without_access {messages} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 names $pin, which the database does not hold" }
+    lappend found [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  }
+  return $found
+}
+
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
@@ -119,15 +134,28 @@ if {[llength $misses]} {
   filler_placement $filler_cells
   check_placement -verbose
   set drc_report $level_dir/reports/eco_drc.rpt
-  # A cell that moved under the wires of nets that keep them can lose every access point of a pin
-  # (DRT-1231, seen on scan flops' SE pins at both levels), which stops the router. That, or markers left
-  # by the router, sends the round to its fallback: every signal net loses its wires and keeps its guides,
-  # which costs a full detailed route.
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-    puts "ECO route stopped: $message"
+  # A cell that moved under the wires of nets that keep them can leave a pin of an untouched net without
+  # any access point (DRT-1231, seen on scan flops' SE and D pins at both levels), which stops the router.
+  # The nets of those pins lose their wires too, and the route runs again, up to three times. A route
+  # that still stops, or markers left by the router, send the round to its fallback: every signal net
+  # loses its wires and keeps its guides, which costs a full detailed route.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$stopped} {
+      set violations [route_violations $drc_report]
+      break
+    }
     set violations -1
-  } else {
-    set violations [route_violations $drc_report]
+    set pins [pins_without_access $messages]
+    puts "ECO route $attempt stopped: $message, [llength $pins] pins without access"
+    if {![llength $pins]} break
+    set nets {}
+    foreach iterm $pins {
+      if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    puts "nets rerouted: [reroute_nets $block $nets]"
   }
   if {$violations != 0} {
     puts "ECO route left [expr {$violations < 0 ? "pins without access" : "$violations violations"}]: rerouting every signal net"
