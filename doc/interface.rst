@@ -502,7 +502,7 @@ Lookup
   write-back has been granted).
 * An uncontended lookup has its first answer beat valid at most 9 cycles after
   the request handshake, also when the banks' clocks were gated off. The
-  testbench measured at most 8 cycles (figure ``lookup_cycles`` of the
+  testbench measured at most 9 cycles (figure ``lookup_cycles`` of the
   ``lookup`` run), after idle gaps with gating allowed included. Contention with
   a fill write in the same bank can add cycles.
 

@@ -372,7 +372,7 @@ Lookup latency
 ~~~~~~~~~~~~~~
 
 An uncontended lookup must give its first response beat within 9 cycles of the
-request handshake. The pipeline takes 8 cycles:
+request handshake. The pipeline takes 9 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +395,9 @@ request handshake. The pipeline takes 8 cycles:
    * - 7
      - Bank read-data output register.
    * - 8
-     - North response register after the OR chain. ``lookup_rsp_valid`` is
-       high.
+     - Beat registers of the lookup unit at the north end of the OR chain.
+   * - 9
+     - North response register. ``lookup_rsp_valid`` is high.
 
 The plan had 7 cycles with the request handshake taken straight from the port,
 and one cycle more (8) for the wake-up of gated-off banks. Top sign-off run 1
@@ -410,8 +411,14 @@ reaches its bank at least one edge before the request, so a lookup no longer
 waits a cycle for such a beat, as it did with the handshake at the port. The
 ``lookup`` run of the top's bench on commit ``a570b5c`` measured 8 cycles as
 its worst case (``lookup_cycles``), lookups after 300 idle cycles with bank
-clock gating allowed included. A lookup that meets a fill write in the same bank waits for
-the SRAM port, so the 9-cycle limit applies only without contention.
+clock gating allowed included. The closure run then found the OR chain and the
+response register's select logic behind it about 800 ps long after the bank's
+output, 53 ps over the cycle at SS. The chain now ends at the beat registers,
+which take it with no logic ahead of them, and the response register takes the
+first beat from there one edge later. That is the 9th cycle, and the limit
+leaves none to spare. The ``lookup`` run on commit ``36b5f4f`` measured 9
+cycles. A lookup that meets a fill write in the same bank waits for the SRAM
+port, so the 9-cycle limit applies only without contention.
 
 Select loop
 ~~~~~~~~~~~
