@@ -965,8 +965,9 @@ their synchronizers.
        scan flops' select.
    * - ``lookup_rsp_ready``, ``wb_ready``
      - At the edge of a handshake the output registers take the next beat, and
-       otherwise they hold, so ready selects their input in its own cycle. It
-       passes one gate on its way to the response data registers.
+       otherwise they hold, so ready decides their load in its own cycle. It
+       reaches the data registers only through the enable of their clock gate,
+       and the valid and control registers through a few gates.
    * - ``ahb_*`` inputs
      - The AHB-Lite slave answers without wait states, so it decodes the
        address phase at the edge that ends it and writes ``ahb_hwdata`` at the
