@@ -368,20 +368,24 @@ writes a database after ``extract_parasitics``. ``route`` writes ``route.odb`` f
 ``route.spef``, and ``eco`` times the routed database from that SPEF at SS and FF. Where setup, hold or
 an electrical limit misses, it runs one round.
 
-The bank's round (``flow/eco.tcl``) removes fill, repairs between ``global_route -start_incremental``
-and ``-end_incremental``, and legalizes the new and resized cells with the others locked, each new or
-resized cell with one free site on either side. Only the nets of cells that are new, resized or moved,
-and the nets whose pins changed, lose their wires. In the clean run the router then stopped on a flop's
-``SE`` pin without access points (DRT-1231): a cell had moved under wires that stayed. The round catches
-that and reroutes every signal net along its guides (19 minutes, 0 markers).
+Both levels run the same round (``flow/eco.tcl``). It removes fill, repairs between ``global_route
+-start_incremental`` and ``-end_incremental``, and legalizes the new and resized cells with the others
+locked, each new or resized cell with one free site on either side. Only the nets of cells that are new,
+resized or moved, and the nets whose pins changed, lose their wires. A cell that moved under wires that
+stayed can leave a pin of an untouched net without access points, and the router then stops
+(DRT-1231, seen on a flop's ``SE`` pin in the bank and a ``D`` pin at the top). The round reads the
+pins from the router's messages, takes the wires of their nets too and routes again, up to three times.
+Only a route that still stops, or one that leaves markers, falls back to rerouting every signal net
+along its guides.
 
-The top (``flow/eco_helene_stm.tcl``) runs no round and writes its routed database unchanged, after
-three rounds failed there. Repair with a reroute of the changed cells' nets stopped on pins without
-access, and a full reroute after that in the same session left 10,078 markers. A full reroute of the
-edited top from its guides took 30 minutes and left setup at -121.6 ps against -53.1 ps before the
-round, since repair had sized its edits for the old wires. Threshold-voltage swaps in place gave
-+9.8 ps in the flow's timing, but their 2,031 nets came out open at the swapped pins, and rerouting
-those stopped on a pin without access again. Every stage runs on the make's ``THREADS`` (8).
+In the closure run the bank's round had no retry yet and took that fallback (19 minutes, 0 markers).
+The top ran no round then, after three rounds had failed there. Repair with a reroute of the changed
+cells' nets stopped on pins without access, and a full reroute after that in the same session left
+10,078 markers. A full reroute of the edited top from its guides took 30 minutes and left setup at
+-121.6 ps against -53.1 ps before the round, since repair had sized its edits for the old wires.
+Threshold-voltage swaps in place gave +9.8 ps in the flow's timing, but their 2,031 nets came out open
+at the swapped pins, and rerouting those stopped on a pin without access again. Every stage runs on the
+make's ``THREADS`` (8).
 
 Bank results
 ~~~~~~~~~~~~
