@@ -169,11 +169,13 @@ puts "bank insertion delay from its SS view: $inside ps"
 # instances without the database's escapes, so each pin is mapped back to its database instance.
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
-# Groups with a register named in late_registers are balanced that much later (useful skew).
+# A group whose registers all match a pattern of late_registers is balanced that much later (useful skew).
+set group_members {}
+dict for {inst group} $register_group { dict lappend group_members $group $inst }
 set group_offset {}
 foreach {pattern offset} $late_registers {
-  dict for {inst group} $register_group {
-    if {[string match $pattern $inst]} { dict set group_offset $group $offset }
+  dict for {group members} $group_members {
+    if {[llength [lsearch -all -inline -not -glob $members $pattern]] == 0} { dict set group_offset $group $offset }
   }
 }
 dict for {group offset} $group_offset { puts "group $group balanced $offset ps late" }
