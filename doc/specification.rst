@@ -789,12 +789,16 @@ at the top):
   ``BUFx4`` delay buffers ahead of the root bring the pair's registers to the
   mean arrival of the banks' registers at SS, that is the bank pin plus the
   insertion delay of the bank's SS view.
-* Clock gates. The spine's 61 clock gates leave the register tree once it is
+* Clock gates. The spine's 62 clock gates leave the register tree once it is
   built, because a gate's registers sit a gate and a second tree lower. Each
   pair's gates hang on a gates root of their own (``BUFx16f``) ahead of the
-  tap, split by height into clusters of six, each behind a ``BUFx12f``. Delay
-  buffers ahead of each gate balance its registers, and a gate with few
-  registers needs the most.
+  tap, split by height into clusters of six, each behind a ``BUFx12f``. The
+  wire from the gates root to a cluster is repeated by a ``BUFx16f`` every
+  50 um. Delay buffers ahead of each gate balance its registers, and a gate
+  with few registers needs the most.
+* Useful skew. The clock gate of the write-back's return registers, which
+  end the write-back chain, is balanced 60 ps after the others. Their own
+  paths into the write-back buffer have several hundred ps to spare.
 * ``hclk`` drives the 95 registers of the AHB slave from its pin at the north
   end through a tree of its own. It needs no balance to ``clk``.
 
