@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work. Every
 finding was shown with a concrete failing case, and the plan was fixed as the
 table states. Findings R16 to R19 came from a second pass over the ordering,
 threshold and port-timing rules, R20 from the first trial route of the
-placed top, and R22 to R30 from reading the top's first sign-off run, the
-project's own checks and the flow scripts. The last column says what has been run at this revision and what
+placed top, R22 to R30 from reading the top's first sign-off run, the
+project's own checks and the flow scripts, and R31 to R34 from the closure
+run and the release run. The last column says what has been run at this revision and what
 it gave. These runs count:
 
 * the top's bench (``signoff run --only design,bench`` on ``helene_stm``),
@@ -410,3 +411,70 @@ pipeline).
        the top the swaps gave +9.8 ps in the flow's timing but left their
        2,031 nets open, and rerouting those stopped on a pin without access,
        so the top runs no round (open).
+   * - R31
+     - In the closure run the top missed setup by 55.3 ps at SS on two
+       classes of path. ``wb_ready`` and ``lookup_rsp_ready`` reached the
+       enables of about 570 output flops through a buffer tree and a
+       multiplexer (500 ps after the 400 ps budget). The lookup chain ran
+       about 800 ps from the bank pin through four rows and the response
+       register's select logic, and the write-back chain into the return
+       registers missed by 42.9 ps. The fill trunk's drivers, clocked by a
+       gate late in the tree, missed at ``u_bank7`` by 15.6 ps.
+     - serious
+     - The beat registers end the lookup chain with no logic ahead of them,
+       and the response register takes the first beat from them one edge
+       later (lookup 9 cycles). The output registers that load on a ready
+       get a clock gate, so the ready meets one enable. The fill trunk's
+       drivers keep a multiplexer and the plain registers' clock. The return
+       registers are balanced 60 ps late (useful skew).
+     - The ``lookup`` run (``lookup_cycles``), sign-off timing, flat timing.
+     - Release run: ``wb_ready``, the write-back chain and the fill
+       trunk pass; the lookup chain misses by 68.2 ps at SS (rows 0 and 1
+       into ``beat_data``, open), ``lookup_rsp_ready`` into its gate's enable
+       by 16.8 ps and ``u_fill.credit`` into three gates' enables by 34.1 ps.
+       19 endpoints miss, against 274 in the closure run. ``lookup_cycles``
+       9.
+   * - R32
+     - One gates cluster's buffer input saw 122.1 ps at SS against the SDC's
+       75 ps: the wire from its pair's gates root ran unrepeated to the far
+       end of the pair.
+     - serious
+     - The wire from a gates root to each cluster is repeated every 50 um.
+     - ``make check-clock-tree``.
+     - Release run: the own check's worst clock-network slew is now 92.0
+       ps at SS at a leaf buffer's input below a gate (open, R34). The check
+       reports the worst pin only, so the cluster inputs' own figures were
+       not read.
+   * - R33
+     - The ECO's router stopped on pins without access points (DRT-1231) on
+       nets that the round had not touched, at both levels, and the full
+       reroute that followed cost 19 minutes at the bank and timing at the
+       top.
+     - serious
+     - The round reads the pins from the router's messages, takes the wires
+       of their nets too and routes again, up to three times, before the
+       full reroute. Both levels run the same round.
+     - The ECO stage of both levels in ``make signoff``.
+     - Release run: the bank's router stopped once on
+       ``slot_address[544]_reg/SE`` and the retry routed with 0 markers
+       (round 509 s, against 19 minutes for the full reroute). The top's
+       round changed 1,279 cells, rerouted 1,556 nets and routed with 0
+       markers at the first attempt.
+   * - R34
+     - Routed, the spine's registers are clocked between 477 and 604 ps at
+       SS (release run's flow figures), against 595 ps of insertion and
+       100 ps of skew through the hierarchy. The write-back buffer's sixteen
+       gates each clock 256 flops spread over the whole buffer, so each
+       gate's own tree spans up to 70 ps, and the tree's estimate at the
+       clock-tree stage (M5 wire) reads about 85 ps less latency than the
+       routed tree.
+     - serious
+     - Open. Candidates are placing each buffer entry's flops together, or a
+       larger tree below each gate with a routed-wire estimate at the
+       clock-tree stage.
+     - ``make check-clock-tree``.
+     - Release run: sign-off's clocks check fails on port skew
+       (``ins_valid[7]_reg`` 78.3 ps before the mean of 555.1 ps at SS, 5 of
+       1,084 port registers over 50 ps), which passed in the closure run at
+       36.2 ps (open). The own clock check finds insertion 474.5 to
+       607.4 ps and skew 132.8 ps at SS (open).
