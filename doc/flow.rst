@@ -387,6 +387,11 @@ Threshold-voltage swaps in place gave +9.8 ps in the flow's timing, but their 2,
 at the swapped pins, and rerouting those stopped on a pin without access again. Every stage runs on the
 make's ``THREADS`` (8).
 
+In the release run the bank's router stopped once and the retry routed with 0 markers (509 s on 6
+threads). The top's round changed 1,279 cells and rerouted 1,556 nets, and its route ended with 0
+markers at the first attempt. Repair estimated +10.0 ps at SS, and the extracted result was -68.2
+ps, on the lookup chain, whose repeaters were rerouted on other tracks than the estimate assumed.
+
 Bank results
 ~~~~~~~~~~~~
 

@@ -802,7 +802,7 @@ at the top):
 * ``hclk`` drives the 95 registers of the AHB slave from its pin at the north
   end through a tree of its own. It needs no balance to ``clk``.
 
-The figures below come from the closure run: the own checks (``clock_tree``,
+The figures below come from the release run: the own checks (``clock_tree``,
 flat with the parasitics of both levels), the two sign-off runs and the top's
 final flow report, on the same layouts.
 
@@ -816,56 +816,60 @@ final flow report, on the same layouts.
      - Source
    * - ``clk`` insertion through both levels, SS
      - 595 ps
-     - 495.2 to 578.4 ps
+     - 474.5 to 607.4 ps
      - own checks
    * - the same at FF and TT
      - 595 ps
-     - 317.1 to 381.7 ps and 382.4 to 453.4 ps
+     - 306.0 to 397.8 ps and 367.4 to 474.0 ps
      - own checks
    * - Skew through both levels at SS, FF and TT
      - 100 ps
-     - 83.2, 64.7 and 71.0 ps
+     - 132.8, 91.9 and 106.6 ps
      - own checks
    * - Spine registers, bank registers and SRAM clock pins at SS
      -
-     - 495 to 578, 497 to 542 and 512 to 546 ps
+     - 475 to 607, 489 to 532 and 505 to 537 ps
      - own checks
    * - Trunk from the ``clk`` pin to the bank pins at SS
      - 230 ps (plan)
-     - 332.1 to 342.3 ps
+     - 324.7 to 334.1 ps
      - top's final flow report
    * - Bank tree from its pin, mean at SS and skew
      - 330 ps (plan)
-     - 204.8 ps, 33.5 ps
+     - 205.6 ps, 33.0 ps
      - bank sign-off
    * - Mean ``clk`` arrival at the top's registers at SS, TT and FF
      -
-     - 533.6, 412.9 and 343.9 ps
+     - 555.1, 429.5 and 358.0 ps
      - top sign-off
    * - Mean ``hclk`` arrival at its registers at SS, TT and FF
      -
-     - 120.2, 88.9 and 72.4 ps
+     - 120.7, 89.1 and 72.3 ps
      - top sign-off
    * - Spread of the top's port registers about the mean
      -
-     - 36.2 ps
+     - 78.3 ps (bar 50 ps), at ``ins_valid[7]_reg``
      - top sign-off
    * - Largest slew at a register clock pin, TT
      - 60 ps
-     - 59.8 ps (top), 22.2 ps (bank)
+     - 51.5 ps (top), 22.0 ps (bank)
      - both sign-off runs
    * - Largest slew in the clock network, SS and TT
      - 75 ps (SDC)
-     - 122.1 and 116.8 ps, at the input of one cluster buffer of a gates root
+     - 92.0 and 84.0 ps, at the input of one leaf buffer below a gate
      - own checks
 
-The trunk is the part over its plan: once routed, its wires are slower than
-the M5 estimate that the tree was built with, and buffers every 70 um instead
-of 100 um changed little. The bank's tree stays well inside its share, so the
-sum keeps inside 595 ps. One gates root reaches a far cluster of gates through
-an unbuffered wire, which breaks the SDC's clock-path limit there. The run
-records "Clock tree of the top with clock gates" and "Closure run" give the
-attempts that led to this structure.
+The trunk is over its plan: once routed, its wires are slower than the M5
+estimate that the tree was built with, and buffers every 70 um instead of
+100 um changed little. The bank's tree stays inside its share. The spine's
+registers miss the insertion and skew limits at SS and TT: each of the
+write-back buffer's sixteen gates clocks 256 flops spread over the whole
+buffer, its own tree spans up to 70 ps, and the routed tree runs about 85 ps
+later than its estimate at the clock-tree stage, so the balance, which can
+only add delay, leaves those groups last. The same groups move the mean
+arrival late and put ``ins_valid[7]_reg`` 78.3 ps before it. The run records
+"Clock tree of the top with clock gates", "Closure run" and "Release run 1.0"
+give the attempts that led to this structure.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
