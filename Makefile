@@ -115,16 +115,19 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # Every level from its sources to GDS, then the sign-off command on each level and the
-# project's own checks; the bank is signed off first, since the top reads its run.
+# project's own checks; the bank is signed off first, since the top reads its run. A failing
+# sign-off run or check does not stop the ones after it, and the target fails at the end.
 .PHONY: signoff bumps bist-map
 signoff:
 	$(MAKE) THREADS=$(THREADS) finish
 	$(MAKE) bumps
-	signoff run signoff/stash_bank.toml -j $(THREADS) --record
-	signoff run signoff/helene_stm.toml -j $(THREADS) --record
+	rm -f $(BUILD)/signoff.failed
+	for level in stash_bank helene_stm; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --record || touch $(BUILD)/signoff.failed; done
 	for level in stash_bank helene_stm; do for window in load idle; do \
-	  signoff run signoff/$${level}_$${window}.toml --only power -j $(THREADS) || exit 1; done; done
-	$(MAKE) -k own-checks
+	  signoff run signoff/$${level}_$${window}.toml --only power -j $(THREADS) || touch $(BUILD)/signoff.failed; done; done
+	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
 
 # The top's bump pads as sign-off's IR feed points, from its power grid.
 bumps: $(BUILD)/helene_stm/pdn.odb

@@ -91,7 +91,8 @@ enables:
 
 Sign-off. ``make signoff`` stopped after the top's sign-off run, whose verdict was FAIL (exit 1);
 the power windows and the own checks then ran by hand as the same commands, and the bank's
-picture, missing from ``build/views/pictures`` after the run, was drawn again by ``make``.
+picture, missing from ``build/views/pictures`` after the run, was drawn again by ``make``. The
+target now runs every sign-off run and check whatever the verdicts before, and fails at the end.
 
 ====================== ========================================================================
 run                    result
