@@ -32,7 +32,7 @@ run              verdict
 bank sign-off    SIGNOFF PASS, 27 checks
 bank release     SIGNOFF PASS, 28 checks (``--release``: the record check compared as well)
 top sign-off     SIGNOFF FAIL: 26 checks pass, clocks fails on port skew, slack is open
-top release      SIGNOFF FAIL: slack and clocks fail
+top release      SIGNOFF FAIL: 27 checks pass (the record check among them), slack and clocks fail
 ================ =================================================================================
 
 Figures

@@ -106,8 +106,8 @@ top sign-off           SIGNOFF FAIL, 26 checks pass; slack open: setup -68.2 ps 
                        ``ins_valid[7]_reg`` against 50 ps); IR 0.47% and 0.59%; clock slew 51.5 ps
                        TT; mutants 27 of 30 and 17 of 20; gate simulation of all twelve runs on
                        both netlists; DRC and LVS pass; 144.0 mW (134.7 mW SRAM estimate)
-top release            SIGNOFF FAIL with ``--release``: slack and clocks fail (nothing may be
-                       open in a release run), every other check as in the sign-off run
+top release            SIGNOFF FAIL with ``--release``: 27 checks pass (the record check among
+                       them), slack and clocks fail, since nothing may be open in a release run
 power windows          bank and top, full load and idle, each PASS for power
 own checks             four-state, port registers (1,072 bits), SLVT share (0.41%), scan map and
                        scan shift (40 top and 4 bank chains), IR sum (0.78% and 1.06%), idle power
