@@ -63,7 +63,7 @@ Closed: the specification, interface, integration notes, review table (R1 to R34
 notes; the Murphi models (`make model`); the RTL of both levels; the testbench (twelve runs, all
 passing, mutant bars met at both levels); the bank through GDS with a passing sign-off and release
 run; the top through GDS with 26 sign-off checks passing; the hand-off views, their check, and the
-scan, BIST and budget records; CI (9 steps pass on a fresh clone with an empty `HOME`).
+scan, BIST and budget records; CI (9 steps pass at `e073370` on a fresh clone with an empty `HOME`, 8 threads, about 17 minutes).
 
 Open (each with its figure in `signoff/pending`, causes in `runs/release.rst`):
 
