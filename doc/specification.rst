@@ -155,29 +155,37 @@ port registers, the AHB-Lite slave and the lookup unit at the north end, the
 merge and the BIST controller at mid-height, and the fill distributor, the
 write-back sequencer and its buffer at the south end. Trunks cross the die
 height in one cycle each: fill northward, the lookup request southward, read
-data southward to the write-back port and, in two halves, towards the middle of
-the spine for the lookup (OR chains in which the two banks of a pair join at
-each row), and offers and grants to and from the merge. Trunk repeaters sit in
-the spine.
+data in two halves towards the middle of the spine, for the lookup and for the
+write-back (OR chains in which the two banks of a pair join at each row), and
+offers and grants to and from the merge. Trunk repeaters sit in the spine.
 
 Each bank row joins its pair into the two read chains in one ``stm_read_join``
 instance, which synthesis keeps whole. Left to itself, synthesis built one
 8-way AND-OR in a single place, which doubled the wires across the spine's
 middle, and the trial global route of that placement overflowed (run record
-"Spine congestion at the top"). The lookup chain of a row is joined in sixteen
+"Spine congestion at the top"). Both chains of a row are joined in
 ``stm_read_slice`` instances of 16 bits, also kept whole, each with its own
-answer gates (``rd_valid`` and not ``rd_kind``), so that a bank's two status
-pins reach sixteen gates along the row instead of one gate whose output fans
-out to 512 data gates; that fan-out took about 250 ps behind the bank pin.
+gates for its kind of beat: sixteen slices of the lookup chain take answers
+(``rd_valid`` and not ``rd_kind``), twenty slices of the write-back chain (the
+last of 13 bits) take write-back beats (``rd_valid`` and ``rd_kind``). A bank's
+two status pins thus reach a gate in each slice along the row instead of one
+gate whose output fans out to every data gate; in the lookup chain that fan-out
+took about 250 ps behind the bank pin.
 
-The lookup chain runs in two halves: pairs 0 and 1 join the half that runs
-north from the south end, pairs 3 and 2 the half that runs south from the north
-end, and the two halves meet in one OR gate ahead of the lookup unit's beat
-registers at the middle of the spine. An answer thus crosses at most half the
-die height in its cycle; the beat registers' path on to the response register
-at the north edge has the next cycle. As one chain ending at the north edge,
-the chain took about 800 ps after the bank's output and missed the cycle by
-53 to 68 ps at SS in the closure and release runs.
+Both chains run in two halves: pairs 0 and 1 join the half that runs north from
+the south end, pairs 3 and 2 the half that runs south from the north end, and
+the two halves meet in one OR gate just ahead of the registers that end them:
+the lookup unit's beat registers and the write-back unit's return registers. A
+beat thus crosses at most half the die height in its cycle; the beat registers'
+path on to the response register at the north edge, and the return registers'
+path into the write-back buffer at the south end, have the next cycle, with no
+logic but the buffer's write select. As one chain ending at the north edge, the
+lookup chain took about 800 ps after the bank's output and missed the cycle by
+53 to 68 ps at SS in the closure and release runs. As one chain ending at the
+south end, the write-back chain needed its return registers clocked 60 ps late
+(release 1.1) and still missed by 6.7 ps at SS once routed, before the ECO.
+Neither change adds a cycle: the lookup still answers in 9 cycles, and a
+returned beat reaches the buffer at the same edge as before.
 
 Spine size
 ~~~~~~~~~~
@@ -826,9 +834,16 @@ at the top):
   registers follow the bank view's fixed delay (release run: bank pins
   46.7 ps, spine registers 58 to 74 ps later than the clock-tree stage's
   estimate).
-* Useful skew. The clock gate of the write-back's return registers, which
-  end the write-back chain, is balanced 60 ps after the others. Their own
-  paths into the write-back buffer have several hundred ps to spare.
+* Leaves. The balance brings each group's mean to its aim, and the leaves of
+  a group's tree still spread about it. Each leaf buffer (or gate) whose
+  registers come more than half a delay buffer before their group's aim gets
+  ``BUFx4`` delay buffers ahead of its input, in two rounds. In release 1.1 the
+  registers of one leaf of pair 0's plain group came 20 ps before the rest and
+  set the port skew.
+* No useful skew. Release 1.1 clocked the write-back's return registers 60 ps
+  late for the write-back chain, which then crossed the die height in one
+  cycle; the chain now runs in halves (see Spine), and every group has the same
+  aim.
 * ``hclk`` drives the 95 registers of the AHB slave from its pin at the north
   end through a tree of its own. It needs no balance to ``clk``.
 

@@ -236,32 +236,29 @@ module helene_stm (
   logic [2047:0] rd_data;
 
   // READ TRUNKS
-  // Pair k (banks 2k and 2k+1) joins the write-back chain, which runs south to the write-back buffer,
-  // and one half of the lookup chain: pairs 0 and 1 the half that runs north from the south end, pairs 3
-  // and 2 the half that runs south from the north end. The halves meet at the middle of the spine, at the
-  // lookup unit's beat registers, so that no answer crosses more than half the die height in its cycle.
+  // Pair k (banks 2k and 2k+1) joins both read chains, the lookup chain and the write-back chain, and each
+  // runs in two halves: pairs 0 and 1 join the half that runs north from the south end, pairs 3 and 2 the
+  // half that runs south from the north end. The halves meet at the middle of the spine, at the lookup
+  // unit's beat registers and at the write-back unit's return registers, so that no beat crosses more than
+  // half the die height in its cycle.
   logic [255:0] lookup_chain [4];
-  logic [316:0] south_chain [4];
+  logic [316:0] return_chain [4];
   logic [255:0] answer_data;
+  logic [316:0] return_beat;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_read_row
     logic [255:0] lookup_from_outer;
-    logic [316:0] south_from_north;
+    logic [316:0] return_from_outer;
 
-    if (pair == 0) begin : g_south_end
+    if (pair == 0 || pair == 3) begin : g_chain_end
       assign lookup_from_outer = '0;
-    end else if (pair == 3) begin : g_north_end
-      assign lookup_from_outer = '0;
+      assign return_from_outer = '0;
     end else if (pair == 1) begin : g_south_half
       assign lookup_from_outer = lookup_chain[0];
+      assign return_from_outer = return_chain[0];
     end else begin : g_north_half
       assign lookup_from_outer = lookup_chain[3];
-    end
-
-    if (pair == 3) begin : g_north_end_south
-      assign south_from_north = '0;
-    end else begin : g_inner_south
-      assign south_from_north = south_chain[pair + 1];
+      assign return_from_outer = return_chain[3];
     end
 
     stm_read_join u_read_join (
@@ -274,12 +271,13 @@ module helene_stm (
       .rd_data    (rd_data[512*pair +: 512]),
       .lookup_in  (lookup_from_outer),
       .lookup_out (lookup_chain[pair]),
-      .south_in   (south_from_north),
-      .south_out  (south_chain[pair])
+      .return_in  (return_from_outer),
+      .return_out (return_chain[pair])
     );
   end
 
   assign answer_data = lookup_chain[1] | lookup_chain[2];
+  assign return_beat = return_chain[1] | return_chain[2];
 
   logic [7:0]    stat_freed;
   logic [7:0]    stat_busy;
@@ -399,7 +397,7 @@ module helene_stm (
     .fill_write      (fill_transfer),
     .rd_valid        (rd_valid),
     .rd_kind         (rd_kind),
-    .south_beat      (south_chain[0]),
+    .return_beat     (return_beat),
     .bank_transfer   (wb_transfer),
     .wb_valid        (wb_valid),
     .wb_ready        (wb_ready),

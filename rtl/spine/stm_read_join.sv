@@ -14,45 +14,62 @@ module stm_read_join (
   input  logic [255:0] lookup_in,
   output logic [255:0] lookup_out,
 
-  // SOUTHWARD WRITE-BACK CHAIN: {tag, real, addr, leaf, data}
-  input  logic [316:0] south_in,
-  output logic [316:0] south_out
+  // WRITE-BACK CHAIN: {tag, real, addr, leaf, data}, from the row further from the middle of the spine
+  // towards it
+  input  logic [316:0] return_in,
+  output logic [316:0] return_out
 );
 
   // The module is kept whole through synthesis, so that each chain stays a chain along the spine
   // and only one bundle of each chain crosses each row. A balanced OR tree would bring every
   // bank's raw read data to one place and double the wires across the middle of the spine.
   localparam int SLICE = 16;
+  localparam int RETURN_BITS = 317;
+  localparam int RETURN_SLICES = (RETURN_BITS + SLICE - 1) / SLICE;
 
-  logic [1:0]   beat;
-  logic [316:0] south_pair [2];
+  logic [RETURN_BITS-1:0] return_pair [2];
 
-  assign beat = rd_valid & rd_kind;
-
-  // The lookup chain is joined in slices of 16 bits, each kept whole with its own answer gates, so that
-  // the bank's rd_valid and rd_kind reach 16 gates along the row instead of one gate whose output fans
-  // out to all 512 data gates. That fan-out took about 250 ps behind the bank's pin, 120 ps more than the
-  // read data itself.
+  // Both chains are joined in slices of 16 bits, each kept whole with its own gates for its kind of beat,
+  // so that the bank's rd_valid and rd_kind reach a gate in each slice along the row instead of one gate
+  // whose output fans out to every data gate. In the lookup chain that fan-out took about 250 ps behind
+  // the bank's pin, 120 ps more than the read data itself.
   for (genvar slice = 0; slice < 256 / SLICE; slice++) begin : g_slice
     stm_read_slice #(
-      .WIDTH (SLICE)
+      .WIDTH (SLICE),
+      .KIND  (1'b0)
     ) u_slice (
       .rd_valid  (rd_valid),
       .rd_kind   (rd_kind),
       .data_0    (rd_data[slice * SLICE +: SLICE]),
       .data_1    (rd_data[256 + slice * SLICE +: SLICE]),
-      .lookup_in  (lookup_in[slice * SLICE +: SLICE]),
-      .lookup_out (lookup_out[slice * SLICE +: SLICE])
+      .chain_in  (lookup_in[slice * SLICE +: SLICE]),
+      .chain_out (lookup_out[slice * SLICE +: SLICE])
     );
   end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      south_pair[bank] = {rd_tag[4*bank +: 4], rd_real[bank], rd_addr[32*bank +: 32], rd_leaf[24*bank +: 24],
-                          rd_data[256*bank +: 256]} & {317{beat[bank]}};
+      return_pair[bank] = {rd_tag[4*bank +: 4], rd_real[bank], rd_addr[32*bank +: 32], rd_leaf[24*bank +: 24],
+                           rd_data[256*bank +: 256]};
     end
   end
 
-  assign south_out = south_in | south_pair[0] | south_pair[1];
+  // The last slice holds the 13 bits left over from 317.
+  for (genvar slice = 0; slice < RETURN_SLICES; slice++) begin : g_return_slice
+    localparam int LOW = slice * SLICE;
+    localparam int WIDTH = (RETURN_BITS - LOW < SLICE) ? RETURN_BITS - LOW : SLICE;
+
+    stm_read_slice #(
+      .WIDTH (WIDTH),
+      .KIND  (1'b1)
+    ) u_slice (
+      .rd_valid  (rd_valid),
+      .rd_kind   (rd_kind),
+      .data_0    (return_pair[0][LOW +: WIDTH]),
+      .data_1    (return_pair[1][LOW +: WIDTH]),
+      .chain_in  (return_in[LOW +: WIDTH]),
+      .chain_out (return_out[LOW +: WIDTH])
+    );
+  end
 
 endmodule

@@ -37,7 +37,7 @@ module stm_writeback (
   // READ DATA FROM THE BANKS
   input  logic [7:0]    rd_valid,
   input  logic [7:0]    rd_kind,
-  input  logic [316:0]  south_beat,      // {tag, real, addr, leaf, data}, joined along the spine
+  input  logic [316:0]  return_beat,     // {tag, real, addr, leaf, data}, joined along the spine from both ends
 
   // CLOCK ENABLE REQUEST
   output logic [7:0]    bank_transfer,
@@ -252,7 +252,7 @@ module stm_writeback (
   // READ ISSUE
   // Reads go out in buffer order, one per cycle in all; a dummy block is passed over in one
   // cycle. Every bank answers a read at the same fixed latency, so the reads come back in
-  // issue order, one per cycle, and never meet on the shared south read bus, and a bank's
+  // issue order, one per cycle, and never meet on the shared write-back chain, and a bank's
   // read queue never holds more than one. A read waits while its bank takes a fill write at
   // the same edge; fill_write arrives late and only gates the issue.
   logic [3:0] head;
@@ -315,14 +315,15 @@ module stm_writeback (
     end
   end
 
-  // SOUTH READ REGISTER
-  // Only write-back beats (kind 1) are taken. One bank at most returns one in a cycle.
+  // RETURN REGISTERS
+  // They end the two halves of the write-back chain at the middle of the spine. Only write-back beats
+  // (kind 1) are taken. One bank at most returns one in a cycle.
   logic [7:0]   write_back_beat;
-  logic [3:0]   south_tag;
-  logic         south_real;
-  logic [31:0]  south_addr;
-  logic [23:0]  south_leaf;
-  logic [255:0] south_data;
+  logic [3:0]   beat_tag;
+  logic         beat_real;
+  logic [31:0]  beat_addr;
+  logic [23:0]  beat_leaf;
+  logic [255:0] beat_data;
   logic [3:0]   return_tag;
   logic         return_real;
   logic [31:0]  return_addr;
@@ -332,7 +333,7 @@ module stm_writeback (
 
   assign write_back_beat = rd_valid & rd_kind;
 
-  assign {south_tag, south_real, south_addr, south_leaf, south_data} = south_beat;
+  assign {beat_tag, beat_real, beat_addr, beat_leaf, beat_data} = return_beat;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -344,11 +345,11 @@ module stm_writeback (
 
   always_ff @(posedge clk) begin
     if (|write_back_beat) begin
-      return_tag <= south_tag;
-      return_real <= south_real;
-      return_addr <= south_addr;
-      return_leaf <= south_leaf;
-      return_data <= south_data;
+      return_tag <= beat_tag;
+      return_real <= beat_real;
+      return_addr <= beat_addr;
+      return_leaf <= beat_leaf;
+      return_data <= beat_data;
     end
   end
 
