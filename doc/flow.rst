@@ -282,7 +282,10 @@ own and clock them well before the registers, so their clock pins are taken off 
 built. Afterwards each gets a buffer of its own beside its pin, a copy of the leaf buffer nearest to it and
 driven from the same parent, so that it sits at the registers' level. The tree is LVT buffers from
 ``BUFx4`` to ``BUFx12f`` in clusters of 16 sinks within 20 um, and its wires are estimated on M5, where it
-is routed (19 ohm/um against the platform's 51).
+is routed (19 ohm/um against the platform's 51). The tree builder is characterized to 55 ps at SS, as at
+the top, against the SDC's 75 ps limit on every clock pin (``set_max_transition -clock_path``). Without a
+target it took the Liberty's 320 ps, and release 1.1's bank left one upper net, a ``BUFx12f`` driving eight
+``BUFx12f`` about 30 um away, at 81.3 ps at SS.
 
 Once the tree is built, the SDC is read again with ``::clock_tree_built`` set, so that the port budgets
 count from the tree's mean arrival. Setup is repaired at SS with 10 ps of margin and hold at SS and FF
@@ -327,6 +330,19 @@ clock-tree stage, since the balance can only add delay.
 * Routing allowance. Each group is aimed 15 ps ahead of the banks' registers (``routing_allowance_ps``),
   since once routed the spine's trees below the taps grow about 18 ps more than the trunk to the bank pins,
   whose registers follow the bank view's fixed delay.
+
+After release 1.1 two more steps followed. Sign-off's port skew missed by 2.4 ps on one register of pair
+0's plain group: that group's mean was 11.4 ps short of its aim, less than half a delay buffer, so the
+balance added none, and one leaf of its tree came 20 ps before the group's mean.
+
+* Leaves. After the groups, each leaf of a group's tree (the buffer or gate that drives the registers,
+  and nothing else) whose registers come more than half a delay buffer before the group's aim gets delay
+  buffers ahead of its input, in two rounds like the groups: the first assumes 25 ps a buffer, the second
+  takes the delay from the change that the first made.
+* No useful skew. Release 1.1 clocked the write-back's return registers 60 ps late
+  (``late_registers``), because the write-back chain crossed the die height in one cycle; that set the
+  skew through the hierarchy at 149.5 ps. The chain now runs in halves that meet at the return registers
+  in the middle of the spine, and the setting is gone.
 
 Top repair
 ~~~~~~~~~~

@@ -26,6 +26,32 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Sinks (instance terminals) halved along the longer side of their box until each part holds at most size.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach sink $sinks {
+    lassign [pin_center $sink] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $sink]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide [expr {$width >= $height}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set parts {}
+  foreach range [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set part {}
+    foreach entry $range { lappend part [lindex $entry 2] }
+    lappend parts {*}[split_sinks $part $size]
+  }
+  return $parts
+}
+
 proc new_buffer {master name x y input} {
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
@@ -111,6 +137,65 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 free_scan_enable
 estimate_parasitics -placement
+
+# SLOW TREE NETS
+# A net of the tree whose slowest pin is over tree_net_slew_ps at SS, as estimated here, is split: its
+# loads are halved along the longer side of their box, and the second half gets a copy of the driving
+# buffer, on the same input, at its centre; the first half's buffer moves to its own centre. The tree keeps
+# its depth. The tree builder takes no slew target of its own (configure_cts_characterization changed no
+# buffer of the bank's tree), and routed slews came about 45% over this estimate on the bank's upper nets.
+if {[info exists tree_net_slew_ps]} {
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set sta_net [get_nets [$net getName]]
+    if {[llength $sta_net] != 1} { error "the timer finds no single net [$net getName]" }
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $tree_net_slew_ps} { lappend slow [list $net $worst] }
+  }
+  foreach entry $slow {
+    lassign $entry net worst
+    set buffer [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 2} continue
+    lassign [split_sinks $loads [expr {([llength $loads] + 1) / 2}]] first second
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach load $second {
+      $load disconnect
+      $load connect $copy_net
+    }
+    foreach part [list $first $second] inst [list $buffer $copy] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $part {
+        lassign [pin_center $load] lx ly
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+      }
+      $inst setLocation [expr {round($sum_x / double([llength $part]))}] [expr {round($sum_y / double([llength $part]))}]
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "tree net %s: %.1f ps at SS, %d loads split %d and %d" [$net getName] $worst [llength $loads] \
+      [llength $first] [llength $second]]
+  }
+  if {[llength $slow]} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 
 repair_design -slew_margin $electrical_margin_pct -cap_margin $electrical_margin_pct {*}$repair_design_args
 repair_timing -setup -setup_margin $setup_margin_ps -sequence $repair_sequence

@@ -33,9 +33,6 @@ set gate_root_lead 1                     ;# the gates branch off this many trunk
 # Routed, the release run's bank pins came 46.7 ps after this stage's estimate and the spine's registers
 # 58 to 74 ps (18 ps more on average), so the spine's groups are aimed that much ahead of the banks.
 set routing_allowance_ps 15
-# The write-back chain reaches the return registers 40 ps after their edge at SS, and their own paths into
-# the buffer have several hundred ps to spare, so they are clocked later than the other registers.
-set late_registers {u_writeback.return_* 60}
 set tree_macro_masters {}
 set macro_clock_pin clk
 set insertion_budget_ps 230             ;# clk pin to the banks' clock pins

@@ -4,31 +4,7 @@
 # 130 ps after the plain registers once routed. Each gate with more than gate_clone_size registers is
 # therefore cloned: its registers are halved along the longer side of their box until each part holds at
 # most that many, and each part gets a copy of the gate, with the same clock, enable and test enable, at
-# the part's centre. The copies are equivalent; only the clock tree below them changes.
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} { return [list $sinks] }
-  set xs {}
-  set ys {}
-  set keyed {}
-  foreach sink $sinks {
-    lassign [pin_center $sink] x y
-    lappend xs $x
-    lappend ys $y
-    lappend keyed [list $x $y $sink]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set wide [expr {$width >= $height}]
-  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $keyed]
-  set half [expr {[llength $sorted] / 2}]
-  set parts {}
-  foreach range [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set part {}
-    foreach entry $range { lappend part [lindex $entry 2] }
-    lappend parts {*}[split_sinks $part $size]
-  }
-  return $parts
-}
+# the part's centre (split_sinks). The copies are equivalent; only the clock tree below them changes.
 
 set cloned_gates 0
 set gate_clones 0
@@ -257,16 +233,6 @@ proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength
 
 # Each group is aimed routing_allowance_ps ahead of the banks' registers: once routed, the spine's trees
 # below the taps grow more than the trunk to the bank pins, whose registers follow the view's fixed delay.
-# A group whose registers all match a pattern of late_registers is balanced that much later (useful skew).
-set group_members {}
-dict for {inst group} $register_group { dict lappend group_members $group $inst }
-set group_offset {}
-foreach {pattern offset} $late_registers {
-  dict for {group members} $group_members {
-    if {[llength [lsearch -all -inline -not -glob $members $pattern]] == 0} { dict set group_offset $group $offset }
-  }
-}
-dict for {group offset} $group_offset { puts "group $group balanced $offset ps late" }
 
 proc group_latencies {register_group pairs} {
   estimate_parasitics -placement
@@ -301,7 +267,7 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   dict for {group latency} [group_latencies $register_group $pairs] {
     lassign $latency bank register
-    set missing [expr {$bank + $inside - $register - $routing_allowance_ps + ([dict exists $group_offset $group] ? [dict get $group_offset $group] : 0)}]
+    set missing [expr {$bank + $inside - $register - $routing_allowance_ps}]
     set step_delay 25.0
     if {[dict exists $previous $group]} {
       lassign [dict get $previous $group] last_register last_count
@@ -324,6 +290,114 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {$added == 0} break
 }
+
+# LEAVES
+# The balance brings each group's mean to its aim, and the leaves of a group's tree still spread about it:
+# in release 1.1 the registers of one leaf of pair 0's plain group came 20 ps before the rest and set the
+# port skew. Wherever the registers on one driver come earlier than their group's aim by more than half a
+# delay buffer, they get delay buffers, in two rounds as above.
+proc leaf_latencies {register_group} {
+  estimate_parasitics -placement
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] $::trunk_clock] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $register_group [$inst getName]]} continue
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    dict lappend leaves [$driver getName] [sta::time_sta_ui [dict get $corners SS]]
+    dict set leaf_group [$driver getName] [dict get $register_group [$inst getName]]
+  }
+  set result {}
+  dict for {leaf times} $leaves {
+    dict set result $leaf [list [dict get $leaf_group $leaf] [mean $times]]
+  }
+  return $result
+}
+
+set aims {}
+dict for {group latency} [group_latencies $register_group $pairs] {
+  lassign $latency bank register
+  dict set aims $group [expr {$bank + $inside - $routing_allowance_ps}]
+}
+set previous {}
+set leaf_buffers 0
+set trimmed {}
+for {set round 0} {$round < 2} {incr round} {
+  set added 0
+  dict for {leaf entry} [leaf_latencies $register_group] {
+    lassign $entry group register
+    set missing [expr {[dict get $aims $group] - $register}]
+    set step_delay 25.0
+    if {[dict exists $previous $leaf]} {
+      lassign [dict get $previous $leaf] last_register last_count
+      if {$last_count > 0} { set step_delay [expr {max(1.0, ($register - $last_register) / $last_count)}] }
+    }
+    set count [expr {max(0, int(round($missing / $step_delay)))}]
+    dict set previous $leaf [list $register $count]
+    if {$count == 0} continue
+    set driver [$block findInst $leaf]
+    # A driver whose loads are registers of the group, and the tree builder's dummy loads (cells whose
+    # output drives nothing), is a leaf, and the delay goes ahead of its input. Registers that hang on an
+    # inner buffer of the tree, beside the buffers below it, come a level early; a delay ahead of that
+    # buffer would move the registers below it too, so those registers get a chain of their own.
+    set output_net [[$driver getFirstOutput] getNet]
+    set registers {}
+    set inner 0
+    foreach load [$output_net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[dict exists $register_group [[$load getInst] getName]]} {
+        lappend registers $load
+        continue
+      }
+      set output [[$load getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { incr inner }
+    }
+    puts [format "leaf %s (%s): registers %.1f ps, aim %.1f ps, adding %d delay buffers%s" \
+      $leaf $group $register [dict get $aims $group] $count [expr {$inner > 0 ? " to its registers alone" : ""}]]
+    set name [regsub -all {[^A-Za-z0-9]} $leaf _]
+    if {$inner > 0} {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $registers {
+        lassign [pin_center $sink] sx sy
+        set sum_x [expr {$sum_x + $sx}]
+        set sum_y [expr {$sum_y + $sy}]
+      }
+      set cx [expr {$sum_x / double([llength $registers])}]
+      set cy [expr {$sum_y / double([llength $registers])}]
+      set net $output_net
+      for {set step 0} {$step < $count} {incr step} {
+        set net [new_buffer $delay_buffer clk_leaf_delay_${round}_${step}_$name $cx $cy $net]
+        incr added
+      }
+      foreach sink $registers {
+        $sink disconnect
+        $sink connect $net
+      }
+      dict set trimmed $leaf 1
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set pin A
+    } elseif {[string match ICG* $master]} {
+      set pin CLK
+    } else {
+      error "leaf $leaf ($master) is neither a buffer nor a clock gate"
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set input [[$driver findITerm $pin] getNet]
+      lassign [$driver getLocation] dx dy
+      set net [new_buffer $delay_buffer clk_leaf_delay_${round}_${step}_$name $dx $dy $input]
+      [$driver findITerm $pin] disconnect
+      [$driver findITerm $pin] connect $net
+      incr added
+    }
+    dict set trimmed $leaf 1
+  }
+  incr leaf_buffers $added
+  if {$added == 0} break
+}
+puts "leaves trimmed: [dict size $trimmed], delay buffers added: $leaf_buffers"
 
 # At the top the budget ends at the banks' clock pins, and the banks' registers follow the view's insertion
 # delay later, so the skew takes the bank pins plus that delay against the spine's registers.

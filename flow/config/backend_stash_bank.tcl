@@ -15,9 +15,11 @@ set tree_root_buffer BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_cluster_size 16
 set tree_cluster_diameter 20
-# Without a slew target the tree builder takes the Liberty's 320 ps, and release 1.1's bank left one net of
-# its upper tree (a BUFx12f driving eight BUFx12f about 30 um away) at 81.3 ps at SS.
-set tree_max_slew_ps 55                  ;# at SS, against the SDC's 75 ps clock-path limit
+# Release 1.1's bank left one net of its upper tree (a BUFx12f driving eight BUFx12f about 30 um away) at
+# 81.3 ps at SS once routed, against the SDC's 75 ps clock-path limit; the clock-tree stage estimated it at
+# 56.1 ps. A slew target for the tree builder (configure_cts_characterization) changed no buffer, so nets
+# over this estimate are split after the tree is built.
+set tree_net_slew_ps 45                  ;# at SS, as estimated at the clock-tree stage
 set insertion_budget_ps 330
 set skew_budget_ps 100
 set report_clocks {clk}
