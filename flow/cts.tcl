@@ -141,57 +141,73 @@ estimate_parasitics -placement
 # SLOW TREE NETS
 # A net of the tree whose slowest pin is over tree_net_slew_ps at SS, as estimated here, is split: its
 # loads are halved along the longer side of their box, and the second half gets a copy of the driving
-# buffer, on the same input, at its centre; the first half's buffer moves to its own centre. The tree keeps
-# its depth. The tree builder takes no slew target of its own (configure_cts_characterization changed no
+# buffer, on the same input, at its centre; the first half's buffer moves to its own centre (the root
+# buffer excepted, see below). The tree keeps its depth. The tree builder takes no slew target of its own (configure_cts_characterization changed no
 # buffer of the bank's tree), and routed slews came about 45% over this estimate on the bank's upper nets.
+# A split adds a load to the net above, so the search runs again, three times at most.
 if {[info exists tree_net_slew_ps]} {
-  set slow {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set worst 0.0
-    set sta_net [get_nets [$net getName]]
-    if {[llength $sta_net] != 1} { error "the timer finds no single net [$net getName]" }
-    foreach pin [get_pins -of_objects $sta_net] {
-      if {[get_property $pin direction] ne "input"} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > $tree_net_slew_ps} { lappend slow [list $net $worst] }
-  }
-  foreach entry $slow {
-    lassign $entry net worst
-    set buffer [[$net getFirstOutput] getInst]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] < 2} continue
-    lassign [split_sinks $loads [expr {([llength $loads] + 1) / 2}]] first second
-    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    foreach load $second {
-      $load disconnect
-      $load connect $copy_net
-    }
-    foreach part [list $first $second] inst [list $buffer $copy] {
-      set sum_x 0
-      set sum_y 0
-      foreach load $part {
-        lassign [pin_center $load] lx ly
-        set sum_x [expr {$sum_x + $lx}]
-        set sum_y [expr {$sum_y + $ly}]
+  for {set pass 0} {$pass <= 3} {incr pass} {
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set worst 0.0
+      set sta_net [get_nets [$net getName]]
+      if {[llength $sta_net] != 1} { error "the timer finds no single net [$net getName]" }
+      foreach pin [get_pins -of_objects $sta_net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
-      $inst setLocation [expr {round($sum_x / double([llength $part]))}] [expr {round($sum_y / double([llength $part]))}]
-      $inst setPlacementStatus PLACED
+      if {$worst > $tree_net_slew_ps} { lappend slow [list $net $worst] }
     }
-    puts [format "tree net %s: %.1f ps at SS, %d loads split %d and %d" [$net getName] $worst [llength $loads] \
-      [llength $first] [llength $second]]
-  }
-  if {[llength $slow]} {
+    if {[llength $slow] == 0} break
+    if {$pass == 3} {
+      puts "WARNING: [llength $slow] tree nets still over $tree_net_slew_ps ps at SS after three passes"
+      break
+    }
+    foreach entry $slow {
+      lassign $entry net worst
+      set buffer [[$net getFirstOutput] getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] < 2} continue
+      lassign [split_sinks $loads [expr {([llength $loads] + 1) / 2}]] first second
+      set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split_$pass]
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block [$net getName]_split_$pass]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach load $second {
+        $load disconnect
+        $load connect $copy_net
+      }
+      # The root buffer stays beside the gate that drives it, and its copy goes there too, so that the
+      # gate's own net stays short; every other pair of buffers goes to the centres of their loads.
+      set source [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+        $copy setLocation {*}[$buffer getLocation]
+        $copy setPlacementStatus PLACED
+        puts [format "tree net %s: %.1f ps at SS, %d loads split %d and %d beside the root buffer" [$net getName] \
+          $worst [llength $loads] [llength $first] [llength $second]]
+        continue
+      }
+      foreach part [list $first $second] inst [list $buffer $copy] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $part {
+          lassign [pin_center $load] lx ly
+          set sum_x [expr {$sum_x + $lx}]
+          set sum_y [expr {$sum_y + $ly}]
+        }
+        $inst setLocation [expr {round($sum_x / double([llength $part]))}] [expr {round($sum_y / double([llength $part]))}]
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "tree net %s: %.1f ps at SS, %d loads split %d and %d" [$net getName] $worst [llength $loads] \
+        [llength $first] [llength $second]]
+    }
     detailed_placement
     estimate_parasitics -placement
   }
