@@ -7,7 +7,8 @@ table states. Findings R16 to R19 came from a second pass over the ordering,
 threshold and port-timing rules, R20 from the first trial route of the
 placed top, R22 to R30 from reading the top's first sign-off run, the
 project's own checks and the flow scripts, R31 to R34 from the closure
-run and the release run, and R35 to R37 from reading release run 1.0. The
+run and the release run, R35 to R37 from reading release run 1.0, and R38 to
+R41 from reading release run 1.1. The
 last column says what has been run at this revision and what it gave. These runs count:
 
 * the top's bench (``signoff run --only design,bench`` on ``helene_stm``),
@@ -540,3 +541,68 @@ pipeline).
        and the banks' at 480.2 to 516.6 ps at SS; flat hold at FF passes
        (+2.6 ps); port skew misses by 2.4 ps on ``scan_in_stage[6]_reg``
        (open, R34).
+   * - R38
+     - Release run 1.1: the write-back chain, one OR chain from the north
+       pair to the return registers at the south end, needed those registers
+       clocked 60 ps late (useful skew), which set the skew through the
+       hierarchy at 149.5 ps at SS against 100 ps; each bank's ``rd_valid``
+       fanned out to 317 data gates in its row, and the partition budget's
+       ``rd_`` outputs missed by 119.7 ps at ``u_bank7/rd_valid``.
+     - serious
+     - The write-back chain runs in two halves that meet at the return
+       registers in the middle of the spine, joined in kept 16-bit slices
+       with their own gates, like the lookup chain (R35); the useful skew
+       goes. No cycle is added.
+     - The ``workload`` run (``cycles_per_access``, ``wb_bubbles``),
+       sign-off timing, ``make check-clock-tree``, the partition budget.
+     - Bench on commit ``66c2a54``: all 16 items pass, 400 cycles per path
+       access, no write-back bubble, ``lookup_cycles`` 9. Trial clock-tree
+       stage (release 1.1 bank views): worst return-register path +217.7 ps
+       at SS, against +108.6 ps with the 60 ps of useful skew in release 1.1.
+       The top of release run 1.2 had not finished at this revision.
+   * - R39
+     - Release run 1.1: one net of the bank's own tree (a ``BUFx12f``
+       driving eight ``BUFx12f`` about 30 um away) reached 81.3 ps at SS
+       against the SDC's 75 ps clock-path limit; the bank's sign-off judges
+       register clock pins only. A slew target for the tree builder
+       (``configure_cts_characterization -max_slew``) changed no buffer.
+     - moderate
+     - After the tree is built, each tree net estimated over 45 ps at SS is
+       split, its second half behind a copy of its buffer, in up to three
+       passes; a split root buffer keeps its copies beside the root gate.
+       The bank's SDC carries the 75 ps clock-path limit as the top's does.
+     - ``make check-clock-tree`` (every clock pin through both levels),
+       bank sign-off.
+     - Bank clock-tree stage on commit ``327e0a0``: the worst tree net is
+       the root gate's own, 57.8 ps at SS (estimate), where the release
+       bank had 56.1 ps on the net that routed to 81.3 ps; setup +26.1 ps,
+       register skew 22.1 ps. Release run 1.2, bank: SIGNOFF PASS; a bank
+       timing session at SS on the final database and SPEF finds no clock
+       pin over 60 ps (release 1.1: six over 70 ps). The top of release run 1.2 had not finished at this revision.
+   * - R40
+     - Release run 1.1: sign-off's port skew missed by 2.4 ps at SS on
+       ``scan_in_stage[6]_reg``. The balance aims each group's mean, and
+       pair 0's plain group was 11.4 ps short (less than half a delay
+       buffer, so none was added), with one leaf 20 ps before the mean;
+       registers that hang on an inner buffer of a tree come a level early.
+     - serious
+     - After the groups, every driver whose registers come more than half a
+       delay buffer before their group's aim gets delay buffers ahead of its
+       input, or, on an inner buffer, a chain of its own for its registers.
+     - Sign-off's clocks check (port skew), ``make check-clock-tree``.
+     - Trial clock-tree stage: 12 drivers trimmed, one of them an inner
+       buffer; spine register latencies 422.6 to 471.6 ps at SS, against
+       396.9 to 534.0 ps in release 1.1. The top of release run 1.2 had not finished at this revision.
+   * - R41
+     - Release run 1.1: the partition budget's output hold margins missed by
+       up to 75.1 ps (``rd_``) and 18.5 ps (``scan_``) at SS, because the
+       bank's SDC let its outputs change at the clock (early output delay 0)
+       and the return registers were clocked 60 ps late.
+     - moderate
+     - The bank's outputs hold their value 30 ps past the clock (early output
+       delay -30 ps), which its output registers give at every corner
+       (release 1.1: 45 ps beyond a delay of 0 at FF); the useful skew goes
+       (R38).
+     - The partition budget, bank sign-off.
+     - Release run 1.2, bank: SIGNOFF PASS with the early output delay of
+       -30 ps (output hold +19.1 ps at FF). The top of release run 1.2 had not finished at this revision.

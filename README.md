@@ -8,6 +8,15 @@ each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`
 
 ![Routed top of release 1.1: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
+**Release 1.2, in progress.** Since release 1.1 the write-back chain runs in two halves that meet in
+the middle of the spine (`66c2a54`), the top's clock balance trims early leaves, and the bank's clock
+tree splits its slow nets (`09c3d5d`, `327e0a0`). Release run 1.2 (a fresh clone with an empty
+`build/`; `runs/release_1_2.rst`) gives `SIGNOFF PASS stash_bank` (28 checks) and PASS with
+`--release` (29 checks, at `790a097`) on the rebuilt bank: setup +20.2 ps at SS, hold +10.3 ps at FF,
+clock slew 21.5 ps at TT on register pins, port skew 6.7 ps. The top's run of release 1.2 was still in
+its ECO stage when this was written, so everything below about the top, and the own checks, is still
+release 1.1's at `fd39473`, whose RTL had the write-back chain in one piece.
+
 **Release 1.1. Status: the bank is signed off; the top meets timing and misses one bar.** The release
 run (`make signoff` in a fresh clone with an empty `build/`, uninterrupted at `fd39473`, then `signoff
 run --release` on both levels; `runs/release_1_1.rst`) gives `SIGNOFF PASS stash_bank` (and PASS with
@@ -56,12 +65,13 @@ above the throughput bound of about 24.
 
 ## RTL freeze
 
-The RTL was frozen at commit `664121c`. Four changes followed with a sign-off run as their reason:
+The RTL was frozen at commit `664121c`. Five changes followed with a sign-off run as their reason:
 `5e64f3b` registers the lookup request at the port and `a570b5c` the fill inputs (top run 1, review
 entry R22), `36b5f4f` ends the lookup chain at the beat registers, which takes the lookup to 9
 cycles (closure run, R31), and `fe0695a` runs the lookup chain in two halves that meet at the beat
 registers in the middle of the spine, with each row joined in kept 16-bit slices (release run 1.0,
-R35; still 9 cycles). Coverage runs in CI.
+R35; still 9 cycles), and `66c2a54` does the same for the write-back chain, which meets at the return
+registers (release run 1.1, R38; no cycle added). Coverage runs in CI.
 
 ## What is closed and what is open
 
