@@ -117,7 +117,11 @@ ran as in the trial. Detailed routing ended with 0 markers after 79 minutes. Rou
 each, against 12 fF. The ECO round buffered 682 nets for slew, resized 42 cells for setup and added
 191 hold buffers (858 cells new, resized or moved). Its route stopped twice on a scan flop pin without
 an access point (DRT-1231: ``u_writeback.u_buffer.data[3][221]_reg/SE``, then
-``data[1][63]_reg/D``); after the second stop the third attempt routed most of the design again
-(43,599 markers after its first iteration).
+``data[1][63]_reg/D``). After the second stop the third attempt routed most of the design again
+(43,599 markers after its first iteration, 17,504 after its second) and stopped on a third such pin in
+its third iteration. The round then fell back to a full detailed route of every signal net (45,712
+nets, 53,919 markers after its first iteration). Release 1.1's ECO round (687 cells) had routed at
+the first attempt; this round placed 191 hold buffers among the write-back buffer's flops, where all
+three pins lay.
 
 The top of release run 1.2 had not finished at this revision.

@@ -14,8 +14,10 @@ tree splits its slow nets (`09c3d5d`, `327e0a0`). Release run 1.2 (a fresh clone
 `build/`; `runs/release_1_2.rst`) gives `SIGNOFF PASS stash_bank` (28 checks) and PASS with
 `--release` (29 checks, at `790a097`) on the rebuilt bank: setup +20.2 ps at SS, hold +10.3 ps at FF,
 clock slew 21.5 ps at TT on register pins, port skew 6.7 ps. The top's run of release 1.2 was still in
-its ECO stage when this was written, so everything below about the top, and the own checks, is still
-release 1.1's at `fd39473`, whose RTL had the write-back chain in one piece.
+its ECO stage when this was written: the round's incremental route stopped three times on scan flop
+pins without an access point (DRT-1231) among the write-back buffer's flops, and it fell back to a
+full detailed route. Everything below about the top, and the own checks, is therefore still release
+1.1's at `fd39473`, whose RTL had the write-back chain in one piece.
 
 **Release 1.1. Status: the bank is signed off; the top meets timing and misses one bar.** The release
 run (`make signoff` in a fresh clone with an empty `build/`, uninterrupted at `fd39473`, then `signoff
