@@ -81,10 +81,16 @@ Closed: the specification, interface, integration notes, review table (R1 to R37
 notes; the Murphi models (`make model`); the RTL of both levels; the testbench (twelve runs, all
 passing, mutant bars met at both levels); the bank through GDS with a passing sign-off and release
 run; the top through GDS with setup and hold met and 27 sign-off checks passing; the hand-off views,
-their check, and the scan, BIST and budget records; CI (9 steps pass at `fd39473` on a fresh clone
-with an empty `HOME`, 3 threads, about 33 minutes).
+their check, and the scan, BIST and budget records; CI (9 steps pass at `7d14f39` on a fresh clone
+with an empty environment and `HOME`, 3 threads, about 33 minutes). Release 1.2's bank: SIGNOFF PASS
+and PASS with `--release`, no clock pin of its tree over 60 ps at SS.
 
-Open (each with its figure in `signoff/pending`, causes in `runs/release_1_1.rst`):
+Open (each with its figure in `signoff/pending`, causes in `runs/release_1_1.rst`; the changes of
+release 1.2 aimed at the first three, and its top had not been judged yet):
+
+- Release 1.2's top: its ECO round's incremental route stops on scan flop pins without an access point
+  (DRT-1231) where hold buffers were placed among the write-back buffer's flops, and falls back to a
+  full detailed route; the run record `runs/release_1_2.rst` has the state at this revision.
 
 - Top port skew, 52.4 ps at SS against 50 ps: two registers under one branch of the pair-0 plain
   group's tree (`scan_in_stage[6]_reg` and `ins_data[150]_reg`) come about 20 ps before every other
