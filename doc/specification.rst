@@ -915,12 +915,15 @@ The trunk is over its plan: once routed, its wires are slower than the M5
 estimate that the tree was built with, and buffers every 70 um instead of
 100 um changed little. The gate copies and the routing allowance brought the
 write-back buffer's gated groups in with the rest (release 1.0 had them up to
-607.4 ps). The skew through the hierarchy is now the 60 ps of useful skew on
-the return registers, on top of the spread of the other registers; the
-write-back chain that needs it crosses the die height in one cycle, and in
-two halves, as the lookup chain now runs, it would not. Two registers under one
-branch of the pair-0 plain group's tree come about 20 ps before every other
-spine register and set the port skew. The run records "Clock tree of the top
+607.4 ps). In release run 1.1 the skew through the hierarchy was the 60 ps
+of useful skew on the return registers, on top of the spread of the other
+registers, and two registers under one branch of the pair-0 plain group's tree
+came about 20 ps before every other spine register and set the port skew.
+Since then the write-back chain runs in halves and the useful skew is gone,
+and early leaves are trimmed (see above); the bank's tree splits its slow nets.
+The top of release run 1.2 has no routed figures of its own at this revision:
+its clock-tree stage put the spine's registers at 425.2 to 466.8 ps at SS
+(release 1.1: 396.9 to 534.0 ps at the same stage). The run records "Clock tree of the top
 with clock gates", "Closure run", "Release run 1.0" and "Release run 1.1" give
 the attempts that led to this structure.
 
