@@ -122,6 +122,16 @@ an access point (DRT-1231: ``u_writeback.u_buffer.data[3][221]_reg/SE``, then
 its third iteration. The round then fell back to a full detailed route of every signal net (45,712
 nets, 53,919 markers after its first iteration). Release 1.1's ECO round (687 cells) had routed at
 the first attempt; this round placed 191 hold buffers among the write-back buffer's flops, where all
-three pins lay.
+three pins lay. The routed hold misses that called for them were all there (flow's report at FF):
+scan shift paths from one buffer flop to the next in its chain (``data[12][236]_reg`` into
+``data[0][214]_reg``, -7.4 ps), whose flops hang on different copies of the buffer's clock gates, and
+the return registers into the buffer (``return_data[162]_reg`` into ``data[3][162]_reg``, -5.3 ps),
+which release 1.1 clocked 60 ps late. At the clock-tree stage, hold was +9.3 ps at FF after repair
+with the top's 12 ps margin; routing moved the gate copies' clocks apart by more than that. Repairing
+those paths before routing, with a larger hold margin on them at the clock-tree stage, would keep the
+ECO round's hold buffers out of the dense flop region; that was not tried in this run.
+
+At the end of this record's revision the full detailed route was in its fifth iteration with 19,585
+markers (the route stage's own full route had 1,806 at its fourth).
 
 The top of release run 1.2 had not finished at this revision.

@@ -90,7 +90,10 @@ release 1.2 aimed at the first three, and its top had not been judged yet):
 
 - Release 1.2's top: its ECO round's incremental route stops on scan flop pins without an access point
   (DRT-1231) where hold buffers were placed among the write-back buffer's flops, and falls back to a
-  full detailed route; the run record `runs/release_1_2.rst` has the state at this revision.
+  full detailed route, which converges slowly (19,585 markers after five iterations). The hold misses
+  behind those buffers (scan shift between copies of the buffer's clock gates, and the return registers
+  into the buffer, now that they are clocked on time) could be repaired before routing instead; the
+  run record `runs/release_1_2.rst` has the state at this revision.
 
 - Top port skew, 52.4 ps at SS against 50 ps: two registers under one branch of the pair-0 plain
   group's tree (`scan_in_stage[6]_reg` and `ins_data[150]_reg`) come about 20 ps before every other
