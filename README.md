@@ -33,8 +33,9 @@ clock slew inside the banks) and the partition budget fail; the other nine pass.
 ## Targets and results
 
 Figures are from release run 1.1: the final databases were built by the flow at `fd39473`, "bank
-run" and "top run" are `signoff run` on them (recorded in `runs/signoff.csv`), and "own checks" are
-the project's own checks on them. Timing of SRAM paths rests on the fakeram macros' typical-only view
+run" and "top run" are `signoff run` on them, and "own checks" are the project's own checks on them.
+`runs/signoff.csv` now holds release 1.2's bank figures (setup +20.2 ps, hold +10.3 ps; see above)
+beside release 1.1's top figures. Timing of SRAM paths rests on the fakeram macros' typical-only view
 (derated 10%), and their power on the specification's 8 and 1.5 mW per macro, so those figures are
 estimates.
 
