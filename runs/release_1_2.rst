@@ -129,7 +129,11 @@ the return registers into the buffer (``return_data[162]_reg`` into ``data[3][16
 which release 1.1 clocked 60 ps late. At the clock-tree stage, hold was +9.3 ps at FF after repair
 with the top's 12 ps margin; routing moved the gate copies' clocks apart by more than that. Repairing
 those paths before routing, with a larger hold margin on them at the clock-tree stage, would keep the
-ECO round's hold buffers out of the dense flop region; that was not tried in this run.
+ECO round's hold buffers out of the dense flop region; that was not tried in this run. A timing session
+on the run's clock-tree database (FF, placement parasitics) counts 2,068 hold endpoints under 25 ps of
+slack: 609 scan inputs and 149 data inputs of the write-back buffer's flops, and 1,310 elsewhere. A
+margin of 25 ps on all of them would cost some 1,000 buffers before routing; one on the buffer's 758
+alone, fewer.
 
 At the end of this record's revision the full detailed route was in its fifth iteration with 19,585
 markers (the route stage's own full route had 1,806 at its fourth).
