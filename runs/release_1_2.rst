@@ -132,8 +132,9 @@ those paths before routing, with a larger hold margin on them at the clock-tree 
 ECO round's hold buffers out of the dense flop region; that was not tried in this run. A timing session
 on the run's clock-tree database (FF, placement parasitics) counts 2,068 hold endpoints under 25 ps of
 slack: 609 scan inputs and 149 data inputs of the write-back buffer's flops, and 1,310 elsewhere. A
-margin of 25 ps on all of them would cost some 1,000 buffers before routing; one on the buffer's 758
-alone, fewer.
+margin of 25 ps on all of them would cost some 1,000 buffers before routing, if one buffer serves two
+endpoints as in this run's ECO round (191 for 386); one on the buffer's 758 alone, about 380 (an
+estimate by the same ratio, not a run).
 
 At the end of this record's revision the full detailed route was in its fifth iteration with 19,585
 markers (the route stage's own full route had 1,806 at its fourth).
