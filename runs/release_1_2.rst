@@ -136,7 +136,9 @@ margin of 25 ps on all of them would cost some 1,000 buffers before routing, if 
 endpoints as in this run's ECO round (191 for 386); one on the buffer's 758 alone, about 380 (an
 estimate by the same ratio, not a run).
 
-At the end of this record's revision the full detailed route was in its fifth iteration with 19,585
-markers (the route stage's own full route had 1,806 at its fourth).
+The full detailed route did not converge: 53,919, 30,082, 29,625, 21,227, 19,585, then 18,820, 18,540
+and 18,483 markers after its eighth iteration (the route stage's own full route had 1,806 at its fourth
+and 0 at its eighth). It was stopped at 06:07, about an hour into the fallback, so the top of release
+1.2 has no final database, no sign-off run and no own checks.
 
 The top of release run 1.2 had not finished at this revision.

@@ -8,16 +8,17 @@ each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`
 
 ![Routed top of release 1.1: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
-**Release 1.2, in progress.** Since release 1.1 the write-back chain runs in two halves that meet in
+**Release 1.2: the bank is signed off; the top has no release 1.2 layout.** Since release 1.1 the write-back chain runs in two halves that meet in
 the middle of the spine (`66c2a54`), the top's clock balance trims early leaves, and the bank's clock
 tree splits its slow nets (`09c3d5d`, `327e0a0`). Release run 1.2 (a fresh clone with an empty
 `build/`; `runs/release_1_2.rst`) gives `SIGNOFF PASS stash_bank` (28 checks) and PASS with
 `--release` (29 checks, at `790a097`) on the rebuilt bank: setup +20.2 ps at SS, hold +10.3 ps at FF,
-clock slew 21.5 ps at TT on register pins, port skew 6.7 ps. The top's run of release 1.2 was still in
-its ECO stage when this was written: the round's incremental route stopped three times on scan flop
-pins without an access point (DRT-1231) among the write-back buffer's flops, and it fell back to a
-full detailed route. Everything below about the top, and the own checks, is therefore still release
-1.1's at `fd39473`, whose RTL had the write-back chain in one piece.
+clock slew 21.5 ps at TT on register pins, port skew 6.7 ps. The top's run of release 1.2 did not get past
+its ECO stage: the round's incremental route stopped three times on scan flop pins without an access
+point (DRT-1231) among the write-back buffer's flops, and the full detailed route it then fell back to
+did not converge (18,483 markers after eight iterations) and was stopped. Everything below about
+the top, and the own checks, is therefore still release 1.1's at `fd39473`, whose RTL had the
+write-back chain in one piece.
 
 **Release 1.1. Status: the bank is signed off; the top meets timing and misses one bar.** The release
 run (`make signoff` in a fresh clone with an empty `build/`, uninterrupted at `fd39473`, then `signoff
@@ -87,15 +88,14 @@ with an empty environment and `HOME`, 3 threads, about 33 minutes). Release 1.2'
 and PASS with `--release`, no clock pin of its tree over 60 ps at SS.
 
 Open (each with its figure in `signoff/pending`, causes in `runs/release_1_1.rst`; the changes of
-release 1.2 aimed at the first three, and its top had not been judged yet):
+release 1.2 aimed at the three after the first, and its top has no sign-off run):
 
 - Release 1.2's top: its ECO round's incremental route stops on scan flop pins without an access point
   (DRT-1231) where hold buffers were placed among the write-back buffer's flops, and falls back to a
-  full detailed route, which converges slowly (19,585 markers after five iterations). The hold misses
-  behind those buffers (scan shift between copies of the buffer's clock gates, and the return registers
+  full detailed route, which did not converge (18,483 markers after eight iterations; stopped). The
+  hold misses behind those buffers (scan shift between copies of the buffer's clock gates, and the return registers
   into the buffer, now that they are clocked on time) could be repaired before routing instead; the
   run record `runs/release_1_2.rst` has the state at this revision.
-
 - Top port skew, 52.4 ps at SS against 50 ps: two registers under one branch of the pair-0 plain
   group's tree (`scan_in_stage[6]_reg` and `ins_data[150]_reg`) come about 20 ps before every other
   spine register, and the balance aims at each group's mean, not its earliest member.
