@@ -221,6 +221,17 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 3,472
 
+   * - release 1.2, top
+     - helene_stm
+     - routed with 0 markers; the ECO round's route stopped three times (DRT-1231) and its full
+       detailed route did not converge (18,483 markers after eight iterations); stopped, no sign-off
+     - -27.0 (flow, routed, before the ECO round)
+     - -47.4
+     - -7.4 (flow, routed, before the ECO round)
+     - 0
+     - 18,483 (router, stopped)
+     - 8,080 (before the ECO round)
+
 Records
 -------
 
