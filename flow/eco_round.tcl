@@ -1,0 +1,198 @@
+# ECO ROUND IN TWO KINDS OF SESSION
+# The edits run in this session; the detailed route runs in a session of its own (flow/eco_route.tcl),
+# started from the edited database written here. A route that stops on a pin without an access point
+# (DRT-1231) ends its session, and the next one starts again from the same database with that pin's net
+# unrouted as well. A route stopped inside one session leaves that session's router in a state that the
+# next route does not recover from: in release run 1.2 the third attempt in one session began with 43,599
+# markers for 857 rerouted nets, and the full reroute after it stalled at 18,483.
+source flow/open.tcl
+source flow/config/backend_$level.tcl
+source flow/config/eco_$level.tcl
+
+load_routed_stage route $repair_corners
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires, extracted by the route stage. The kit has one set of rules, so both
+# corners read the same file. This session extracts nothing, because extraction drops the router's patches.
+foreach corner $repair_corners { read_spef -corner $corner $level_dir/route.spef }
+set figures [report_stage eco_routed $report_clocks]
+
+set misses {}
+foreach key {setup_wns_ss_ps hold_wns_ff_ps hold_wns_ss_ps} {
+  if {[dict get $figures $key] < 0} { lappend misses $key }
+}
+foreach key {slew_violations capacitance_violations fanout_violations} {
+  if {[dict get $figures $key] > 0} { lappend misses $key }
+}
+if {![llength $misses]} {
+  puts "routed timing and electrical limits met: no ECO edits"
+  write_stage eco
+  exit
+}
+
+proc placement_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# The pins of every signal net, so that a net whose pins changed is found after the edits.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    foreach iterm [$net getITerms] { lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc reroute_nets {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# Standard cells in the rows that a cell's outline touches, within reach of it on either side. The router
+# computes the access points of every pin again, and a pin next to a new or moved cell may lose the one
+# that its wire ends on; such a net is routed again with the edited ones.
+proc neighbours {block cells reach} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set found {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    dict for {y members} $rows {
+      if {$y > [$box yMax] || $y + [[$inst getMaster] getHeight] < [$box yMin]} continue
+      foreach member $members {
+        lassign $member x0 x1 other
+        if {$x1 >= $low && $x0 <= $high} { dict set found [$other getName] $other }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+puts "routed misses: $misses; running an ECO round"
+set before [placement_snapshot $block]
+set pins_before [net_pins $block]
+
+# The routed wires are what sign-off extracts, so the round repairs to the limits themselves and to
+# margins of its own (eco_*), not to the route stage's allowances for wires still to be routed.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$repair_design_args
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $repair_sequence
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization
+set_dont_use $hold_cells
+
+# Unchanged cells are locked during legalization, so that only new and resized ones move; a new or resized
+# cell keeps a site free on each side.
+set locked {}
+set edited {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend edited $inst
+  }
+}
+foreach inst $edited { dpl::set_padding_inst $inst 1 1 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set touched {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  }
+}
+# A removed buffer leaves its surviving net with new pins and no moved cell.
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  dict set touched $name [$block findNet $name]
+}
+set edited_nets [dict size $touched]
+set reach [expr {round($eco_neighbour_reach_um * [$block getDbUnitsPerMicron])}]
+set near [neighbours $block $changed $reach]
+foreach inst $near {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  }
+}
+puts "cells new, resized or moved: [llength $changed]; their nets: $edited_nets; cells beside them: [llength $near]"
+puts "nets rerouted: [reroute_nets [dict values $touched]]"
+# As in the route stage, congestion left by the incremental route sends every net through a full
+# global route, and then every wire must go.
+if {[catch {global_route -end_incremental -verbose} message]} {
+  puts "incremental global route: $message; routing every net again"
+  global_route -congestion_iterations 100 -verbose
+  puts "nets rerouted: [reroute_nets [$block getNets]]"
+}
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+write_db $level_dir/eco_edit.odb
+
+# DETAILED ROUTE
+# Each attempt is a session of its own from eco_edit.odb; the nets of the pins that stopped earlier
+# attempts, listed in eco_route_nets.txt, lose their wires before it routes.
+set net_list $level_dir/eco_route_nets.txt
+set pin_list $level_dir/eco_route_pins.txt
+file delete -force $net_list $level_dir/eco.odb
+close [open $net_list w]
+set openroad [info nameofexecutable]
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  file delete -force $pin_list
+  set stopped [catch {
+    exec $openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr
+  } message]
+  if {!$stopped} break
+  if {![file exists $pin_list]} { error "ECO route attempt $attempt failed: $message" }
+  set file [open $pin_list]
+  set pins [split [string trim [read $file]] \n]
+  close $file
+  puts "ECO route attempt $attempt stopped on pins without access: $pins"
+  set file [open $net_list]
+  set listed [split [string trim [read $file]] \n]
+  close $file
+  set new {}
+  foreach pin $pins {
+    set net [lindex $pin 1]
+    if {$net ni $listed && $net ni $new} { lappend new $net }
+  }
+  if {![llength $new]} { error "ECO route attempt $attempt stopped on pins whose nets were already unrouted" }
+  set file [open $net_list a]
+  foreach net $new { puts $file $net }
+  close $file
+}
+if {![file exists $level_dir/eco.odb]} {
+  error "ECO route stopped in each of $eco_route_attempts attempts on pins without access points"
+}
