@@ -94,10 +94,11 @@ set before [placement_snapshot $block]
 set pins_before [net_pins $block]
 
 # The routed wires are what sign-off extracts, so the round repairs to the limits themselves and to
-# margins of its own (eco_*), not to the route stage's allowances for wires still to be routed.
+# margins of its own (eco_*), not to the route stage's allowances for wires still to be routed. The new
+# nets have no parasitics in this session (EST-0027), so each edit is timed as if its wires were short.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$repair_design_args
+repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $repair_sequence
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization
@@ -139,8 +140,10 @@ dict for {name pins} [net_pins $block] {
   dict set touched $name [$block findNet $name]
 }
 set edited_nets [dict size $touched]
-set reach [expr {round($eco_neighbour_reach_um * [$block getDbUnitsPerMicron])}]
-set near [neighbours $block $changed $reach]
+set near {}
+if {$eco_neighbour_reach_um > 0} {
+  set near [neighbours $block $changed [expr {round($eco_neighbour_reach_um * [$block getDbUnitsPerMicron])}]]
+}
 foreach inst $near {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -5,7 +5,14 @@
 # the margin for wires still to be routed no longer applies; hold keeps 12 ps, since sign-off reads hold
 # a few ps differently from the flow.
 set eco_electrical_margin_pct 0
-set eco_setup_margin_ps 10
+set eco_setup_margin_ps 20                ;# the first round estimated +11.3 ps with 10 and needed its rerouted wires
 set eco_hold_margin_ps 12
-set eco_neighbour_reach_um 1.0           ;# cells this close to a new or moved one lose their nets' wires too
+# Release run 1.2's first round with these scripts took the wires of the nets of every cell within 1 um
+# of an edited one as well (4,149 nets for 244 cells). That prevented none of the router's stops, which
+# came on cells far from any edit, and the rerouted nets cost setup. At 0 no neighbour is rerouted.
+set eco_neighbour_reach_um 0
+# repair_design without the route stage's 80 um repeater spacing: routed long nets are timed from their
+# wires. With it, that round put a BUFx3 into the reset's path across the die (+53 ps), timed with no
+# wire (EST-0027), and the path came out at -35.6 ps at SS.
+set eco_repair_design_args {}
 set eco_route_attempts 5
