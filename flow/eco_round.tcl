@@ -25,16 +25,91 @@ foreach key {setup_wns_ss_ps hold_wns_ff_ps hold_wns_ss_ps} {
 foreach key {slew_violations capacitance_violations fanout_violations} {
   if {[dict get $figures $key] > 0} { lappend misses $key }
 }
+
+# CLOCK SINKS FAR FROM THEIR LEAF BUFFER
+# A register clock pin whose routed edge at SS is slower than eco_clock_pin_slew_ps hangs far from the
+# buffer that drives it. It moves to the nearest buffer driven by the same net as its own (a sibling leaf
+# of the same level, so its latency stays that of its group), where that buffer is nearer. Release run
+# 1.2: sel_read_slot[4]_reg, 44 um from its leaf buffer and 18 um from the sibling, had 95.4 ps at SS
+# and 90.2 ps at TT against sign-off's 60 ps; the next pin of the top had 51.5 ps.
+proc slow_clock_sinks {limit_ps} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "clock pin $name: no such instance in the database" }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lappend found [list [$inst findITerm [string range $name [expr {$split + 1}] end]] $slew]
+  }
+  return $found
+}
+
+proc output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc distance {inst other} {
+  lassign [$inst getLocation] x y
+  lassign [$other getLocation] u v
+  return [expr {abs($x - $u) + abs($y - $v)}]
+}
+
+proc rehang_clock_sink {iterm} {
+  set net [$iterm getNet]
+  set driver [output_iterm $net]
+  if {$driver eq "NULL"} { return "no driver" }
+  set buffer [$driver getInst]
+  set input NULL
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { set input $pin }
+  }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "driver [$buffer getName] has no input net" }
+  set register [$iterm getInst]
+  set best $buffer
+  foreach pin [[$input getNet] getITerms] {
+    set other [$pin getInst]
+    if {![$pin isInputSignal] || $other eq $buffer || [[$other getMaster] getType] ne "CORE"} continue
+    set out [output_of $other]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    if {[distance $register $other] < [distance $register $best]} { set best $other }
+  }
+  if {$best eq $buffer} { return "no nearer sibling of [$buffer getName]" }
+  set target [[output_of $best] getNet]
+  $iterm disconnect
+  $iterm connect $target
+  return "from [$buffer getName] ([expr {[distance $register $buffer] / 1000.0}] um) to [$best getName] ([expr {[distance $register $best] / 1000.0}] um), net [$target getName]"
+}
+
+set slow_sinks [slow_clock_sinks $eco_clock_pin_slew_ps]
+if {[llength $slow_sinks]} { lappend misses clock_pin_slew }
 if {![llength $misses]} {
   puts "routed timing and electrical limits met: no ECO edits"
   write_stage eco
   exit
 }
 
+# Each cell's footprint (its master without the threshold-voltage suffix: the kit's R, L and SL cells
+# share their outlines and pins), location and orientation. A swap of threshold voltage in place changes
+# none of them, so it needs no new wire and the cell stays locked.
+proc footprint {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
+
 proc placement_snapshot {block} {
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set cells [$inst getName] [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
@@ -98,6 +173,11 @@ set pins_before [net_pins $block]
 # nets have no parasitics in this session (EST-0027), so each edit is timed as if its wires were short.
 remove_fillers
 global_route -start_incremental
+foreach sink $slow_sinks {
+  lassign $sink iterm slew
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "clock pin %s at %.1f ps at SS: %s" $pin $slew [rehang_clock_sink $iterm]]
+}
 repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
 repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $repair_sequence
 unset_dont_use $hold_cells
@@ -111,7 +191,7 @@ set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
@@ -126,7 +206,7 @@ set touched {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed $inst
   foreach iterm [$inst getITerms] {

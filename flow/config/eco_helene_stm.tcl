@@ -5,7 +5,7 @@
 # the margin for wires still to be routed no longer applies; hold keeps 12 ps, since sign-off reads hold
 # a few ps differently from the flow.
 set eco_electrical_margin_pct 0
-set eco_setup_margin_ps 20                ;# the first round estimated +11.3 ps with 10 and needed its rerouted wires
+set eco_setup_margin_ps 20                ;# the first round estimated +11.3 ps at 10 ps; routed, it read -35.6 ps
 set eco_hold_margin_ps 12
 # Release run 1.2's first round with these scripts took the wires of the nets of every cell within 1 um
 # of an edited one as well (4,149 nets for 244 cells). That prevented none of the router's stops, which
@@ -16,3 +16,4 @@ set eco_neighbour_reach_um 0
 # wire (EST-0027), and the path came out at -35.6 ps at SS.
 set eco_repair_design_args {}
 set eco_route_attempts 5
+set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT, where edges are about 5% faster
