@@ -39,7 +39,9 @@ proc slow_clock_sinks {limit_ps} {
     if {$slew eq "" || $slew <= $limit_ps} continue
     set name [get_full_name $pin]
     set split [string last / $name]
-    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
     if {$inst eq "NULL"} { error "clock pin $name: no such instance in the database" }
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     lappend found [list [$inst findITerm [string range $name [expr {$split + 1}] end]] $slew]
