@@ -17,3 +17,9 @@ set eco_neighbour_reach_um 0
 set eco_repair_design_args {}
 set eco_route_attempts 5
 set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT, where edges are about 5% faster
+# Setup by sizing and threshold-voltage swaps only. The second run of the round, with the route stage's
+# sequence, reported every endpoint above +20.9 ps at SS, and read -10.8 ps once extracted: the two
+# clock-gate enables that missed came out with the same cells as before the round and 6 ps slower, so
+# what repair had counted for them was edits of the kind timed with no wire (it swapped pins on seven
+# cells).
+set eco_repair_sequence {sizeup,vt_swap}
