@@ -174,7 +174,7 @@ set pins_before [net_pins $block]
 # margins of its own (eco_*), not to the route stage's allowances for wires still to be routed. A net
 # whose pins change (a new buffer, swapped pins) has no parasitics in this session any more (EST-0027)
 # and is timed as if it had no wire; a resized or swapped cell keeps its nets' extracted parasitics. So
-# setup is repaired by sizing alone (eco_repair_sequence).
+# setup is repaired by sizing alone (eco_repair_timing_args).
 remove_fillers
 global_route -start_incremental
 foreach sink $slow_sinks {
@@ -183,7 +183,7 @@ foreach sink $slow_sinks {
   puts [format "clock pin %s at %.1f ps at SS: %s" $pin $slew [rehang_clock_sink $iterm]]
 }
 repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
-repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence $eco_repair_sequence
+repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_repair_timing_args
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization
 set_dont_use $hold_cells

@@ -22,4 +22,6 @@ set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT
 # clock-gate enables that missed came out with the same cells as before the round and 6 ps slower, so
 # what repair had counted for them was edits of the kind timed with no wire (it swapped pins on seven
 # cells).
-set eco_repair_sequence {sizeup,vt_swap}
+# A sequence of sizeup and vt_swap alone still swapped pins on six cells, so the other moves are
+# switched off by name.
+set eco_repair_timing_args {-sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
