@@ -184,6 +184,46 @@ foreach sink $slow_sinks {
 }
 repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
 repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_repair_timing_args
+
+# CLOCK GATES WHOSE ENABLE STILL MISSES
+# Sizing cannot always close an enable that crosses the die to its clock gate. Such a gate gets one more
+# delay buffer ahead of its clock pin, beside it: the check and the gate's registers then come one buffer
+# later. Hold repair runs after this, so paths from those registers that lose hold get their buffers.
+# Release run 1.2: _29423_ and _29393_, gating nine select registers each, missed by 5.4 ps in the
+# routed wires (11.6 ps once the round had rerouted nearby nets) after sizing; paths from their registers
+# had +594 ps of setup at SS and +14.5 ps of hold at FF.
+proc delay_clock_gate {gate master} {
+  set block [ord::get_db_block]
+  set clock [$gate findITerm CLK]
+  set input [$clock getNet]
+  set name [$gate getName]_eco_delay
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock disconnect
+  $clock connect $net
+}
+set late_gates {}
+foreach pin [get_pins -hierarchical */ENA] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= 0} continue
+  set name [get_full_name $pin]
+  set gate [$block findInst [string range $name 0 end-4]]
+  if {$gate eq "NULL"} { error "clock gate enable $name: no such instance in the database" }
+  lappend late_gates [list $gate $slack]
+}
+foreach entry $late_gates {
+  lassign $entry gate slack
+  delay_clock_gate $gate $eco_gate_delay_buffer
+  puts [format "clock gate %s: enable at %.1f ps at SS after sizing, now %.1f ps behind %s" [$gate getName] $slack \
+    [get_property [get_pins [$gate getName]/ENA] slack_max] $eco_gate_delay_buffer]
+}
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization
 set_dont_use $hold_cells

@@ -25,3 +25,4 @@ set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT
 # A sequence of sizeup and vt_swap alone still swapped pins on six cells, so the other moves are
 # switched off by name.
 set eco_repair_timing_args {-sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+set eco_gate_delay_buffer BUFx4_ASAP7_75t_L   ;# the trunk's delay buffer, about 25 ps at SS
