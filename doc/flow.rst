@@ -230,7 +230,7 @@ target      script                checkpoint       work
 scan        ``flow/scan.tcl``     ``scan.odb``     scan flops, chains stitched by location, legalization
 cts         ``flow/cts.tcl``      ``cts.odb``      clock tree, SDC read again, repair at SS and FF
 route       ``flow/route.tcl``    ``route.odb``    global route, repair, fill, detailed route, extraction
-eco         ``flow/eco.tcl``      ``eco.odb``      routed timing from that SPEF, an ECO round where it misses
+eco         ``flow/eco*.tcl``     ``eco.odb``      routed timing from that SPEF, an ECO round where it misses
 finish      ``flow/finish.tcl``   ``final.odb``    DEF, netlist, SPEF, SDC and the GDS (``flow/stream_gds.py``)
 views       ``flow/views.tcl``    ``views.txt``    the bank's abstract LEF and its SS, FF and TT Liberty
 handoff     ``flow/handoff.tcl``  ``manifest.txt`` hand-off views of both levels in ``build/views/LEVEL``
@@ -354,8 +354,9 @@ fill input that reached ``u_bank7`` with a 300 ps edge, behind which the bank's 
 limit on a single pin), with repeaters at most 80 um apart and no ``BUFx2``, and with 20% margin on
 slew and capacitance. A fanout limit of 24 was tried and dropped, because repair strung the read rows'
 256-load enables into chains of five buffers (280 ps), where the slew limit alone builds trees of two.
-Setup is repaired to a margin of 30 ps at the clock-tree stage, at global route and in the ECO round, since
-the release run's worst paths lost 20 to 45 ps between the clock-tree stage's estimate and sign-off.
+Setup is repaired to a margin of 30 ps at the clock-tree stage and at global route, since the release
+run's worst paths lost 20 to 45 ps between the clock-tree stage's estimate and sign-off; the ECO round,
+on the routed wires, repairs to 20 ps (see ECO).
 
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
@@ -418,7 +419,10 @@ writes a database after ``extract_parasitics``. ``route`` writes ``route.odb`` f
 ``route.spef``, and ``eco`` times the routed database from that SPEF at SS and FF. Where setup, hold or
 an electrical limit misses, it runs one round.
 
-Both levels run the same round (``flow/eco.tcl``). It removes fill, repairs between ``global_route
+The bank runs the round of ``flow/eco.tcl``, in one session; the top, since release run 1.2, that of
+``flow/eco_round.tcl`` and ``flow/eco_route.tcl``, described after the bank's. (The bank keeps the
+single-session script, with which its release 1.2 database was built, until it is next rebuilt, so that
+its stage key stays that of the signed-off database.) The bank's round removes fill, repairs between ``global_route
 -start_incremental`` and ``-end_incremental``, and legalizes the new and resized cells with the others
 locked, each new or resized cell with one free site on either side. Only the nets of cells that are new,
 resized or moved, and the nets whose pins changed, lose their wires. A cell that moved under wires that
@@ -451,6 +455,35 @@ first attempt (round 1,444 s on 6 threads). The flow's final report gave setup +
 nets named like the cells, changed 682 cells; its router stopped once on a pin without access, and the
 retry and then the full reroute both ended with 382 markers (shorts and spacing on M2 and M3 along the
 spine). The cause was not traced; the trial's SPEF could not be read back for those nets.
+
+The top's round (``flow/eco_round.tcl``, settings in ``flow/config/eco_helene_stm.tcl``, read by the
+``eco`` stage alone) works on the routed wires, which are what sign-off extracts, so it repairs to the
+limits with no margin for wires still to be routed: slew and capacitance with no margin and no
+repeater spacing, setup to 20 ps and hold to 12 ps. Its session has each routed net's extracted
+parasitics, but a net whose pins change (a new buffer, swapped pins) loses them and is timed as if it
+had no wire (EST-0027). Setup is therefore repaired by sizing and threshold-voltage swaps alone, and a
+swap of threshold voltage in place keeps the cell locked and its wires. In order, the round:
+
+* moves each register clock pin slower than 55 ps at SS to the nearest buffer driven by the same net
+  as its own leaf buffer, where that is nearer (a sibling leaf of the same level);
+* repairs slew and capacitance, then setup by sizing;
+* gives each clock gate whose enable still misses setup one delay buffer (``BUFx4``) ahead of its clock
+  pin, beside it, so that the check and the gate's registers come one buffer later;
+* repairs hold, which then also covers paths from those registers;
+* legalizes new and resized cells with the others locked, takes the wires of the nets whose cells
+  changed or moved or whose pins changed, routes globally, places fill and writes ``eco_edit.odb``.
+
+Each detailed route is then a session of its own (``flow/eco_route.tcl``) from that database: a route
+that stops on pins without access points (DRT-1231) lists them with their nets and ends, and the next
+session starts again from ``eco_edit.odb`` with those nets unrouted as well, up to five times. A route
+stopped inside one session had left that session's router unable to recover: in release run 1.2's
+first ECO round the third attempt in one session began with 43,599 markers for 857 rerouted nets, and
+the full reroute after it stalled at 18,483. Every run of the round since stopped on the same two
+pins, ``u_writeback.u_buffer.data[3][221]_reg/SE`` after 4 s and then ``data[9][84]_reg/D`` or
+``data[1][63]_reg/D``, on nets the round had not touched and cells that had not moved, and routed with
+0 markers at the third attempt. Why those pins lose their access point was not traced: a pin access
+analysis of the edited database on its own gives every pin of the design a preferred access point.
+The run record "Release run 1.2" has the five runs of the round that led to this form.
 
 Bank results
 ~~~~~~~~~~~~

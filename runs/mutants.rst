@@ -42,6 +42,14 @@ the candidate reload), and one more: the reset value of ``wb_last`` inverted in
 
 These figures are for the top's draw.
 
+Release run 1.2's top draw (RTL at ``66c2a54``) also caught 28 of 30 and 17 of 20. Four of its five
+survivors are of the kinds above (way-1 liveness stuck live, ``collecting`` twice, the candidate
+reload). The fifth is new and is not reasoned away: in ``bank_select``, the term ``a[2] & b[0]`` of
+``count_sum`` stuck at 1 in ``u_bank1.u_select.g_far[2].total``, which sets the top bit of that
+group's saturating count (four or more) at all times. No run saw a
+difference, and why was not worked out; it calls for a directed select test with few eligible slots
+placed around that group. None was written in release 1.2, and the survivor stays listed as a weakness.
+
 Bank draw
 ---------
 
