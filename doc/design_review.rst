@@ -7,8 +7,9 @@ table states. Findings R16 to R19 came from a second pass over the ordering,
 threshold and port-timing rules, R20 from the first trial route of the
 placed top, R22 to R30 from reading the top's first sign-off run, the
 project's own checks and the flow scripts, R31 to R34 from the closure
-run and the release run, R35 to R37 from reading release run 1.0, and R38 to
-R41 from reading release run 1.1. The
+run and the release run, R35 to R37 from reading release run 1.0, R38 to
+R41 from reading release run 1.1, and R42 to R45 from the top's ECO stage in
+release run 1.2. The
 last column says what has been run at this revision and what it gave. These runs count:
 
 * the top's bench (``signoff run --only design,bench`` on ``helene_stm``),
@@ -559,7 +560,9 @@ pipeline).
        access, no write-back bubble, ``lookup_cycles`` 9. Trial clock-tree
        stage (release 1.1 bank views): worst return-register path +217.7 ps
        at SS, against +108.6 ps with the 60 ps of useful skew in release 1.1.
-       The top of release run 1.2 had not finished at this revision.
+       Release run 1.2, top: SIGNOFF PASS (setup +17.7 ps at SS); skew
+       through both levels 78.2 ps at SS (own check); the partition budget's
+       ``rd_`` outputs still miss, by 109.3 ps (open).
    * - R39
      - Release run 1.1: one net of the bank's own tree (a ``BUFx12f``
        driving eight ``BUFx12f`` about 30 um away) reached 81.3 ps at SS
@@ -578,7 +581,9 @@ pipeline).
        bank had 56.1 ps on the net that routed to 81.3 ps; setup +26.1 ps,
        register skew 22.1 ps. Release run 1.2, bank: SIGNOFF PASS; a bank
        timing session at SS on the final database and SPEF finds no clock
-       pin over 60 ps (release 1.1: six over 70 ps). The top of release run 1.2 had not finished at this revision.
+       pin over 60 ps (release 1.1: six over 70 ps). Own clock check on both
+       levels of release run 1.2: 74.3 ps at SS and 69.1 ps at TT at most, on
+       top nets (passes against 75 ps).
    * - R40
      - Release run 1.1: sign-off's port skew missed by 2.4 ps at SS on
        ``scan_in_stage[6]_reg``. The balance aims each group's mean, and
@@ -592,7 +597,8 @@ pipeline).
      - Sign-off's clocks check (port skew), ``make check-clock-tree``.
      - Trial clock-tree stage: 12 drivers trimmed, one of them an inner
        buffer; spine register latencies 422.6 to 471.6 ps at SS, against
-       396.9 to 534.0 ps in release 1.1. The top of release run 1.2 had not finished at this revision.
+       396.9 to 534.0 ps in release 1.1. Release run 1.2, top: port skew
+       34.8 ps at SS (25.1 ps TT, 24.5 ps FF), clocks check passes.
    * - R41
      - Release run 1.1: the partition budget's output hold margins missed by
        up to 75.1 ps (``rd_``) and 18.5 ps (``scan_``) at SS, because the
@@ -605,4 +611,63 @@ pipeline).
        (R38).
      - The partition budget, bank sign-off.
      - Release run 1.2, bank: SIGNOFF PASS with the early output delay of
-       -30 ps (output hold +19.1 ps at FF). The top of release run 1.2 had not finished at this revision.
+       -30 ps (output hold +19.1 ps at FF). Partition budget of release run
+       1.2: every output hold margin +26.5 ps or more (release 1.1: down to
+       -75.1 ps).
+   * - R42
+     - Release run 1.2: the top's ECO round stopped three times in one
+       session on pins without an access point (DRT-1231), each attempt
+       routing more of the design again (43,599 markers after the third
+       attempt's first iteration), and its full reroute stalled at 18,483
+       markers. The pins lay on nets the round had not touched.
+     - serious
+     - The top's round writes its edited database, and each detailed route
+       is a session of its own from it; a stop lists its pins' nets, which
+       the next session unroutes as well (up to five sessions). The bank
+       keeps its single-session round until it is next rebuilt.
+     - The top's ECO stage in release run 1.2.
+     - Five runs of the round on release run 1.2's routed top (``d3bab01``
+       to ``926ee58``): each stopped on the same two pins and routed with 0
+       markers in its third session.
+   * - R43
+     - Release run 1.2: the top's ECO round timed every net whose pins it
+       changed as if it had no wire (EST-0027; the session has extracted
+       parasitics only for the routed nets). A repeater put in for the
+       80 um spacing cost the reset path 53 ps (-35.6 ps at SS), and pins
+       swapped on two clock-gate enable paths were counted as a repair that
+       the extracted result did not show (+20.9 ps estimated, -11.6 ps).
+     - serious
+     - The round repairs setup by sizing and threshold-voltage swaps alone,
+       which keep each net's extracted parasitics; it adds no repeaters for
+       spacing, a swap of threshold voltage keeps its cell and wires, and
+       only the nets of edited cells are rerouted.
+     - Sign-off timing of the top after the round.
+     - Round D (sizing alone) estimated the two enables at -5.4 and -5.1 ps,
+       as they were routed before the round. Round E: the flow read +17.7 ps at SS,
+       sign-off +17.7 ps (SIGNOFF PASS).
+   * - R44
+     - Release run 1.2, round A: sign-off's clock slew failed on one
+       register clock pin (``sel_read_slot[4]_reg/CLK``, 90.2 ps at TT
+       against 60 ps), 44 um from its leaf buffer, where the tree builder's
+       cluster had left it.
+     - moderate
+     - The round moves a register clock pin slower than 55 ps at SS to the
+       nearest buffer driven by the same net as its own leaf buffer.
+     - Sign-off's clocks check on the top.
+     - Rounds C to E moved that pin (96.9 ps at SS) to a sibling leaf 23.7 um
+       away. Sign-off of round E: clock slew 37.1 ps
+       at TT, no register clock pin over 60 ps.
+   * - R45
+     - Release run 1.2: two clock gates of the north pair's select registers
+       (``_29423_``, ``_29393_``) missed setup on their enables by 5.4 ps in
+       the routed wires (a path from the fill credits across the die), and
+       sizing could not close them.
+     - moderate
+     - A clock gate whose enable still misses after the round's sizing gets
+       one delay buffer ahead of its clock pin, before hold repair, which
+       then covers paths from its registers (+594 ps of setup from them at
+       SS).
+     - Sign-off timing of the top, the clock-tree check.
+     - Round E: +17.1 and +17.3 ps estimated after the buffer. Sign-off of round E: setup +17.7 ps at
+       SS (into ``_29423_``), hold +4.2 ps at FF; the clock-tree check passes
+       (skew 78.2 ps at SS).

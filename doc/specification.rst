@@ -847,9 +847,9 @@ at the top):
 * ``hclk`` drives the 95 registers of the AHB slave from its pin at the north
   end through a tree of its own. It needs no balance to ``clk``.
 
-The figures below come from release run 1.1: the own checks (``clock_tree``,
+The figures below come from release run 1.2: the own checks (``clock_tree``,
 flat with the parasitics of both levels), the two sign-off runs and the top's
-final flow report, on the same layouts.
+final flow report, on the same layouts (run record "Release run 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -861,71 +861,67 @@ final flow report, on the same layouts.
      - Source
    * - ``clk`` insertion through both levels, SS
      - 595 ps
-     - 442.0 to 591.5 ps
+     - 501.9 to 580.1 ps
      - own checks
    * - the same at FF and TT
      - 595 ps
-     - 284.2 to 372.1 ps and 341.2 to 451.7 ps
+     - 317.9 to 384.3 ps and 385.6 to 454.6 ps
      - own checks
    * - Skew through both levels at SS, FF and TT
      - 100 ps
-     - 149.5, 87.8 and 110.5 ps
+     - 78.2, 66.4 and 69.1 ps
      - own checks
    * - Bank registers and SRAM clock pins at SS
      -
-     - 480.2 to 516.6 and 495.8 to 521.1 ps
+     - 538 to 563 and 556 to 569 ps
      - own checks
-   * - Spine registers at SS: the return registers (60 ps late on purpose), and
-       all others
+   * - Spine registers at SS
      -
-     - 480.1 to 591.5 ps; 444.0 to 527.7 ps
+     - 501.9 to 580.1 ps (mean 544.9 ps)
      - top's final database, flow's extraction
    * - Trunk from the ``clk`` pin to the bank pins at SS
      - 230 ps (plan)
-     - 315.0 to 318.1 ps
+     - 365.5 to 373.9 ps
      - top's final flow report
    * - Bank tree from its pin, mean at SS and skew
      - 330 ps (plan)
-     - 205.6 ps, 33.0 ps
+     - 202.4 ps, 15.4 ps
      - bank sign-off
    * - Mean ``clk`` arrival at the top's port registers at SS, TT and FF
      -
-     - 497.6, 382.0 and 316.8 ps
+     - 544.9, 423.7 and 354.4 ps
      - top sign-off
-   * - Mean ``hclk`` arrival at its registers at SS, TT and FF
+   * - Mean ``hclk`` arrival at its registers at SS
      -
-     - 127.1, 93.2 and 75.0 ps
-     - top sign-off
+     - 123.3 ps
+     - top's final flow report
    * - Spread of the top's port registers about the mean
-     -
-     - 52.4 ps at SS (bar 50 ps), 39.0 ps TT, 31.5 ps FF, at
-       ``scan_in_stage[6]_reg``
+     - 50 ps
+     - 34.8 ps at SS, 25.1 ps TT, 24.5 ps FF (``lookup_rsp_data[159]_reg`` at SS)
      - top sign-off
    * - Largest slew at a register clock pin, TT
      - 60 ps
-     - 44.1 ps (top), 22.0 ps (bank)
+     - 37.1 ps (top, ``mbist_en_sync_reg``), 21.5 ps (bank)
      - both sign-off runs
    * - Largest slew in the clock network, SS and TT
      - 75 ps (SDC)
-     - 81.3 and 75.5 ps, at the input of one buffer of the bank's own tree
-       (``clkbuf_5_31__f_clk_gated``)
+     - 74.3 ps at SS (``clkbuf_3_2_0_clk_2_registers_out_regs/A``) and
+       69.1 ps at TT (``clk_trunk_2/A``)
      - own checks
 
 The trunk is over its plan: once routed, its wires are slower than the M5
-estimate that the tree was built with, and buffers every 70 um instead of
-100 um changed little. The gate copies and the routing allowance brought the
-write-back buffer's gated groups in with the rest (release 1.0 had them up to
-607.4 ps). In release run 1.1 the skew through the hierarchy was the 60 ps
-of useful skew on the return registers, on top of the spread of the other
-registers, and two registers under one branch of the pair-0 plain group's tree
-came about 20 ps before every other spine register and set the port skew.
-Since then the write-back chain runs in halves and the useful skew is gone,
-and early leaves are trimmed (see above); the bank's tree splits its slow nets.
-The top of release run 1.2 has no routed figures of its own at this revision:
-its clock-tree stage put the spine's registers at 425.2 to 466.8 ps at SS
-(release 1.1: 396.9 to 534.0 ps at the same stage). The run records "Clock tree of the top
-with clock gates", "Closure run", "Release run 1.0" and "Release run 1.1" give
-the attempts that led to this structure.
+estimate that the tree was built with (17 to 24 fF a stage in release 1.2,
+against 12 fF in 1.1), and the bank pins came 50 ps later than in release
+1.1; the spine's groups follow them, so the whole tree is later, and within
+the 595 ps of insertion. Release run 1.1's skew through the hierarchy was the
+60 ps of useful skew on the return registers and two early registers under one
+branch of the pair-0 plain group; with the write-back chain in halves, no
+useful skew and early leaves trimmed, release 1.2 has 78.2 ps at SS. One
+register clock pin, 44 um from its leaf buffer, reached 90.2 ps at TT once
+routed; the top's ECO round moves such a pin to a sibling leaf (flow notes,
+ECO). The run records "Clock tree of the top with clock gates", "Closure run",
+"Release run 1.0", "Release run 1.1" and "Release run 1.2" give the attempts
+that led to this structure.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
