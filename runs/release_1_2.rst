@@ -2,7 +2,8 @@ Release run 1.2
 ===============
 
 This record covers what release run 1.1 showed, the changes that followed, the trials that judged them
-at the clock-tree stage and after detailed routing, and release run 1.2 of both levels.
+at the clock-tree stage and after detailed routing, release run 1.2 of both levels, and the rewritten
+ECO stage that took the top of release run 1.2 to its final database.
 
 What release run 1.1 showed
 ---------------------------
@@ -138,7 +139,96 @@ estimate by the same ratio, not a run).
 
 The full detailed route did not converge: 53,919, 30,082, 29,625, 21,227, 19,585, then 18,820, 18,540
 and 18,483 markers after its eighth iteration (the route stage's own full route had 1,806 at its fourth
-and 0 at its eighth). It was stopped at 06:07, about an hour into the fallback, so the top of release
-1.2 has no final database, no sign-off run and no own checks.
+and 0 at its eighth). It was stopped at 06:07, about an hour into the fallback.
 
-The top of release run 1.2 had not finished at this revision.
+The top's ECO stage, rewritten
+------------------------------
+
+The next session rewrote the top's round (the bank keeps ``flow/eco.tcl``, with which its signed-off
+database was built; the flow notes describe both) and ran it on the run's routed database five times,
+in a clone at each commit with a copy of the run's ``build/`` (8 threads). Each change touched only
+the ECO stage's inputs, so the stages before it were kept, the bank's with them. The flow's figures
+are its final report at SS and FF from its own extraction.
+
+* Round A (``d3bab01``): routes in sessions of their own, repair to the limits (slew margin 0, setup
+  10 ps), and the nets of 2,007 cells beside the 244 edited ones rerouted too (4,149 nets). 50 slew
+  buffers, 7 resizes, 189 hold buffers. The route stopped on
+  ``u_writeback.u_buffer.data[3][221]_reg/SE`` after 4 s and on ``data[9][84]_reg/D`` in its third
+  iteration, then routed with 0 markers (3,620 s). Flow: setup -35.6 ps at SS, on the reset path
+  across the die, into which repair had put a ``BUFx3`` for the 80 um repeater spacing (+53 ps, timed
+  with no wire). Sign-off of that database: 27 checks pass (hold +3.9 ps, port skew, DRC, LVS, IR and
+  mutants among them); slack fails on setup (-35.6 ps, 22 endpoints), clocks on one register clock
+  pin (``sel_read_slot[4]_reg/CLK``, 90.2 ps at TT against 60 ps, 44 um from its leaf buffer), and
+  record on the changed figures. Next (``5262483``): no repeater spacing in the round, no neighbours
+  rerouted, setup margin 20 ps.
+* Round B (``5262483``): 30 buffers, 28 resizes (24 of them threshold-voltage swaps), 189 hold
+  buffers, 255 nets rerouted; stops on ``data[3][221]_reg/SE`` and ``data[1][63]_reg/D``, then 0
+  markers (2,080 s). Repair reported every endpoint above +20.9 ps; the flow read -10.8 ps, on two
+  clock gates' enables (``u_fill.credit[5][4]_reg`` into ``_29423_/ENA`` and ``_29393_/ENA``). Next
+  (``bce5ce9``, ``b66f73f``): swaps of threshold voltage keep their cells and wires; a register clock
+  pin over 55 ps at SS moves to the nearest sibling leaf buffer.
+* Round C (``b66f73f``): the clock pin moved (96.9 ps at SS; 49.3 um from its buffer before, 23.7 um
+  after). The flow read -11.6 ps on the same two enables, whose paths had the same cells as before the
+  round and came out 6 ps slower: what repair had counted for them were edits timed with no wire (it
+  swapped pins on seven cells). Next (``785a1dd``, ``8409cfa``): setup by sizing and swaps only, with
+  pin swaps, cloning and buffering switched off by name (the sequence alone still swapped pins).
+* Round D (``8409cfa``): sizing alone (62 cells, 58 of them threshold-voltage swaps) left the two
+  enables at -5.4 and -5.1 ps in the routed wires, and the round was stopped in its route, since that
+  result was known. Next (``926ee58``): a clock gate whose enable still misses after sizing gets a
+  delay buffer ahead of its clock pin.
+* Round E (``926ee58``): the clock pin moved as in C; 30 slew buffers, 62 resizes (58
+  threshold-voltage swaps), a delay buffer ahead of each of the two gates (their enables estimated at
+  +17.1 and +17.3 ps), 192 hold buffers; 228 cells new, resized or moved and 225 nets rerouted. The
+  route stopped on the same two pins and routed with 0 markers in its third session (2,083 s). Flow:
+  setup +17.7 ps at SS (the two enables, +17.7 and +18.2 ps), hold +12.0 ps at FF, spine registers
+  at 501.9 to 580.1 ps at SS. This is the final database of release run 1.2's top.
+
+The two gates each gate nine select registers (``sel_read_slot`` and ``sel_read_tag`` of the north
+pair); a timing session on round C's final database found +594 ps of setup from those registers at SS
+and +14.5 ps of hold from them at FF (a scan shift path), so one delay buffer ahead of the gate costs
+them nothing that hold repair, which runs after it, does not mend.
+
+The final top
+-------------
+
+Round E's database went through finish, the hand-off views and the picture at ``926ee58``, then
+sign-off with ``--record`` (``-j 10``) and the own checks (``-j2``, two jobs each) beside it. The first
+sign-off run was stopped once its clocks check had failed on the pending row alone (port skew and clock
+slew now pass, so nothing failed under it); ``f8ed020`` removed the row, and the recorded run followed.
+
+====================== ========================================================================
+run                    result
+====================== ========================================================================
+top sign-off           SIGNOFF PASS, 29 checks; setup +17.7 ps at SS (``u_fill.credit[5][4]_reg``
+                       into the clock gate ``_29423_``), hold +4.2 ps at FF and +37.7 ps at SS;
+                       port skew 34.8 ps at SS (25.1 ps TT, 24.5 ps FF); clock slew 37.1 ps at TT
+                       on register clock pins; IR 0.48% (VDD) and 0.59% (VSS); DRC: no judged
+                       marker in the 214 of 1,066 windows that the deck sampled (291,177 markers
+                       in 16 rules that stock blocks break too, not judged); mutants 28 of 30 and
+                       17 of 20; coverage 99.6% and 99.3%; 145.4 mW (134.8 mW in the banks, SRAM
+                       estimates included)
+top release            not finished at this revision
+power windows, top     full load and idle, each PASS for power (146.4 and 141.2 mW)
+own checks             all pass but the partition budget: flat timing setup +19.9 ps at SS, hold
+                       +10.0 ps at FF and +37.7 ps at SS (func and bist); clock tree 501.9 to
+                       580.1 ps at SS, skew 78.2 ps (69.1 ps TT, 66.4 ps FF), clock slew 74.3 ps
+                       at SS; SLVT 0.30%; port registers, four-state, scan map and shift, views;
+                       IR sum 0.80% and 0.94%; idle power 13.1%
+partition budget       FAIL: ``ins_`` -151.2, ``rd_`` -109.3, ``stat_`` -81.4, ``sel_`` -68.7,
+                       ``bist_`` -7.7 ps of setup margin; ``sel_`` input hold -10.3 ps at FF
+====================== ========================================================================
+
+The banks' registers are clocked at 546.7 to 556.1 ps at SS (release 1.1: about 497 ps), since the
+routed trunk reaches the bank pins 50 ps later than in release 1.1; the spine's launch registers moved
+with them, and the trunks that cross the die height in one cycle (the fill trunk above all) take more
+than the 600 ps that the bank's inputs leave them. Flat timing across both levels passes; the budget
+stays open (``signoff/pending``).
+
+The top's draw of mutants left one survivor of a new kind, without a written reason (run record
+"Mutant check").
+
+The flow's final report still counts 120 pins over the top's own design-wide slew target of 100 ps,
+74 of them inside the kept slices of the read rows' joins (up to 261.8 ps at SS, in
+``g_read_row[1]``), most of the rest on data pins of the write-back buffer and the lookup's beat
+registers, and one bank input (``u_bank5/ins_data[14]``, 122.0 ps). That target is the flow's, set for
+the banks' inputs; sign-off's electrical check, against the Liberty limits, passes.

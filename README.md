@@ -6,39 +6,33 @@ the ORAM front end, and writes each path back leaf to root. It runs at 1.0 GHz w
 cycle on every data port, and is built in ASAP7 as eight hardened bank partitions (`stash_bank`, 32 slots
 each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`helene_stm`).
 
-![Routed top of release 1.1: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
+![Routed top of release 1.2: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
-**Release 1.2: the bank is signed off; the top has no release 1.2 layout.** Since release 1.1 the write-back chain runs in two halves that meet in
-the middle of the spine (`66c2a54`), the top's clock balance trims early leaves, and the bank's clock
-tree splits its slow nets (`09c3d5d`, `327e0a0`). Release run 1.2 (a fresh clone with an empty
-`build/`; `runs/release_1_2.rst`) gives `SIGNOFF PASS stash_bank` (28 checks) and PASS with
-`--release` (29 checks, at `790a097`) on the rebuilt bank: setup +20.2 ps at SS, hold +10.3 ps at FF,
-clock slew 21.5 ps at TT on register pins, port skew 6.7 ps. The top's run of release 1.2 did not get past
-its ECO stage: the round's incremental route stopped three times on scan flop pins without an access
-point (DRT-1231) among the write-back buffer's flops, and the full detailed route it then fell back to
-did not converge (18,483 markers after eight iterations) and was stopped. Everything below about
-the top, and the own checks, is therefore still release 1.1's at `fd39473`, whose RTL had the
-write-back chain in one piece.
+**Release 1.2. Status: both levels are signed off.** Release run 1.2 (`runs/release_1_2.rst`) gives
+`SIGNOFF PASS stash_bank` (28 checks; PASS with `--release`, 29 checks, at `790a097`) and `SIGNOFF PASS
+helene_stm` (29 checks, recorded in `runs/signoff.csv`, at `f8ed020`). The top meets setup (+17.7 ps at
+SS) and hold (+4.2 ps at FF), port skew (34.8 ps against 50 ps) and clock slew (37.1 ps at TT). Of the
+project's own checks every one passes on the final layouts except the partition budget, which stays
+open (`signoff/pending`). The top's `--release` run had not finished at this revision.
 
-**Release 1.1. Status: the bank is signed off; the top meets timing and misses one bar.** The release
-run (`make signoff` in a fresh clone with an empty `build/`, uninterrupted at `fd39473`, then `signoff
-run --release` on both levels; `runs/release_1_1.rst`) gives `SIGNOFF PASS stash_bank` (and PASS with
-`--release`). The top meets setup (+6.6 ps at SS) and hold (+9.8 ps at FF), and 27 checks pass, but
-its clocks check fails on port skew by 2.4 ps at SS (52.4 ps against 50 ps, one of 1,080 port
-registers), so the top is not signed off. Its verdict in the `make signoff` run was FAIL: the pending
-row for slack, under which nothing failed any more, was still listed; `--release` then failed on clocks
-alone (29 checks pass). Of the project's own checks, the clock tree (skew through both levels, and
-clock slew inside the banks) and the partition budget fail; the other nine pass. The release notes are
-`doc/release.rst`.
+Where the figures come from. The run began in a fresh clone with an empty `build/`: the bank from
+`b988e12` to `327e0a0` at `THREADS=6` (its stages rekeyed as the clock-tree changes landed), the top from
+synthesis to detailed routing at `327e0a0` at `THREADS=8`. The top's ECO round stopped in that run, was
+rewritten for the top alone (`d3bab01` to `926ee58`) and ran five times on the same routed database (one
+of them stopped in its route); the fifth (`926ee58`) is the final layout. Finish, views and the own
+checks followed at `926ee58`, the recorded sign-off run at `f8ed020`, which removes a pending row only. Between `327e0a0` and `926ee58` no input of any
+stage before the top's ECO stage changed, so `make` at this commit finds every stage of that `build/`
+current; the sign-off runs and own checks ran as separate invocations, not as one `make signoff`
+sequence, and `make signoff` has not run end to end on release 1.2 from an empty `build/`.
+
+Release 1.1 (`fd39473`, `runs/release_1_1.rst`) signed off the bank; its top missed port skew by 2.4 ps.
 
 ## Targets and results
 
-Figures are from release run 1.1: the final databases were built by the flow at `fd39473`, "bank
-run" and "top run" are `signoff run` on them, and "own checks" are the project's own checks on them.
-`runs/signoff.csv` now holds release 1.2's bank figures (setup +20.2 ps, hold +10.3 ps; see above)
-beside release 1.1's top figures. Timing of SRAM paths rests on the fakeram macros' typical-only view
-(derated 10%), and their power on the specification's 8 and 1.5 mW per macro, so those figures are
-estimates.
+Figures are from release run 1.2 (see above): "bank run" and "top run" are `signoff run` on the final
+databases, recorded in `runs/signoff.csv`, and "own checks" are the project's own checks on the same
+layouts. Timing of SRAM paths rests on the fakeram macros' typical-only view (derated 10%), and their
+power on the specification's 8 and 1.5 mW per macro, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -46,23 +40,23 @@ estimates.
 | uncontended lookup | 9 cycles | 9, also from gated-off banks | top run, bench lookup |
 | select loop | 8 cycles | 6 | RTL design, protocol model at 5 |
 | BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; each macro's fault sets only its own bit; passes in RTL and in gate simulation of the top's synthesized and final netlists | top run, bench bist and bist_fault; `runs/bist_map.rst` |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +16.1 ps; top +6.6 ps (`u_writeback.offer_mask` into the grant registers); flat across both levels +4.3 ps | bank run, top run, own checks |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +12.1 ps FF; top +9.8 ps FF, +25.0 ps SS; flat +2.6 ps FF (across a bank boundary into the return registers), +22.7 ps SS | bank run, top run, own checks |
-| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | every lookup and fill input registered at the edge (port check: 1,072 bits); port registers up to 52.4 ps from the mean at SS at the top (`scan_in_stage[6]_reg`, bar 50 ps; 39.0 ps TT, 31.5 ps FF), 17.3 ps in the bank | own checks, top run, bank run |
-| partition budget | one budget for both orientations | 600 ps on the bank's inputs, 650 ps on its outputs; the spine misses it on `rd_` (-119.7 ps, the write-back chain), `stat_` (-76.1 ps) and `ins_` (-56.8 ps), and on output hold margins down to -75.1 ps (`rd_`, `scan_`) | bank run, `runs/partition_budget.rst` |
-| SLVT share | at most 28% | 0.40% of both levels (bank 0.06%, top 1.82%) | own checks |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +20.2 ps; top +17.7 ps (`u_fill.credit[5][4]_reg` into the clock gate `_29423_`); flat across both levels +19.9 ps | bank run, top run, own checks |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +10.3 ps FF, +44.5 ps SS; top +4.2 ps FF, +37.7 ps SS; flat +10.0 ps FF, +37.7 ps SS | bank run, top run, own checks |
+| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | every lookup and fill input registered at the edge (port check: 1,072 bits); port registers up to 34.8 ps from the mean at SS at the top (bar 50 ps; 25.1 ps TT, 24.5 ps FF), 6.7 ps in the bank | own checks, top run, bank run |
+| partition budget | one budget for both orientations | 600 ps on the bank's inputs, 650 ps on its outputs; the spine misses it on `ins_` (-151.2 ps), `rd_` (-109.3 ps), `stat_` (-81.4 ps), `sel_` (-68.7 ps) and `bist_` (-7.7 ps) setup and on `sel_` input hold at FF (-10.3 ps); every output hold margin is +26.5 ps or more | bank run, `runs/partition_budget.rst` |
+| SLVT share | at most 28% | 0.30% of both levels (bank 0.02%, top 1.49%) | own checks |
 | partition utilization | 52% | 51.3% (scan flops at their size) | floorplan check in CI |
 | channels | at most 12 um | 6.48 um; spine 45.1 um (not a channel) | floorplan check of both levels |
-| insertion and skew through the hierarchy | 595 ps, 100 ps | 442.0 to 591.5 ps at SS; skew 149.5 ps at SS (110.5 ps TT, 87.8 ps FF), of which 60 ps is the useful skew of the write-back's return registers; the trunk reaches the bank pins at 315 to 318 ps against the plan's 230 | own checks |
-| clock slew | 60 ps at TT on register clock pins | top 44.1 ps, bank 22.0 ps; the own check's 75 ps on every clock pin fails inside the banks (81.3 ps at SS, 75.5 ps TT, at one buffer input of the bank's own tree) | top run, bank run, own checks |
-| idle standard-cell power | at most 15% of full load | 12.9% (6.28 of 48.6 mW) | own checks |
-| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.47%; top 0.46% and 0.59%; summed 0.78% and 1.06% | bank run, top run, own checks |
-| scan chains | at most 1,100 flops | bank 980 and 981; top 1,099 and 1,100 (`clk`), 94 (`hclk`), bank chains through their port stages (982 and 983); the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
+| insertion and skew through the hierarchy | 595 ps, 100 ps | 501.9 to 580.1 ps at SS; skew 78.2 ps at SS (69.1 ps TT, 66.4 ps FF); the trunk reaches the bank pins at 365.5 to 373.9 ps against the plan's 230 | own checks |
+| clock slew | 60 ps at TT on register clock pins | top 37.1 ps, bank 21.5 ps; the own check's 75 ps on every clock pin of both levels: 74.3 ps at SS, 69.1 ps at TT | top run, bank run, own checks |
+| idle standard-cell power | at most 15% of full load | 13.1% (6.41 of 49.0 mW) | own checks |
+| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.35%; top 0.48% and 0.59%; summed 0.80% and 0.94% | bank run, top run, own checks |
+| scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains (39,232 flops with the banks' chains through their port stages); the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
 | mutants | 26 of 30, 14 of 20 | top's draw 28 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20 | top run, bank run |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%; bank 98.9% and 97.8% | top run, bank run |
-| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,431 synthesized, 45,168 placed in the routed top (fill and taps aside); 186,413 logic cells over both levels (buffers and ties aside) | bank run, top run, flow |
+| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,829 synthesized, 45,711 placed in the routed top (fill and taps aside); 186,914 logic cells over both levels (buffers and ties aside) | bank run, top run, flow |
 | outline | tall, near 1.6:1; die at most 105,500 um2 (top), 9,300 um2 (bank) | top 258.98 x 406.08 um (105,168 um2); bank 104.76 x 88.56 um (9,277.5 um2) | top run, bank run |
-| power | estimate | top 145.1 mW (134.7 mW of it in the banks, SRAM estimates included); bank 16.84 mW | top run, bank run |
+| power | estimate | top 145.4 mW (134.8 mW of it in the banks, SRAM estimates included); bank 16.85 mW | top run, bank run |
 
 `SLOTS` is 32: the bank came out at the requirement's 23,000 cells at 32 slots, and 32 is
 above the throughput bound of about 24.
@@ -79,32 +73,33 @@ registers (release run 1.1, R38; no cycle added). Coverage runs in CI.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes, review table (R1 to R37) and release
+Closed: the specification, interface, integration notes, review table (R1 to R45) and release
 notes; the Murphi models (`make model`); the RTL of both levels; the testbench (twelve runs, all
-passing, mutant bars met at both levels); the bank through GDS with a passing sign-off and release
-run; the top through GDS with setup and hold met and 27 sign-off checks passing; the hand-off views,
-their check, and the scan, BIST and budget records; CI (9 steps pass at `7d14f39` on a fresh clone
-with an empty environment and `HOME`, 3 threads, about 33 minutes). Release 1.2's bank: SIGNOFF PASS
-and PASS with `--release`, no clock pin of its tree over 60 ps at SS.
+passing, mutant bars met at both levels); both levels through GDS with a passing sign-off (the bank
+also with `--release`); the own checks other than the partition budget (four-state, port registers,
+SLVT share, flat timing in func and bist at SS and FF, clock tree and clock slew through both levels,
+scan map and scan shift, views, IR sum and idle power); the hand-off views, their check, and the scan,
+BIST and budget records; CI (9 steps passed at `7d14f39` on a fresh clone with an empty environment
+and `HOME`, 3 threads, about 33 minutes).
 
-Open (each with its figure in `signoff/pending`, causes in `runs/release_1_1.rst`; the changes of
-release 1.2 aimed at the three after the first, and its top has no sign-off run):
+Open (each with its figure in `signoff/pending` where it has one):
 
-- Release 1.2's top: its ECO round's incremental route stops on scan flop pins without an access point
-  (DRT-1231) where hold buffers were placed among the write-back buffer's flops, and falls back to a
-  full detailed route, which did not converge (18,483 markers after eight iterations; stopped). The
-  hold misses behind those buffers (scan shift between copies of the buffer's clock gates, and the return registers
-  into the buffer, now that they are clocked on time) could be repaired before routing instead; the
-  run record `runs/release_1_2.rst` has the state at this revision.
-- Top port skew, 52.4 ps at SS against 50 ps: two registers under one branch of the pair-0 plain
-  group's tree (`scan_in_stage[6]_reg` and `ins_data[150]_reg`) come about 20 ps before every other
-  spine register, and the balance aims at each group's mean, not its earliest member.
-- Clock tree through the hierarchy: skew 149.5 ps at SS against 100 ps, set by the return registers'
-  60 ps of useful skew (the write-back chain crosses the die height in one cycle) and the two early
-  registers above; 81.3 ps of slew at SS at one buffer input inside the banks against the SDC's 75 ps.
-- Partition budget: the spine misses the 600/650 ps split on `rd_` (the write-back chain), `stat_` and
-  `ins_`, and the output hold margins assume a clock-to-output of zero.
-- The release run recorded SIGNOFF FAIL at the top with `--release`, on clocks.
+- Partition budget: the spine misses the bank's 600/650 ps split on `ins_`, `rd_`, `stat_`, `sel_` and
+  `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. Closing it needs
+  a new split with the bank signed off again against it, or a register stage on the fill trunk, which
+  changes the fill protocol.
+- `make signoff` has not run end to end on release 1.2 from an empty `build/`: the top's ECO stage was
+  rewritten during the run, and the sign-off runs and own checks ran as separate invocations.
+- The bank still uses the single-session ECO round (`flow/eco.tcl`), with which its signed-off database
+  was built; it repeats the edit step of the top's `flow/eco_round.tcl` and moves to it when the bank is
+  next rebuilt.
+- The top's ECO route stops twice on the same two scan flop pins without access points (DRT-1231) on
+  nets it did not touch, and routes at the third session; the cause was not traced.
+- Mutants: the top's draw of release 1.2 has a survivor that no run catches and whose reasoning is not
+  written (`bank_select.sv`, `count_sum` term stuck at 1 in `u_bank1.u_select.g_far[2].total`); it
+  needs a test with four or more eligible slots around that group (see `runs/mutants.rst`).
+- The locked `cells` limits (46,000 for the bank, 28,000 for the top) stand at twice the
+  specification's estimates; the names and values were kept.
 
 ## Using the repository
 
@@ -130,7 +125,7 @@ with its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD
 - `doc/interface.rst`: ports, registers and the outcome of every collision seen at the ports.
 - `doc/integration.rst`: what chip integration must provide and what it receives.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
-- `doc/release.rst`: the release notes of 1.1, with what changed since 1.0.
+- `doc/release.rst`: the release notes of 1.2, with what changed since 1.1 and 1.0.
 - `doc/protocol_models.rst`: the Murphi models and their counterexamples.
 - `doc/flow.rst`: the physical flow, stage by stage.
 - `tb/plan.rst`: the testbench runs.
