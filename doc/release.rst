@@ -71,7 +71,7 @@ run              verdict
 bank sign-off    SIGNOFF PASS, 28 checks
 bank release     SIGNOFF PASS, 29 checks (``--release``: the lock and record checks compared as well)
 top sign-off     SIGNOFF PASS, 29 checks (figures recorded in ``runs/signoff.csv``)
-top release      not finished at this revision
+top release      SIGNOFF PASS, 30 checks (``--release``: the lock and record checks compared as well)
 ================ =================================================================================
 
 Figures

@@ -255,7 +255,8 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
 
    * - release 1.2, top, final (ECO round E)
      - helene_stm
-     - GDS; top sign-off: SIGNOFF PASS (29 checks, recorded); own checks pass but the partition budget
+     - GDS; top sign-off: SIGNOFF PASS (29 checks, recorded), release run PASS (30); own checks pass
+       but the partition budget
      - +17.7 (sign-off)
      - 0
      - +4.2 (sign-off)

@@ -207,7 +207,8 @@ top sign-off           SIGNOFF PASS, 29 checks; setup +17.7 ps at SS (``u_fill.c
                        in 16 rules that stock blocks break too, not judged); mutants 28 of 30 and
                        17 of 20; coverage 99.6% and 99.3%; 145.4 mW (134.8 mW in the banks, SRAM
                        estimates included)
-top release            not finished at this revision
+top release            SIGNOFF PASS, 30 checks (``--release``, own output folder, beside the
+                       power windows; the record compared against the recorded run)
 power windows, top     full load and idle, each PASS for power (146.4 and 141.2 mW)
 own checks             all pass but the partition budget: flat timing setup +19.9 ps at SS, hold
                        +10.0 ps at FF and +37.7 ps at SS (func and bist); clock tree 501.9 to
