@@ -623,7 +623,7 @@ pipeline).
      - serious
      - The top's round writes its edited database, and each detailed route
        is a session of its own from it; a stop lists its pins' nets, which
-       the next session unroutes as well (up to five sessions). The bank
+       the next route session unroutes as well (up to five). The bank
        keeps its single-session round until it is next rebuilt.
      - The top's ECO stage in release run 1.2.
      - Five runs of the round on release run 1.2's routed top (``d3bab01``

@@ -144,7 +144,7 @@ and 0 at its eighth). It was stopped at 06:07, about an hour into the fallback.
 The top's ECO stage, rewritten
 ------------------------------
 
-The next session rewrote the top's round (the bank keeps ``flow/eco.tcl``, with which its signed-off
+The top's round was then rewritten (the bank keeps ``flow/eco.tcl``, with which its signed-off
 database was built; the flow notes describe both) and ran it on the run's routed database five times,
 in a clone at each commit with a copy of the run's ``build/`` (8 threads). Each change touched only
 the ECO stage's inputs, so the stages before it were kept, the bank's with them. The flow's figures
