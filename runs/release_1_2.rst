@@ -145,8 +145,10 @@ The top's ECO stage, rewritten
 ------------------------------
 
 The top's round was then rewritten (the bank keeps ``flow/eco.tcl``, with which its signed-off
-database was built; the flow notes describe both) and ran it on the run's routed database five times,
-in a clone at each commit with a copy of the run's ``build/`` (8 threads). Each change touched only
+database was built; the flow notes describe both) and run on the run's routed database five times, in
+clones at each commit, the first on the run's ``build/`` itself and the others on a copy of it (8
+threads). Two more starts are not counted: ``bce5ce9`` stopped at once on an instance name with escaped
+brackets (fixed in ``b66f73f``), and ``785a1dd`` was stopped after its repair, which still swapped pins. Each change touched only
 the ECO stage's inputs, so the stages before it were kept, the bank's with them. The flow's figures
 are its final report at SS and FF from its own extraction.
 
