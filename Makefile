@@ -6,6 +6,12 @@ KIT := $(FLOW_HOME)/platforms/asap7
 BUILD := build
 RTL := rtl
 THREADS ?= 8
+# Each level's OpenROAD stages run at the thread count with which its signed-off database was built (the
+# bank at 6, the top at 8): the detailed router's result depends on the count, so a rebuild repeats a
+# release only at the same one. THREADS serves the rest (sign-off jobs, CI).
+stash_bank_THREADS ?= 6
+helene_stm_THREADS ?= 8
+level_threads = $(or $($(notdir $(1))_THREADS),$(THREADS))
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
@@ -59,7 +65,7 @@ $(eval $(call key_rule,$(1),$(2),$(4),$(5)))
 $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).key
 	@echo "$(1) $(2): running"
 	@start=$$$$(date +%s); \
-	export LEVEL=$(1) STAGE=$(2) LEVEL_DIR=$(BUILD)/$(1); \
+	export LEVEL=$(1) STAGE=$(2) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)); \
 	if ! { $(6); } > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
 	  tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2): FAILED, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; fi; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start ))" >> $(BUILD)/$(1)/reports/runtime.txt; \
@@ -70,7 +76,8 @@ endef
 yosys_version := $(YOSYS) -V
 openroad_version := $(OPENROAD) -version -no_init -exit < /dev/null
 run_yosys = RTL_FILES="$($(1)_RTL)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl
-run_openroad = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)
+# The thread count is the stage's own, exported by stage_rule.
+run_openroad = $(OPENROAD) -no_init -no_splash -exit -threads $$$$THREADS $(1)
 
 OPEN := flow/open.tcl
 
@@ -114,19 +121,24 @@ check-floorplan-%: $(BUILD)/%/place.odb
 include scripts/checks.mk
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the sign-off command on each level and the
-# project's own checks; the bank is signed off first, since the top reads its run. A failing
-# sign-off run or check does not stop the ones after it, and the target fails at the end.
+# Every level from its sources to GDS, then the sign-off command on each level and the project's own checks.
+# The bank is signed off while the top is laid out, and the top's sign-off, which reads the bank's run, runs
+# beside the own checks that read only the layouts; the summed IR drop and idle power read both levels'
+# sign-off reports, last. A failing sign-off run or check does not stop the ones after it, and the target
+# fails at the end. SIGNOFF_JOBS bounds each sign-off run beside the layout or checks that share the cores.
 .PHONY: signoff bumps bist-map
+SIGNOFF_JOBS ?= 6
+signoff_level = { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record || touch $(BUILD)/signoff.failed; \
+  for window in load idle; do signoff run signoff/$(1)_$$window.toml --only power -j $(SIGNOFF_JOBS) \
+  || touch $(BUILD)/signoff.failed; done; }
 signoff:
-	$(MAKE) THREADS=$(THREADS) finish
-	$(MAKE) bumps
 	rm -f $(BUILD)/signoff.failed
-	for level in stash_bank helene_stm; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --record || touch $(BUILD)/signoff.failed; done
-	for level in stash_bank helene_stm; do for window in load idle; do \
-	  signoff run signoff/$${level}_$${window}.toml --only power -j $(THREADS) || touch $(BUILD)/signoff.failed; done; done
-	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) $(BUILD)/stash_bank/views.txt
+	$(call signoff_level,stash_bank) & \
+	{ $(MAKE) finish && $(MAKE) bumps && $(MAKE) views; } || touch $(BUILD)/signoff.failed; wait
+	$(call signoff_level,helene_stm) & \
+	$(MAKE) -k -j2 CHECK_JOBS=2 own-checks-layout || touch $(BUILD)/signoff.failed; wait
+	$(MAKE) -k own-checks-signoff || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 # The top's bump pads as sign-off's IR feed points, from its power grid.

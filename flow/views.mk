@@ -20,10 +20,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 handoff: $(foreach level,$(LEVELS),$(VIEWS)/$(level)/manifest.txt)
 pictures: $(foreach level,$(LEVELS),$(VIEWS)/pictures/$(level).png)
 views: handoff pictures
-signoff: views
 
 # The views of each level against each other: pins, directions and bus widths, the layers of the
 # obstructions, and the manifest. Like the other own checks it builds nothing.
-own-checks: check-views
+own-checks-layout: check-views
 check-views:
 	python3 scripts/check_views.py $(foreach level,$(LEVELS),$(VIEWS)/$(level))

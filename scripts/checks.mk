@@ -5,9 +5,13 @@ CHECK_JOBS ?= 2
 CHECK_STAGE ?= final
 CHECKS := four-state port-registers slvt-share clock-tree flat-timing partition-budget ir-sum idle-power scan-map scan-shift
 
-.PHONY: own-checks $(addprefix check-,$(CHECKS))
+.PHONY: own-checks own-checks-layout own-checks-signoff $(addprefix check-,$(CHECKS))
 
-own-checks: $(addprefix check-,$(CHECKS))
+# The summed IR drop and idle power read the sign-off reports of both levels; the rest read the layouts.
+SIGNOFF_CHECKS := ir-sum idle-power
+own-checks: own-checks-layout own-checks-signoff
+own-checks-layout: $(addprefix check-,$(filter-out $(SIGNOFF_CHECKS),$(CHECKS)))
+own-checks-signoff: $(addprefix check-,$(SIGNOFF_CHECKS))
 
 check-four-state:
 	python3 scripts/four_state.py --out $(BUILD)/checks/four_state
