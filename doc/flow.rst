@@ -32,6 +32,12 @@ file that holds a hash of its input files (scripts, settings, SDC, RTL, the prev
 tool's version, and make rewrites the key only when that hash differs. The clock tree, routing and finishing
 stages join the same way, one ``stage_rule`` line each.
 
+Each level's OpenROAD stages run on a fixed number of threads, the bank on 6 and the top on 8
+(``stash_bank_THREADS`` and ``helene_stm_THREADS`` in the Makefile), because the detailed router's result
+depends on the count. At the same count a rebuild repeats the checkpoints exactly. ``make signoff`` signs
+off the bank while the top is laid out, and runs the top's sign-off beside the own checks that read only
+the layouts. The summed IR drop and idle power read both levels' sign-off reports and come last.
+
 Synthesis
 ---------
 
@@ -93,13 +99,18 @@ Bank port budget
 ----------------
 
 Every bank port but ``clk_en`` and the scan ports is registered inside the bank, so the bank needs little of
-the cycle at its pins and the spine's trunks get the rest. A trunk crosses up to about 300 um of the die in one
-cycle. At SS a repeated M5 or M7 wire costs about 0.8 ps/um, so a trunk takes about 240 ps, plus about 50 ps
-of clock-to-output in the spine register and 60 ps of gates where the pair joins. An input therefore arrives
-350 ps after the clock at the bank pin, and an output must leave 350 ps before the clock, which gives the
-trunk back to the spine the same 350 ps. The bank keeps 1000 - 350 - 30 = 620 ps for each port path, of which
-a port buffer and a register use about 100 ps. Minimum delays are 0. The budget is counted from the mean
-clock arrival at the bank's registers (``at_mean_arrival``), so it holds for the R0 and the MY copy alike.
+the cycle at its pins and the spine's trunks get the rest. The plan gave each side 350 ps. The routed top
+showed that the trunks which cross the die height in one cycle need more, and the bank is now signed off with
+inputs arriving 600 ps after the clock and outputs leaving 650 ps before the next one. Outputs hold 30 ps
+past the clock (an early output delay of -30 ps), and inputs have an early delay of 0. The budget is counted
+from the mean clock arrival at the bank's registers (``at_mean_arrival``), so it holds for the R0 and the MY
+copy alike. The spine still misses this split on five pin groups (``runs/partition_budget.rst``).
+
+A split per port name from the flat timing holds at both sides on the release layouts for every group but
+``ins_leaf`` (run record "Partition budget: a split from the flat timing"). Because the early input delay
+is 0, the bank's hold repair puts an ``HB4xp67`` (131 ps at SS) on every data input, although the spine
+delivers them at least 17 ps after the reference at FF. An early delay of 10 ps on the ``ins_`` and
+``req_`` inputs would free most of that.
 
 Top floorplan
 -------------
@@ -482,7 +493,10 @@ the full reroute after it stalled at 18,483. Every run of the round since stoppe
 pins, ``u_writeback.u_buffer.data[3][221]_reg/SE`` after 4 s and then ``data[9][84]_reg/D`` or
 ``data[1][63]_reg/D``, on nets the round had not touched and cells that had not moved, and routed with
 0 markers at the third attempt. Why those pins lose their access point was not traced: a pin access
-analysis of the edited database on its own gives every pin of the design a preferred access point.
+analysis of the edited database on its own gives every pin of the design a preferred access point. In
+round E's edited database the three flops, every cell within 2 um of them in their own and the next rows, and the nets on their pins
+(drivers, pin counts, wires) are as in the routed database, and each pin keeps its stored preferred
+access point, so the stop does not come from an edit next to the pin.
 The run record "Release run 1.2" has the five runs of the round that led to this form.
 
 Bank results
