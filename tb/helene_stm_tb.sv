@@ -1335,6 +1335,11 @@ module helene_stm_tb;
     void'(add_path_blocks(24'h0A0A0A, 1, 8));
     `WAIT_UNTIL(chan.paths[id].state == chan.DONE, 3000, "first path after an early evict")
 
+    // fourth offers of the banks' selects, then rst_n empties the stash for the cases below
+    test_select_offers();
+    core_reset(16, 0, '0);
+    drain(3000);
+
     // two evicts for one path: the second waits for the next path
     evict_now();
     evict_now();
@@ -1641,6 +1646,184 @@ module helene_stm_tb;
       evict_now();
       `WAIT_UNTIL(chan.paths[r].state == chan.DONE, 4000, "write-back of the refilling path")
     end
+  endtask
+
+  // FOURTH OFFER OF EACH BANK'S SELECT
+  // A bank's fourth offer must be the eligible slot above exactly three eligible ones, wherever
+  // those lie. Banks cannot be told apart at the ports, so every bank gets the same slot layout:
+  // blocks come in runs of eight (two buckets) of one class, and each bank takes one of every run.
+  //   A  the path's own leaf, granted at levels 24 to 17
+  //   B  16 levels shared with the path, granted at levels 16 to 9
+  //   C  7 levels shared with every path of the case, granted at levels 7 to 0, four per bank
+  // In each group of eight levels every bank leads the merge once and is granted its four lowest
+  // eligible slots. A path brings its runs while the previous one is open, so they are held above
+  // it, and pauses before level 8 until that write-back has ended; the C blocks of levels 7 to 0
+  // then come back into the four lowest slots.
+  localparam logic [7:0] SELECT_PREFIX = 8'h5A;
+
+  byte select_slot[32];          // class of the candidate in each slot of one bank, 0 when free
+  byte select_held[32];
+
+  // consecutive paths share levels 0 to 8 only
+  function automatic logic [23:0] select_leaf(int index);
+    return {SELECT_PREFIX, index[0], 7'(index >> 1), 8'($urandom)};
+  endfunction
+
+  function automatic logic [23:0] select_class_leaf(byte kind, logic [23:0] path_leaf);
+    logic [23:0] leaf;
+    leaf = $urandom;
+    case (kind)
+      "A": leaf = path_leaf;
+      "B": leaf = {path_leaf[23:8], ~path_leaf[7], leaf[6:0]};
+      default: leaf = {SELECT_PREFIX[7:1], ~SELECT_PREFIX[0], leaf[15:0]};
+    endcase
+    return leaf;
+  endfunction
+
+  // one run per two buckets from the leaf towards the root; each bank puts it in its lowest free slot
+  function automatic void select_runs(logic [23:0] path_leaf, string runs, bit held);
+    int made;
+    made = 0;
+    for (int r = 0; r < runs.len(); r++) begin
+      for (int k = 0; k < 8; k++)
+        if (tree.create(chan.fresh_address(), select_class_leaf(runs[r], path_leaf), 24 - 2 * r - k / 4, path_leaf))
+          made++;
+      for (int s = 0; s < 32; s++) begin
+        if (select_slot[s] == 0 && select_held[s] == 0) begin
+          if (held)
+            select_held[s] = runs[r];
+          else
+            select_slot[s] = runs[r];
+          break;
+        end
+      end
+    end
+    if (made != 8 * runs.len())
+      sb.fail($sformatf("bench: select case path %h has %0d blocks, not %0d", path_leaf, made, 8 * runs.len()));
+  endfunction
+
+  // the four lowest candidates of the classes; returns the slot of the fourth, or -1 for none
+  function automatic int select_group(byte first, byte second);
+    int taken;
+    taken = 0;
+    for (int s = 0; s < 32; s++) begin
+      if (select_slot[s] != 0 && (select_slot[s] == first || select_slot[s] == second)) begin
+        select_slot[s] = 0;
+        taken++;
+        if (taken == 4)
+          return s;
+      end
+    end
+    if (taken != 0)
+      sb.fail($sformatf("bench: select case group %s%s has %0d blocks per bank", first, second, taken));
+    return -1;
+  endfunction
+
+  function automatic void select_writeback(ref bit [31:0] covered, input bit refill);
+    int fourth;
+    fourth = select_group("A", "A");
+    if (fourth > 0)
+      covered[fourth - 1] = 1;
+    fourth = select_group("A", "B");
+    if (fourth > 0)
+      covered[fourth - 1] = 1;
+    fourth = select_group("C", "C");
+    if (fourth > 0)
+      covered[fourth - 1] = 1;
+    for (int s = 0; s < 32; s++) begin
+      if (select_held[s] != 0)
+        select_slot[s] = select_held[s];
+      select_held[s] = 0;
+    end
+    if (refill)
+      select_returned();
+  endfunction
+
+  // C blocks of levels 7 to 0, back with the next path
+  function automatic void select_returned();
+    for (int r = 0; r < 4; r++) begin
+      for (int s = 0; s < 32; s++) begin
+        if (select_slot[s] == 0) begin
+          select_slot[s] = "C";
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void forget_path(logic [23:0] leaf, int from_level);
+    for (int level = from_level; level <= 24; level++)
+      tree.forget_bucket(tree.key(level, leaf));
+  endfunction
+
+  // One path per run string, after a first path with none open before it. Slots 27 to 31 stay out
+  // of reach: with every bank alike, admission leaves at most 19 blocks per bank below held runs.
+  task automatic test_select_offers();
+    string runs[$];
+    logic [23:0] leaf;
+    bit [31:0] covered;
+    int open;
+    int next;
+    int used;
+    longint start;
+    string list;
+    runs = '{"AAAABBBB", "AAABBBAB", "AAABBBBA", "CAAAA", "AAAABBBB", "AAABABBB", "AAABABBB",
+             "CCCCAAAA", "AAABBBAB", "AAABBBAB", "CCAAAA", "AAABBBBA", "AAABBBAB"};
+    if (sb.slots != 32) begin
+      sb.fail($sformatf("bench: the select case is laid out for 32 slots per bank, not %0d", sb.slots));
+      return;
+    end
+    for (int level = 0; level <= 8; level++)
+      if (tree.count_in(tree.key(level, {SELECT_PREFIX, 16'h0})) != 0)
+        sb.fail($sformatf("bench: select case bucket at level %0d is not empty", level));
+    if (tree.stash_count() != 0)
+      sb.fail("bench: select case starts with blocks in the stash");
+    select_slot = '{default: 0};
+    select_held = '{default: 0};
+    covered = '0;
+    start = cycle;
+
+    leaf = select_leaf(0);
+    select_runs(leaf, "CCCCAAABBABB", 0);
+    open = directed_path(leaf);
+    `WAIT_UNTIL(chan.paths[open].state == chan.OPEN, 3000, "first path of the select case")
+    foreach (runs[i]) begin
+      leaf = select_leaf(i + 1);
+      select_runs(leaf, runs[i], 1);
+      next = chan.new_path(chan.DIRECTED, leaf, '0);
+      chan.paths[next].pause_beat = 128;
+      `WAIT_UNTIL(chan.paths[next].sent >= 128, 3000, "held runs of the select case")
+      evict_now();
+      `WAIT_UNTIL(chan.paths[open].state == chan.DONE, 3000, "write-back of the select case")
+      select_writeback(covered, 1);
+
+      // Written-back A and B blocks leave the memory, so that a later path of the case that
+      // shares their buckets finds them empty.
+      forget_path(chan.paths[open].leaf, 9);
+      chan.paths[next].pause_beat = -1;
+      `WAIT_UNTIL(chan.paths[next].state == chan.OPEN, 3000, "levels 8 to 0 of the select case")
+      used = 0;
+      foreach (select_slot[s])
+        used += (select_slot[s] != 0);
+      if (tree.stash_count() != 8 * used)
+        sb.fail($sformatf("bench: select case stash holds %0d blocks, %0d expected", tree.stash_count(), 8 * used));
+      open = next;
+    end
+    evict_now();
+    `WAIT_UNTIL(chan.paths[open].state == chan.DONE, 3000, "last write-back of the select case")
+    select_writeback(covered, 0);
+    forget_path(leaf, 0);
+
+    list = "";
+    for (int s = 0; s < 32; s++)
+      if (covered[s])
+        list = {list, $sformatf(" %0d", s + 1)};
+    $display("select case: fourth offers at slots%s, %0d cycles", list, cycle - start);
+
+    // every slot from 9 to 26
+    for (int s = 8; s <= 25; s++)
+      if (!covered[s])
+        sb.fail($sformatf("bench: select case has no fourth offer at slot %0d", s + 1));
   endtask
 
   // MAIN: starts after every unit has set its own state at time zero

@@ -52,6 +52,7 @@ module tb_channel (
     int last_beat;                    // beat that carries fill_last, -1 for none
     bit wait_idle;                    // start only when no write-back is owed
     bit ordered;                      // blocks in bucket order, not shuffled
+    int pause_beat;                   // no beat from this one on until cleared to -1
     int held_by;
     longint fill_end;
   } path_t;
@@ -225,6 +226,7 @@ module tb_channel (
     p.last_beat = 199;
     p.wait_idle = 0;
     p.ordered = 0;
+    p.pause_beat = -1;
     p.held_by = -1;
     p.fill_end = -1;
     paths[id] = p;
@@ -336,6 +338,8 @@ module tb_channel (
     int level;
     level = 24 - paths[id].sent / 8;
     if (paths[id].state == CREATED && paths[id].wait_idle && wb_owed())
+      return 0;
+    if (paths[id].pause_beat >= 0 && paths[id].sent >= paths[id].pause_beat)
       return 0;
     return paths[id].issued > 24 - level;
   endfunction

@@ -161,6 +161,13 @@ module tb_tree;
     release_pending(path, bucket);
   endfunction
 
+  // blocks that the front end no longer keeps in a bucket
+  function automatic void forget_bucket(longint bucket);
+    for (int i = 0; i < count_in(bucket); i++)
+      blocks.delete(bucket_addr[bucket][i]);
+    bucket_count[bucket] = 0;
+  endfunction
+
   // RESET OR BIST: every block outside the tree is gone
   function automatic void drop_outside_tree();
     logic [31:0] gone[$];
