@@ -25,6 +25,9 @@ same fault, so this mattered beyond the mutant check.
    * - the same draw moved by later RTL edits, with the two bank cases below
      - 27 of 30
      - 17 of 20
+   * - release 1.2's draw, then the directed run's select case (``cabe888``)
+     - 28 of 30, then 29 of 30
+     - 17 of 20
 
 The remaining survivors, with the reasoning that no legal traffic changes an output:
 
@@ -44,11 +47,18 @@ These figures are for the top's draw.
 
 Release run 1.2's top draw (RTL at ``66c2a54``) also caught 28 of 30 and 17 of 20. Four of its five
 survivors are of the kinds above (way-1 liveness stuck live, ``collecting`` twice, the candidate
-reload). The fifth is new and is not reasoned away: in ``bank_select``, the term ``a[2] & b[0]`` of
-``count_sum`` stuck at 1 in ``u_bank1.u_select.g_far[2].total``, which sets the top bit of that
-group's saturating count (four or more) at all times. No run saw a
-difference, and why was not worked out; it calls for a directed select test with few eligible slots
-placed around that group. None was written in release 1.2, and the survivor stays listed as a weakness.
+reload). The fifth was the term ``a[2] & b[0]`` of ``count_sum`` stuck at 1 in
+``u_bank1.u_select.g_far[2].total``. Read from the mutated netlist, it sits in slot 23, whose count
+then always reads four or more, so the fourth offer loses slot 24 whenever exactly three eligible
+slots lie at or below slot 23. No run had a fourth offer there.
+
+The directed run now gives every bank the same slot layout and puts a fourth offer above exactly three
+eligible slots at every slot from 9 to 26 (``tb/plan.rst``). A copy of ``bank_select`` with that term
+stuck at 1 fails it at slots 8 to 25 of every bank, where all twelve runs passed before. The mutation
+check on the top at ``cabe888`` (``--only mutants``, same draw) then caught it in ``+test=directed``,
+for 29 of 30 and 17 of 20, with the four survivors of the kinds above. The same term at slots 26 to 30
+is still out of reach, since with every bank alike at most 19 blocks per bank lie below a path's held
+runs.
 
 Bank draw
 ---------
