@@ -7,7 +7,9 @@ hand-off views and the budget, scan and BIST records. Both levels are signed off
 the bank partition (``stash_bank``) and for the top (``helene_stm``). All figures come from release run
 1.2 (run record "Release run 1.2"). It began in a fresh clone with an empty ``build/``; the top's ECO
 stage was rewritten during the run and ran again on the run's routed database, and the sign-off runs
-and own checks ran as separate invocations rather than as one ``make signoff`` sequence.
+and own checks ran as separate invocations. ``make signoff`` then ran end to end at ``fb32cca`` from an
+empty ``build/`` and gave every checkpoint of both levels as in release run 1.2, with the same sign-off
+figures and own-check results.
 
 Changes since 1.1
 -----------------
@@ -121,12 +123,28 @@ partition budget                 FAIL: setup margins ``ins_`` -151.2, ``rd_`` -1
                                  ``sel_`` -68.7 and ``bist_`` -7.7 ps; ``sel_`` input hold -10.3 ps at FF
 ================================ =====================================================================
 
+After the release run
+---------------------
+
+None of these changes a stage's input, so the layouts and views stay those of release run 1.2.
+
+* ``make signoff`` runs each level's OpenROAD stages at the thread count of its release database (bank
+  6, top 8), signs off the bank while the top is laid out, and runs the top's sign-off beside the own
+  checks that read only layouts (``fb32cca``). It took 3 h 46 min from an empty ``build/``.
+* The directed run checks each bank's fourth select offer above exactly three eligible slots at every
+  slot from 9 to 26 (``cabe888``), which catches the ``bank_select`` survivor of the top's draw.
+* A split of the partition budget per port name was judged on the release layouts (``99e953e``).
+
 Open items
 ----------
 
 * ``partition_budget`` (the row of ``signoff/pending``): the spine's timing at the bank pins misses the
   600/650 ps split that the bank was signed off with, while flat timing across both levels passes.
-* ``make signoff`` has not run end to end on release 1.2 from an empty ``build/``.
-* One mutant of the top's draw survives without a written reason (run record "Mutant check").
+* ``make signoff`` ends with an error because the partition budget fails; its other steps pass. A split
+  per port name would leave only ``ins_leaf`` short on these layouts (run record "Partition budget: a
+  split from the flat timing").
+* The mutant of ``bank_select`` that survived the top's draw is caught by the directed run since
+  ``cabe888``; the same term at slots 26 to 30 is out of reach of that case (run record "Mutant
+  check").
 * The locked ``cells`` limits (46,000 for the bank, 28,000 for the top) stand at twice the
   specification's estimates of the two levels; the names and values were kept.

@@ -264,6 +264,17 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 7,983.5
 
+   * - ``make signoff`` at ``fb32cca`` from an empty build
+     - both
+     - GDS of both levels, equal to release run 1.2's but for date records; SIGNOFF PASS at both levels (28 and 29
+       checks); own checks pass but the partition budget
+     - +20.2 (bank), +17.7 (top), sign-off
+     - 0
+     - +10.3 (bank), +4.2 (top), sign-off
+     - 0
+     - 0
+     - 3,472 (bank), 7,983.5 (top)
+
    * - partition split study (release 1.2 layouts, no rebuild)
      - stash_bank
      - bank timing at a split per port name (``--only timing``): one ``ins_leaf`` endpoint misses;

@@ -235,3 +235,41 @@ The flow's final report still counts 120 pins over the top's own design-wide sle
 ``g_read_row[1]``), most of the rest on data pins of the write-back buffer and the lookup's beat
 registers, and one bank input (``u_bank5/ins_data[14]``, 122.0 ps). That target is the flow's, set for
 the banks' inputs; sign-off's electrical check, against the Liberty limits, passes.
+
+``make signoff`` from an empty build
+------------------------------------
+
+``make signoff`` then ran once end to end at ``fb32cca``, in a fresh clone whose ``build/`` started
+empty, from 12:16 to 16:02 (3 h 46 min). That commit pins each level's OpenROAD stages at the thread
+count of its release database (bank 6, top 8) and overlaps the bank's sign-off with the top's layout and
+the top's sign-off with the own checks that read only layouts. No input of any stage differs from
+release run 1.2's.
+
+====================== ========================================================================
+step                   result
+====================== ========================================================================
+bank, synthesis to     3,313 s (route 1,124 s, ECO 1,740 s); every checkpoint, the final netlist
+views                  and the views byte for byte equal to release run 1.2's; the GDS differs
+                       only in the date records of its library and structures
+bank sign-off          SIGNOFF PASS, 28 checks, beside the top's layout: setup +20.2 ps at SS,
+                       hold +10.3 ps at FF, the same figures as recorded; power windows 17.6 and
+                       9.8 mW
+top, synthesis to GDS  6,721 s (route 3,949 s, ECO 1,790 s: the same two route stops, on
+                       ``net40275`` and ``net33122``, and 0 markers at the third session); every
+                       checkpoint and the final netlist equal to release run 1.2's, the SPEF
+                       but for its date line, the GDS but for its date records
+hand-off views         590 s; equal to release run 1.2's but for the commit that each file names in
+                       its first line, the date lines and records, and the manifest's checksums
+top sign-off           SIGNOFF PASS, 29 checks: setup +17.7 ps at SS, hold +4.2 ps at FF, 145.4
+                       mW, DRC in 2,341 s on the same 214 windows; mutants 28 of 30 and 17 of 20
+                       with the survivor in ``bank_select`` (the bench of ``fb32cca``, before the
+                       select case); power windows 146.4 and 141.2 mW
+own checks             all pass but the partition budget, with the figures of release run 1.2
+                       (flat timing +19.9 ps setup at SS, +10.0 ps hold at FF; IR sum 0.797% and
+                       0.936%; idle power 13.1%; scan shift 40 and 4 chains); the generated
+                       partition budget and scan map records equal the committed ones but for
+                       the file dates
+====================== ========================================================================
+
+The target ends with ``make: *** [Makefile:140: signoff] Error 1``, because the partition budget fails
+(its row in ``signoff/pending``). Nothing else failed.

@@ -15,15 +15,15 @@ SS) and hold (+4.2 ps at FF), port skew (34.8 ps against 50 ps) and clock slew (
 project's own checks every one passes on the final layouts except the partition budget, which stays
 open (`signoff/pending`). With `--release` (nothing open, the lock and record compared as well) the top gives SIGNOFF PASS too, 30 checks, at `f8ed020`.
 
-Where the figures come from. The run began in a fresh clone with an empty `build/`: the bank from
-`b988e12` to `327e0a0` at `THREADS=6` (its stages rekeyed as the clock-tree changes landed), the top from
-synthesis to detailed routing at `327e0a0` at `THREADS=8`. The top's ECO round stopped in that run, was
-rewritten for the top alone (`d3bab01` to `926ee58`) and ran five times on the same routed database (one
-of them stopped in its route); the fifth (`926ee58`) is the final layout. Finish, views and the own
-checks followed at `926ee58`, the recorded sign-off run at `f8ed020`, which removes a pending row only. Between `327e0a0` and `926ee58` no input of any
-stage before the top's ECO stage changed, so `make` at this commit finds every stage of that `build/`
-current; the sign-off runs and own checks ran as separate invocations, not as one `make signoff`
-sequence, and `make signoff` has not run end to end on release 1.2 from an empty `build/`.
+Where the figures come from. Release run 1.2 began in a fresh clone with an empty `build/`: the bank
+from `b988e12` to `327e0a0` on 6 threads, the top from synthesis to detailed routing at `327e0a0` on 8.
+The top's ECO round was rewritten for the top alone (`d3bab01` to `926ee58`) and ran five times on that
+routed database; the fifth (`926ee58`) is the final layout, and the recorded sign-off ran at `f8ed020`.
+`make signoff` then ran once end to end at `fb32cca`, in a fresh clone whose `build/` started empty
+(3 h 46 min). Every checkpoint of both levels came out equal to release run 1.2's (the GDS, SPEF and
+hand-off views but for their date and commit lines), both levels gave SIGNOFF PASS with the same
+figures, and the own checks gave the same results, the partition budget failing as before
+(`runs/release_1_2.rst`, last section). The target therefore ends with an error, on that check alone.
 
 Release 1.1 (`fd39473`, `runs/release_1_1.rst`) signed off the bank; its top missed port skew by 2.4 ps.
 
@@ -43,7 +43,7 @@ power on the specification's 8 and 1.5 mW per macro, so those figures are estima
 | setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +20.2 ps; top +17.7 ps (`u_fill.credit[5][4]_reg` into the clock gate `_29423_`); flat across both levels +19.9 ps | bank run, top run, own checks |
 | hold at SS and FF, 8 ps | slack >= 0 | bank +10.3 ps FF, +44.5 ps SS; top +4.2 ps FF, +37.7 ps SS; flat +10.0 ps FF, +37.7 ps SS | bank run, top run, own checks |
 | port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | every lookup and fill input registered at the edge (port check: 1,072 bits); port registers up to 34.8 ps from the mean at SS at the top (bar 50 ps; 25.1 ps TT, 24.5 ps FF), 6.7 ps in the bank | own checks, top run, bank run |
-| partition budget | one budget for both orientations | 600 ps on the bank's inputs, 650 ps on its outputs; the spine misses it on `ins_` (-151.2 ps), `rd_` (-109.3 ps), `stat_` (-81.4 ps), `sel_` (-68.7 ps) and `bist_` (-7.7 ps) setup and on `sel_` input hold at FF (-10.3 ps); every output hold margin is +26.5 ps or more | bank run, `runs/partition_budget.rst` |
+| partition budget | one budget for both orientations | 600 ps on the bank's inputs, 650 ps on its outputs; the spine misses it on `ins_` (-151.2 ps), `rd_` (-109.3 ps), `stat_` (-81.4 ps), `sel_` (-68.7 ps) and `bist_` (-7.7 ps) setup and on `sel_` input hold at FF (-10.3 ps); every output hold margin is +26.5 ps or more. A split per port name leaves only `ins_leaf` (-9.2 ps) on these layouts | bank run, `runs/partition_budget.rst`, `runs/partition_split.rst` |
 | SLVT share | at most 28% | 0.30% of both levels (bank 0.02%, top 1.49%) | own checks |
 | partition utilization | 52% | 51.3% (scan flops at their size) | floorplan check in CI |
 | channels | at most 12 um | 6.48 um; spine 45.1 um (not a channel) | floorplan check of both levels |
@@ -52,7 +52,7 @@ power on the specification's 8 and 1.5 mW per macro, so those figures are estima
 | idle standard-cell power | at most 15% of full load | 13.1% (6.41 of 49.0 mW) | own checks |
 | static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.35%; top 0.48% and 0.59%; summed 0.80% and 0.94% | bank run, top run, own checks |
 | scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains (39,232 flops with the banks' chains through their port stages); the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
-| mutants | 26 of 30, 14 of 20 | top's draw 28 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20 | top run, bank run |
+| mutants | 26 of 30, 14 of 20 | top's draw 28 of 30 and 17 of 20 in the top run, 29 of 30 and 17 of 20 with the directed run's select case (mutation check alone at `cabe888`); bank's draw 26 of 30 and 15 of 20 | top run, bank run |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%; bank 98.9% and 97.8% | top run, bank run |
 | cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,829 synthesized, 45,711 placed in the routed top (fill and taps aside); 186,914 logic cells over both levels (buffers and ties aside) | bank run, top run, flow |
 | outline | tall, near 1.6:1; die at most 105,500 um2 (top), 9,300 um2 (bank) | top 258.98 x 406.08 um (105,168 um2); bank 104.76 x 88.56 um (9,277.5 um2) | top run, bank run |
@@ -79,25 +79,30 @@ passing, mutant bars met at both levels); both levels through GDS with a passing
 also with `--release`); the own checks other than the partition budget (four-state, port registers,
 SLVT share, flat timing in func and bist at SS and FF, clock tree and clock slew through both levels,
 scan map and scan shift, views, IR sum and idle power); the hand-off views, their check, and the scan,
-BIST and budget records; CI (9 steps passed at `7d14f39` on a fresh clone with an empty environment
-and `HOME`, 3 threads, about 33 minutes).
+BIST and budget records; `make signoff` from an empty `build/` (at `fb32cca`, equal to release run
+1.2); CI (9 steps passed at `b2a69aa` on a fresh clone with an empty environment and `HOME`, 3
+threads, about 25 minutes).
 
 Open (each with its figure in `signoff/pending` where it has one):
 
 - Partition budget: the spine misses the bank's 600/650 ps split on `ins_`, `rd_`, `stat_`, `sel_` and
-  `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. Closing it needs
-  a new split with the bank signed off again against it, or a register stage on the fill trunk, which
-  changes the fill protocol.
-- `make signoff` has not run end to end on release 1.2 from an empty `build/`: the top's ECO stage was
-  rewritten during the run, and the sign-off runs and own checks ran as separate invocations.
+  `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. A split per port
+  name, judged on these layouts, holds at both sides but for `ins_leaf` (-9.2 ps), where the bank's hold
+  repair put a 131 ps hold cell on every data input against an early input delay of 0
+  (`runs/partition_split.rst`). Closing it needs that split with an early delay of 10 ps on the `ins_`
+  and `req_` inputs and both levels rebuilt and signed off again, or a register stage on the fill trunk,
+  which changes the fill protocol.
+- `make signoff` ends with an error, since the partition budget fails; every other step passed in its
+  end-to-end run.
 - The bank still uses the single-session ECO round (`flow/eco.tcl`), with which its signed-off database
   was built; it repeats the edit step of the top's `flow/eco_round.tcl` and moves to it when the bank is
   next rebuilt.
 - The top's ECO route stops twice on the same two scan flop pins without access points (DRT-1231) on
-  nets it did not touch, and routes at the third session; the cause was not traced.
-- Mutants: the top's draw of release 1.2 has a survivor that no run catches and whose reasoning is not
-  written (`bank_select.sv`, `count_sum` term stuck at 1 in `u_bank1.u_select.g_far[2].total`); it
-  needs a test with four or more eligible slots around that group (see `runs/mutants.rst`).
+  nets it did not touch, and routes at the third session. Nothing was edited near those pins, and each
+  keeps its stored access point; the cause was not traced.
+- Mutants: the bank_select survivor of the top's draw is caught by the directed run's select case at
+  `cabe888`, but the same term at slots 26 to 30 is out of that case's reach (`runs/mutants.rst`). The
+  signed-off top run predates the case and still lists the survivor.
 - The locked `cells` limits (46,000 for the bank, 28,000 for the top) stand at twice the
   specification's estimates; the names and values were kept.
 
@@ -108,7 +113,7 @@ Open (each with its figure in `signoff/pending` where it has one):
 | `make ci` | the test command: lock, reference model tests, bench, mutants and coverage on the RTL, the bank through placement with its floorplan check, early sign-off of both levels |
 | `make stash_bank-place`, `make helene_stm-place` | one level through placement (`make place` both) |
 | `make stash_bank-finish`, `make helene_stm-finish` | a level through scan, clock tree, routing, ECO and GDS |
-| `make signoff` | every level from a clean checkout to GDS, the hand-off views, the bump map, `signoff run` on each level (recorded in `runs/signoff.csv`) and on its full-load and idle windows, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS (the bank's stages on 6 threads, the top's on 8), the hand-off views, the bump map, `signoff run` on each level (recorded in `runs/signoff.csv`) and on its full-load and idle windows, and the project's own checks; the bank's sign-off runs beside the top's layout, and the top's beside the own checks |
 | `make views` | the hand-off views of both levels into `build/views/` (GDS, LEF, Liberty at SS, FF and TT, netlists with and without supplies, SPEF, SDC of each mode, manifest) and a picture of each layout |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make own-checks` | four-state simulation, port registers, scan map and scan shift, SLVT share, flat timing, partition budget, clock tree and clock slew, IR sum, idle power, and the views' agreement |
