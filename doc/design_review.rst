@@ -671,3 +671,33 @@ pipeline).
      - Round E: +17.1 and +17.3 ps estimated after the buffer. Sign-off of round E: setup +17.7 ps at
        SS (into ``_29423_``), hold +4.2 ps at FF; the clock-tree check passes
        (skew 78.2 ps at SS).
+   * - R46
+     - Release run 1.2: a split of the partition budget per port name, judged
+       on the final layouts, holds at both sides but for ``ins_leaf``, which
+       the spine delivers 751.2 ps after the bank's reference at SS while the
+       bank alone takes it up to 741.7 ps. Every data input of the bank waits
+       behind an ``HB4xp67`` hold cell (131 ps at SS) at its pin, put there
+       against an early input delay of 0, although the spine delivers those
+       inputs at least 17 ps after the reference at FF.
+     - moderate
+     - The split per port name, with an early delay of 10 ps on the ``ins_``
+       and ``req_`` inputs so that the bank's hold repair needs smaller
+       cells. Not adopted in release 1.2, since it rebuilds and signs off
+       both levels again.
+     - Bank sign-off timing at the split, the partition budget.
+     - Study on the release layouts (run record "Partition budget: a split
+       from the flat timing"): bank timing -0.3 ps at ``ins_leaf[3]``,
+       partition budget -9.2 ps on ``ins_`` and every other group passing
+       (open).
+   * - R47
+     - The top's draw of mutants in release run 1.2 left the ``count_sum``
+       term ``a[2] & b[0]`` stuck at 1 in slot 23 of bank 1's far prefix
+       (``g_far[2]``) alive: no run had a fourth select offer right above
+       exactly three eligible slots there.
+     - moderate
+     - The directed run gives every bank the same slot layout and puts a
+       fourth offer above exactly three eligible slots at every slot from 9
+       to 26. Slots 27 to 31 stay out of its reach.
+     - The mutation check on the top.
+     - Mutation check at ``cabe888``: caught in ``+test=directed``, 29 of 30
+       and 17 of 20.

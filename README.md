@@ -73,7 +73,7 @@ registers (release run 1.1, R38; no cycle added). Coverage runs in CI.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes, review table (R1 to R45) and release
+Closed: the specification, interface, integration notes, review table (R1 to R47) and release
 notes; the Murphi models (`make model`); the RTL of both levels; the testbench (twelve runs, all
 passing, mutant bars met at both levels); both levels through GDS with a passing sign-off (the bank
 also with `--release`); the own checks other than the partition budget (four-state, port registers,
