@@ -687,8 +687,10 @@ pipeline).
      - Bank sign-off timing at the split, the partition budget.
      - Study on the release layouts (run record "Partition budget: a split
        from the flat timing"): bank timing -0.3 ps at ``ins_leaf[3]``,
-       partition budget -9.2 ps on ``ins_`` and every other group passing
-       (open).
+       partition budget -9.2 ps on ``ins_`` and every other group passing.
+       Bank rebuilt with the early delay of 10 ps: at 756 ps on
+       ``ins_leaf`` the bank passes and the budget misses by 5.2 ps; at
+       790 ps the budget passes and the bank misses hold by 15.6 ps (open).
    * - R47
      - The top's draw of mutants in release run 1.2 left the ``count_sum``
        term ``a[2] & b[0]`` stuck at 1 in slot 23 of bank 1's far prefix

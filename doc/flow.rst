@@ -109,8 +109,8 @@ copy alike. The spine still misses this split on five pin groups (``runs/partiti
 A split per port name from the flat timing holds at both sides on the release layouts for every group but
 ``ins_leaf`` (run record "Partition budget: a split from the flat timing"). Because the early input delay
 is 0, the bank's hold repair puts an ``HB4xp67`` (131 ps at SS) on every data input, although the spine
-delivers them at least 17 ps after the reference at FF. An early delay of 10 ps on the ``ins_`` and
-``req_`` inputs would free most of that.
+delivers them at least 17 ps after the reference at FF. With an early delay of 10 ps on the ``ins_`` and ``req_``
+inputs a rebuilt bank took ``ins_leaf`` 14 ps later, still 5 ps short of the spine's figure.
 
 Top floorplan
 -------------

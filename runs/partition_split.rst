@@ -50,15 +50,15 @@ outputs. With the pattern limited to the inputs and ``ins_leaf`` at 742 ps:
 
 Every other group holds at both sides. The partition check's worst margins, in ps:
 
-====== ========= ===================== ================= ===================== =================
-group  direction setup SS, release 1.2 setup SS, split   hold FF, release 1.2  hold FF, split
-====== ========= ===================== ================= ===================== =================
-bist_  input     -7.7                  +32.3             +26.0                 +26.0
-ins_   input     -151.2                -9.2              +18.7                 +18.7
-sel_   input     -68.7                 +46.3             -10.3                 +11.1
-rd_    output    -109.3                +7.7              +50.6                 +50.6
-stat_  output    -81.4                 +14.6             +26.5                 +26.5
-====== ========= ===================== ================= ===================== =================
+========= ========= ===================== ================= ===================== =================
+group     direction setup SS, release 1.2 setup SS, split   hold FF, release 1.2  hold FF, split
+========= ========= ===================== ================= ===================== =================
+``bist_`` input     -7.7                  +32.3             +26.0                 +26.0
+``ins_``  input     -151.2                -9.2              +18.7                 +18.7
+``sel_``  input     -68.7                 +46.3             -10.3                 +11.1
+``rd_``   output    -109.3                +7.7              +50.6                 +50.6
+``stat_`` output    -81.4                 +14.6             +26.5                 +26.5
+========= ========= ===================== ================= ===================== =================
 
 So no split of these layouts closes ``ins_leaf``: the spine delivers it 751.2 ps after the bank's
 reference at SS, and the bank alone takes it up to 741.7 ps. The flat sessions had put the bank's room
@@ -82,12 +82,44 @@ and ``sel_path_leaf``, 5 on ``sel_read_slot`` and 4 on ``sel_read_tag``. The ban
 there against the early input delay of 0, while the spine delivers ``ins_`` at least 18.7 ps and ``req_``
 at least 16.8 ps after the reference at FF.
 
+Trials with the bank rebuilt
+----------------------------
+
+Two trials then rebuilt the bank alone from synthesis against the split, in a scratch copy, with early
+delays of 10 ps on every ``ins_`` and ``req_`` input. The sign-off configuration's port entry took the
+same early delay (``input_ns = [0.01, 0.6]``), which the ``sdc`` check requires, and the spine's side of
+it is judged by the partition check. Each trial's bank was judged by ``signoff run --only timing`` and
+by the partition check against release run 1.2's top, which was not rebuilt, so the spine's timing is
+that of the release layout and the banks' references move with the new trees.
+
+================================= ============================== ==============================
+figure                            ``ins_leaf`` at 756 ps         ``ins_leaf`` at 790 ps
+================================= ============================== ==============================
+bank stages to the views          1,350 s on 6 threads           1,411 s from the floorplan
+hold buffers at the clock tree    656 (release: 489)             632
+cell on each ``ins_leaf`` input   ``BUFx2`` (the setup repair    none but the port buffer
+                                  sized the hold cell down)
+bank sign-off timing              PASS: setup +13.8 ps, hold     FAIL: hold -15.6 ps at SS and
+                                  +6.6 ps                        -7.8 ps at FF on 24
+                                                                 ``ins_leaf`` registers
+partition budget                  FAIL on ``ins_`` only: -5.2    PASS: setup ``ins_`` +19.7,
+                                  ps at ``u_bank7/ins_leaf[15]`` ``rd_`` +3.8, ``stat_`` +12.8
+                                                                 ps; hold at FF +5.2 ps or more
+================================= ============================== ==============================
+
+With the early delay of 10 ps the ``ins_leaf`` inputs lost their ``HB4xp67``, and the bank took them at
+756 ps, 14 ps later than the release bank. At 790 ps the setup repair left no delay on them, and the
+hold repair could not add one within the setup margin (RSZ-0064), so the bank failed hold. The window
+that the bank can give ``ins_leaf`` with an early delay of 10 ps therefore ends between 756 and 790 ps,
+and the spine needs 761.2 ps of it against the trial bank's reference. Every other group passed at both
+sides in both trials.
+
 Proposal for the next rebuild
 -----------------------------
 
-Take the split above with ``ins_leaf`` at the spine's 751.2 ps plus margin, and give the ``ins_`` and
-``req_`` inputs an early delay of 10 ps, below what the spine delivers at FF. The bank's hold repair
-then needs smaller cells on them, and an ``HB4xp67`` alone takes more than ten times the 9.5 ps that
-``ins_leaf`` lacks at SS. The split was not adopted in this release: the bank's SDC is an input of
-every bank stage, so it rebuilds and signs off both levels again (about five hours on this machine),
-and that run was not made.
+Take the split of the second trial, with ``ins_leaf`` near 770 ps and its early delay raised to 20 ps
+(the spine delivers ``ins_leaf`` at least 27.9 ps after the reference at FF), so that the bank needs no
+hold delay on those inputs, or speed the spine's ``ins_leaf`` trunk to the north pair by about 10 ps.
+Then rebuild both levels and sign them off again. The split was not adopted in release 1.2: the bank's
+SDC is an input of every bank stage, so it rebuilds and signs off both levels (3 h 46 min for
+``make signoff``), and that run was not made.
