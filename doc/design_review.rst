@@ -690,7 +690,9 @@ pipeline).
        partition budget -9.2 ps on ``ins_`` and every other group passing.
        Bank rebuilt with the early delay of 10 ps: at 756 ps on
        ``ins_leaf`` the bank passes and the budget misses by 5.2 ps; at
-       790 ps the budget passes and the bank misses hold by 15.6 ps (open).
+       790 ps the budget passes and the bank misses hold by 15.6 ps; at
+       770 ps with an early delay of 20 ps the budget passes and the bank
+       misses setup by 33.9 ps (open).
    * - R47
      - The top's draw of mutants in release run 1.2 left the ``count_sum``
        term ``a[2] & b[0]`` stuck at 1 in slot 23 of bank 1's far prefix

@@ -114,12 +114,20 @@ that the bank can give ``ins_leaf`` with an early delay of 10 ps therefore ends 
 and the spine needs 761.2 ps of it against the trial bank's reference. Every other group passed at both
 sides in both trials.
 
+A third trial set ``ins_leaf`` at 770 ps with an early delay of 20 ps (the spine delivers it at least
+27.9 ps after the reference at FF). The partition check passed on every group, and the bank failed
+sign-off timing on two other counts: setup -33.9 ps on four ``ins_data`` registers, whose input
+``ins_data[214]`` came out with a ``BUFx2`` behind its ``HB4xp67``, and hold -3.9 ps at SS on six
+``ins_leaf`` registers (flow: setup -35.4 ps, hold +2.8 ps at FF). The early delay of 20 ps thus did not
+spare ``ins_leaf`` its hold delay at SS, and 720 ps on ``ins_data`` leaves the bank no room for a second
+hold cell.
+
 Proposal for the next rebuild
 -----------------------------
 
-Take the split of the second trial, with ``ins_leaf`` near 770 ps and its early delay raised to 20 ps
-(the spine delivers ``ins_leaf`` at least 27.9 ps after the reference at FF), so that the bank needs no
-hold delay on those inputs, or speed the spine's ``ins_leaf`` trunk to the north pair by about 10 ps.
-Then rebuild both levels and sign them off again. The split was not adopted in release 1.2: the bank's
+Bring the spine's ``ins_`` arrivals earlier rather than move more of the cycle into the bank: the
+spine's ``ins_leaf`` trunk to the north pair must gain about 10 ps, and ``ins_data`` should stay at or
+below 700 ps. With that, the split of the first trial holds at both sides on its figures. Then rebuild
+both levels and sign them off again. The split was not adopted in release 1.2: the bank's
 SDC is an input of every bank stage, so it rebuilds and signs off both levels (3 h 46 min for
 ``make signoff``), and that run was not made.

@@ -92,9 +92,10 @@ Open (each with its figure in `signoff/pending` where it has one):
   (`runs/partition_split.rst`). Two trials rebuilt the bank alone against that split with an early
   delay of 10 ps on the `ins_` and `req_` inputs: with `ins_leaf` at 756 ps the bank passes sign-off
   timing and the budget misses by 5.2 ps on `ins_` alone; at 790 ps the budget passes against the
-  release top and the bank fails hold on 24 `ins_leaf` registers. Closing it needs `ins_leaf`'s early
-  delay raised to 20 ps (or its trunk about 10 ps faster) and both levels rebuilt and signed off again,
-  or a register stage on the fill trunk, which changes the fill protocol.
+  release top and the bank fails hold on 24 `ins_leaf` registers; a third at 770 ps with an early delay
+  of 20 ps passes the budget and fails the bank on setup and hold. Closing it needs the spine's
+  `ins_leaf` trunk about 10 ps faster and both levels rebuilt and signed off again, or a register stage
+  on the fill trunk, which changes the fill protocol.
 - `make signoff` ends with an error, since the partition budget fails; every other step passed in its
   end-to-end run.
 - The bank still uses the single-session ECO round (`flow/eco.tcl`), with which its signed-off database
