@@ -125,9 +125,10 @@ hold cell.
 Proposal for the next rebuild
 -----------------------------
 
-Bring the spine's ``ins_`` arrivals earlier rather than move more of the cycle into the bank: the
-spine's ``ins_leaf`` trunk to the north pair must gain about 10 ps, and ``ins_data`` should stay at or
-below 700 ps. With that, the split of the first trial holds at both sides on its figures. Then rebuild
-both levels and sign them off again. The split was not adopted in release 1.2: the bank's
+Bring the spine's ``ins_`` arrivals earlier rather than move more of the cycle into the bank. The
+``ins_leaf`` trunk to the north pair must gain about 10 ps, and ``ins_data`` has little room at either
+side (the spine needs 701.6 ps, and at 720 ps the bank passed in the first trial and failed in the
+third), so its trunk should gain some as well. With that, the split of the first trial holds at both
+sides on its figures. Then rebuild both levels and sign them off again. The split was not adopted in release 1.2: the bank's
 SDC is an input of every bank stage, so it rebuilds and signs off both levels (3 h 46 min for
 ``make signoff``), and that run was not made.
