@@ -11,10 +11,47 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_c
 # while the flow buffers and repairs them, and held again before timing repair and the reports.
 foreach {port value} $held_ports { unset_case_analysis [get_ports $port] }
 
+# ANCHORED REGISTERS
+# A level may hold groups of registers in boxes of its floorplan while global placement places the rest
+# around them: placement_anchors lists {pattern {x0 y0 x1 y1}}, the box in um from the die's origin and
+# the pattern matched against instance names without escapes. The registers of a group are laid out in
+# name order over the box's rows and held fixed during global placement, so that their logic is pulled
+# to them; legalization then moves them to the nearest free sites.
+set anchored {}
+if {[info exists placement_anchors]} {
+  set block [ord::get_db_block]
+  set row_dbu [expr {round($row_height * [dbu])}]
+  foreach {pattern box} $placement_anchors {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+        lappend members $inst
+      }
+    }
+    if {![llength $members]} { error "placement anchor $pattern matches no register" }
+    set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+    lassign [lmap value $box {expr {round($value * [dbu])}}] x0 y0 x1 y1
+    set rows [expr {max(1, ($y1 - $y0) / $row_dbu)}]
+    set columns [expr {int(ceil([llength $members] / double($rows)))}]
+    set pitch [expr {($x1 - $x0) / $columns}]
+    set index 0
+    foreach inst $members {
+      set x [expr {$x0 + ($index % $columns) * $pitch}]
+      set y [expr {$y0 + ($index / $columns) * $row_dbu}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr index
+    }
+    puts [format "anchored %d registers of %s in %d rows of %d" [llength $members] $pattern $rows $columns]
+  }
+}
+
 # GLOBAL PLACEMENT
 # Ports are buffered first, so that each port drives one cell placed next to it.
 buffer_ports
 global_placement -timing_driven -density $place_density
+foreach inst $anchored { $inst setPlacementStatus PLACED }
 
 # PORT ENABLES
 # A clock gate whose enable comes from an input port through a few gates (the ready of an output port) sees

@@ -87,10 +87,21 @@ foreach inst [$block getInsts] {
 set domains {}
 set excluded {}
 set other {}
+# A level may name flops that join a hardened block's chain ahead of its scan input, as the stage before a
+# block pin: scan_block_stages lists {flop block pin}, the flop's name as written without escapes.
+if {![info exists scan_block_stages]} { set scan_block_stages {} }
+set block_stages {}
+foreach stage $scan_block_stages { dict set block_stages [lindex $stage 0] [lrange $stage 1 2] }
+set staged {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} continue
   set name [$inst getName]
+  if {[dict exists $block_stages [string map {\\ ""} $name]]} {
+    if {![regexp {^DFFHQNx\d_ASAP7_75t_\w+$} $master]} { error "block chain stage $name is a $master" }
+    dict set staged [string map {\\ ""} $name] $inst
+    continue
+  }
   set skip 0
   foreach pattern $scan_exclude {
     if {[string match $pattern $name]} { set skip 1 }
@@ -304,6 +315,25 @@ foreach chain [lsort -integer [dict keys $chain_map]] {
   connect_scan_out $chain $previous
 }
 
+# BLOCK CHAIN STAGES
+# Each named flop goes between the net on its block's scan input and that pin, so the block's chain
+# gains one flop, still inverting once a flop.
+if {[dict size $staged] != [dict size $block_stages]} {
+  error "block chain stages found: [dict keys $staged]; named: [dict keys $block_stages]"
+}
+dict for {name inst} $staged {
+  lassign [dict get $block_stages $name] target pin
+  set block_inst [$block findInst $target]
+  if {$block_inst eq "NULL"} { error "no instance $target for the chain stage $name" }
+  set block_pin [$block_inst findITerm $pin]
+  if {$block_pin eq "NULL" || [$block_pin getNet] eq "NULL"} { error "no connected pin $target/$pin" }
+  set flop [swap_to_scan $inst]
+  set incoming [$block_pin getNet]
+  [$flop findITerm SI] connect $incoming
+  $block_pin disconnect
+  $block_pin connect [output_net $flop QN]
+}
+
 # LEGALIZATION
 # SDFH is wider than DFFHQN, so the swapped flops overlap their neighbours until legalized.
 detailed_placement
@@ -320,6 +350,7 @@ foreach chain [lsort -integer [dict keys $chain_map]] {
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 puts $map "excluded [llength $excluded]: $excluded"
+dict for {name stage} $block_stages { puts $map "block chain stage $name ahead of [join $stage /]" }
 close $map
 
 # Full order, scan_in side first, with the polarity of each flop's QN against the bit shifted in.

@@ -19,11 +19,13 @@ name = "shift"
 sdc = ["constraints/stash_bank_shift.sdc"]
 
 # Partition budget: the spine registers every signal at the source, and its wires to and from the bank
-# pins take up to 600 ps (inputs) and 650 ps (outputs) at the slow corner; the same figures hold for the
-# R0 and the MY instances.
+# pins take at least 600 ps (inputs) and 650 ps (outputs) of the cycle at the slow corner, more on the
+# ports that the bank's SDC names; the same figures hold for the R0 and the MY instances. The insertion
+# and request inputs have an early delay of 10 ps, which the spine's side of the partition budget check
+# holds them to, so the least early delay here is 0.01 ns.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.6]
+input_ns = [0.01, 0.6]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4

@@ -59,6 +59,30 @@ set held_ports {scan_en 0 mbist_en 0}   ;# case analysis of the functional mode
 set place_density 0.55
 set port_enable_depth 2             ;# logic gates (buffers aside) searched from an input port for gate enables
 
+# ANCHORED REGISTERS
+# Boxes in um, from the floorplan of release 1.2 (spine from x 106.92 to 152.06 um; pair k from
+# y 17.28 + 95.04 k to 105.84 + 95.04 k, so the channel between pairs 1 and 2 is centred at y 204.12).
+# - The insertion registers go to the middle of the spine, between pair rows 1 and 2: the fill port's
+#   registers reach them across half the die, and they reach every bank across the other half. With them
+#   at the south end, release run 1.2's partition budget fell by about 130 ps per pair pitch to -151.2 ps
+#   at the north pair.
+# - Each bank's status stage sits at the spine's edge beside its bank, and each pair's BIST enable copy in
+#   the spine at the pair's height, so that the bank pins' paths to and from them stay short.
+set placement_anchors {
+  ins_* {108.0 198.72 151.0 209.52}
+}
+foreach {bank x0 x1} {0 107.5 110.5 1 148.5 151.5} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set centre [expr {61.56 + 95.04 * $pair}]
+    lappend placement_anchors "bank_stat_freed\\\[[expr {2 * $pair + $bank}]\\\]*" \
+      [list $x0 [expr {$centre - 1.35}] $x1 [expr {$centre + 1.35}]]
+  }
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set centre [expr {61.56 + 95.04 * $pair}]
+  lappend placement_anchors "pair_bist_en\\\[$pair\\\]*" [list 128.0 [expr {$centre - 1.35}] 131.0 [expr {$centre + 1.35}]]
+}
+
 # REPAIR
 # The fill and read trunks run the height of the spine. Repeaters go at most 80 um apart, where a
 # BUFx4 to BUFx8 stage on M4 or M5 takes about as long as its wire, and never BUFx2, which repair

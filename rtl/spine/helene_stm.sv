@@ -130,6 +130,20 @@ module helene_stm (
     .bist_result     (bist_result)
   );
 
+  // BIST ENABLE COPIES
+  // Each pair takes bist_en from its own copy of bist_active's register, placed beside the pair, so the
+  // banks see it in the same cycle without the spine-wide fan-out of bist_active. The flow stitches each
+  // copy into a chain of the pair's west bank.
+  logic [3:0]  pair_bist_en;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pair_bist_en <= '0;
+    end else begin
+      pair_bist_en <= {4{mbist_en_sync}};
+    end
+  end
+
   // CONFIGURATION AND STATUS CROSSING
   logic        cfg_req;
   logic [10:0] cfg_data;
@@ -283,6 +297,20 @@ module helene_stm (
   logic [7:0]    stat_busy;
   logic [7:0]    stat_ready;
 
+  // STATUS STAGE
+  // stat_freed is registered beside each pair ahead of the fill's credit adders at the south end, so a
+  // freed slot returns its credit one cycle later. The stage clears with the credits during BIST, so no
+  // free from before its end counts after it. The flow stitches each stage into its bank's first chain.
+  logic [7:0]    bank_stat_freed;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n | bist_active) begin
+      bank_stat_freed <= '0;
+    end else begin
+      bank_stat_freed <= stat_freed;
+    end
+  end
+
   // LOOKUP
   logic          lookup_transfer;
   logic          evict_allowed;
@@ -355,7 +383,7 @@ module helene_stm (
     .ins_leaf          (ins_leaf),
     .ins_data          (ins_data),
     .fill_transfer     (fill_transfer),
-    .stat_freed        (stat_freed),
+    .stat_freed        (bank_stat_freed),
     .evict_allowed     (evict_allowed),
     .evict_leaf        (evict_leaf),
     .evict_accepted    (evict_accepted),
@@ -476,7 +504,7 @@ module helene_stm (
     .rd_addr         (rd_addr[31:0]),
     .rd_leaf         (rd_leaf[23:0]),
     .rd_data         (rd_data[255:0]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[0]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -529,7 +557,7 @@ module helene_stm (
     .rd_addr         (rd_addr[63:32]),
     .rd_leaf         (rd_leaf[47:24]),
     .rd_data         (rd_data[511:256]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[0]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -582,7 +610,7 @@ module helene_stm (
     .rd_addr         (rd_addr[95:64]),
     .rd_leaf         (rd_leaf[71:48]),
     .rd_data         (rd_data[767:512]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[1]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -635,7 +663,7 @@ module helene_stm (
     .rd_addr         (rd_addr[127:96]),
     .rd_leaf         (rd_leaf[95:72]),
     .rd_data         (rd_data[1023:768]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[1]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -688,7 +716,7 @@ module helene_stm (
     .rd_addr         (rd_addr[159:128]),
     .rd_leaf         (rd_leaf[119:96]),
     .rd_data         (rd_data[1279:1024]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[2]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -741,7 +769,7 @@ module helene_stm (
     .rd_addr         (rd_addr[191:160]),
     .rd_leaf         (rd_leaf[143:120]),
     .rd_data         (rd_data[1535:1280]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[2]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -794,7 +822,7 @@ module helene_stm (
     .rd_addr         (rd_addr[223:192]),
     .rd_leaf         (rd_leaf[167:144]),
     .rd_data         (rd_data[1791:1536]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[3]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -847,7 +875,7 @@ module helene_stm (
     .rd_addr         (rd_addr[255:224]),
     .rd_leaf         (rd_leaf[191:168]),
     .rd_data         (rd_data[2047:1792]),
-    .bist_en         (bist_active),
+    .bist_en         (pair_bist_en[3]),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),

@@ -362,16 +362,17 @@ module stm_fill #(
   end
 
   // PERSISTENT OCCUPANCY
-  // Sampled four cycles after the write-back ends, so that the last frees of its slots are
-  // counted. Blocks assigned while held or inside that window belong to the open path.
-  logic [3:0] sample_delay;
+  // Sampled five cycles after the write-back ends, so that the last frees of its slots are
+  // counted: four cycles for a free to leave its bank, and one for the status stage beside the
+  // bank's pair. Blocks assigned while held or inside that window belong to the open path.
+  logic [4:0] sample_delay;
   logic       sample;
   logic       excluded_window;
   logic [8:0] excluded;
   logic [8:0] persistent;
 
-  assign sample = sample_delay[3];
-  assign excluded_window = held_now | wb_done | (sample_delay[2:0] != 3'd0);
+  assign sample = sample_delay[4];
+  assign excluded_window = held_now | wb_done | (sample_delay[3:0] != 4'd0);
   assign persistent = TOTAL_SLOTS - credit_total - excluded;
 
   always_ff @(posedge clk) begin
@@ -379,7 +380,7 @@ module stm_fill #(
       sample_delay <= '0;
       excluded <= '0;
     end else begin
-      sample_delay <= {sample_delay[2:0], wb_done};
+      sample_delay <= {sample_delay[3:0], wb_done};
       excluded <= (sample ? 9'd0 : excluded) + {8'd0, assign_block & excluded_window};
     end
   end
