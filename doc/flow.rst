@@ -99,18 +99,18 @@ Bank port budget
 ----------------
 
 Every bank port but ``clk_en`` and the scan ports is registered inside the bank, so the bank needs little of
-the cycle at its pins and the spine's trunks get the rest. The plan gave each side 350 ps. The routed top
-showed that the trunks which cross the die height in one cycle need more, and the bank is now signed off with
-inputs arriving 600 ps after the clock and outputs leaving 650 ps before the next one. Outputs hold 30 ps
-past the clock (an early output delay of -30 ps), and inputs have an early delay of 0. The budget is counted
-from the mean clock arrival at the bank's registers (``at_mean_arrival``), so it holds for the R0 and the MY
-copy alike. The spine still misses this split on five pin groups (``runs/partition_budget.rst``).
+the cycle at its pins and the spine's trunks get the rest. The plan gave each side 350 ps. Release 1.2 signed
+the bank off with every input arriving 600 ps after the clock and every output leaving 650 ps before the next
+one, and the spine missed that split on five pin groups. Outputs hold 30 ps past the clock (an early output
+delay of -30 ps). The budget is counted from the mean clock arrival at the bank's registers
+(``at_mean_arrival``), so it holds for the R0 and the MY copy alike.
 
-A split per port name from the flat timing holds at both sides on the release layouts for every group but
-``ins_leaf`` (run record "Partition budget: a split from the flat timing"). Because the early input delay
-is 0, the bank's hold repair puts an ``HB4xp67`` (131 ps at SS) on every data input, although the spine
-delivers them at least 17 ps after the reference at FF. With an early delay of 10 ps on the ``ins_`` and ``req_``
-inputs a rebuilt bank took ``ins_leaf`` 14 ps later, still 5 ps short of the spine's figure.
+The bank's SDC now gives some ports their own share, taken per port name from release 1.2's flat timing
+(specification, section "Partition budget", and the run record "Partition budget: a split from the flat
+timing"). With an early input delay of 0 the bank's hold repair had put an ``HB4xp67`` (131 ps at SS) on
+every data input, although the spine delivers the ``ins_`` and ``req_`` inputs at least 17 ps after the
+reference at FF. Their early delay is therefore 10 ps, and sign-off's port entry of the bank allows an early
+delay up to 0.01 ns. The spine's side of every early delay is judged by the partition budget check.
 
 Top floorplan
 -------------
@@ -186,6 +186,14 @@ clock gates' registers, where the clock-tree stage puts the gates. The original 
 loads. The electrical repair and legalization follow. At the top the paths of ``lookup_rsp_ready`` (6 gates,
 buffers included) and ``wb_ready`` (4) are copied, and in the trial the clock-tree stage then found no
 port-enable path among its worst.
+
+A level can hold named registers in boxes of its floorplan during global placement (``placement_anchors``:
+a name pattern and a box in um). The stage lays each group out in name order over its box's rows and keeps it
+fixed while global placement pulls the group's logic to it, then releases it for repair and legalization. The
+top holds the insertion registers (``ins_*``, 322 flops) in a box across the spine between pair rows 1 and 2,
+each bank's status stage (``bank_stat_freed``) at the spine's edge beside its bank, and each pair's BIST
+enable copy (``pair_bist_en``) in the spine at the pair's height. With the insertion registers at the south
+end, release run 1.2's fill trunk reached the north pair 151 ps beyond the bank's budget.
 
 The bank's views for the top's early stages are written from the placed bank into
 ``build/stash_bank/abstract/``, one corner a session, and ``block_views`` in the top's settings names the
@@ -269,7 +277,10 @@ height. The top cuts them by width, because its ``scan_in`` pins sit on the sout
 pins on the north edge, so that each chain starts beside its input and ends beside its output. Cut by
 height, chain 33 ended 300 um from its ``scan_out`` pin and missed the 500 ps output budget by 1.8 ps. ``scan_in`` gets a buffer at its pin,
 and the tie that the RTL puts on ``scan_out`` gives way to the chain's last flop. At the top, clock gates
-whose test enable synthesis tied low get ``scan_en``. The chain map is ``reports/scan_chains.txt`` (chain,
+whose test enable synthesis tied low get ``scan_en``. Flops that a level names in ``scan_block_stages``
+join a hardened block's chain instead, between the net on the block's scan input and that pin. At the top,
+each bank's status stage joins the bank's chain 0 and each pair's BIST enable copy chain 1 of the pair's west
+bank, so the spine's chains keep their lengths. The chain map is ``reports/scan_chains.txt`` (chain,
 clock, length, polarity at ``scan_out``, first and last flop), and ``reports/scan_order.txt`` lists every
 flop with the polarity of its QN against the bit shifted in.
 

@@ -142,7 +142,9 @@ the ``bist`` mode times the run.
 
 BIST destroys the stash contents, so it belongs to power-up or to a test
 program, not to traffic. Raising ``mbist_en`` in mid-traffic is legal and
-abandons the traffic.
+abandons the traffic. A BIST that ``mbist_en`` cuts short still holds the
+stash for at least six cycles, so that every bank, clock-gated or not, clears
+before traffic resumes.
 
 Scan
 ----
@@ -151,7 +153,10 @@ The block has 40 scan chains of at most 1,100 flops each, and every chain
 stays in one clock domain. Bank ``b`` chain ``c`` is top chain ``4b + c`` (0 to
 31), and the spine has seven chains on ``clk`` (32 to 38) and one on ``hclk``
 (39). Each bank chain passes one stage register in the spine at each end, so
-it is two flops longer at the top's ports than in the bank. The ``scan_in``
+it is two flops longer at the top's ports than in the bank. Chain 0 of every
+bank also passes that bank's status register, and chain 1 of every west bank
+(``u_bank0``, 2, 4 and 6) its pair's BIST enable register, one flop more each.
+The ``scan_in``
 pins sit at the south end of the spine and the ``scan_out`` pins at the north
 end.
 

@@ -674,6 +674,13 @@ Requests that meet
        ``lookup_req_ready`` return with an empty stash. Tested by ``bist``,
        after a finished run and in mid-run, and by ``bist_fault`` in mid-run
        after a macro has failed, where the next run must pass.
+   * - ``mbist_en`` high for only a few cycles
+     - The stash is held for at least six cycles from the synchronized rise,
+       so every bank clears, a clock-gated one included, and ``fill_ready``
+       stays low until each has rewritten its index. Tested by ``short_bist``
+       (one cycle with the banks' clocks gated off; three cycles with a path
+       offered as BIST ends) and by ``bist_frees`` (BIST raised at each of the
+       first eight cycles of a write-back of a full stash).
    * - ``rst_n`` while BIST runs
      - The run is abandoned. ``mbist_done`` and ``mbist_fail`` are low, and the
        BIST register reads 0 once the status has crossed. If ``mbist_en`` is

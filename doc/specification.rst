@@ -47,10 +47,13 @@ Normal operation
 
 Fill
    The decryption engine delivers a path leaf to root on the fill port. The
-   spine registers each beat at the south edge and drives it up the spine on
-   one trunk. Dummy blocks (``real`` low) are dropped. The distributor gives
-   every real block to one bank, round robin among the banks that hold a
-   free-slot credit. The bank allocates its lowest free slot, writes the two
+   spine registers each beat at the south edge, and in the next cycle the
+   insertion registers, placed in the middle of the spine, take it and drive
+   it north and south to the banks. Dummy blocks (``real`` low) are dropped.
+   The distributor gives every real block to one bank, round robin among the
+   banks that hold a free-slot credit. A bank's freed slots come back as
+   credits one cycle after the bank reports them, through a status register
+   beside the bank's pair. The bank allocates its lowest free slot, writes the two
    beats into its data SRAM at rows ``{slot, beat}``, the address and leaf into
    the slot's flops, and the address into its index. A fill write always wins
    the bank's single SRAM port because fill beats are not buffered.
@@ -499,17 +502,66 @@ Partition budget
 
 Every bank pin is timed against one budget, the same for the R0 and the MY
 instances. Times count from the mean clock arrival at the bank's registers.
-An input must reach the bank pin within 600 ps of the clock edge and no
-earlier than the edge, and an output leaves the pin at most 650 ps before the
-next edge. The bank keeps the rest of the cycle less 30 ps of uncertainty.
+By default an input must reach the bank pin within 600 ps of the clock edge
+and no earlier than the edge, and an output leaves the pin at most 650 ps
+before the next edge and holds until 30 ps after it. The bank keeps the rest
+of the cycle less 30 ps of uncertainty. Some ports have their own share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Delay (ps)
+     - Reason
+   * - ``ins_addr``, ``ins_data`` inputs
+     - 720 late
+     - one trunk from the middle of the spine to both ends
+   * - ``ins_leaf`` inputs
+     - 756 late
+     - as above, and its register in the bank takes it behind its port buffer
+   * - ``sel_path_leaf`` inputs
+     - 715 late
+     - one register in the write-back unit for all eight banks
+   * - ``bist_`` inputs
+     - 640 late
+     - broadcast from the BIST controller over the die height
+   * - ``ins_`` and ``req_`` inputs
+     - 10 early
+     - the spine delivers them after the edge at FF, so the bank needs no
+       hold delay behind them
+   * - ``sel_read_slot``, ``sel_read_tag`` inputs
+     - -25 early
+     - the write-back unit's registers sit beside the middle pairs
+   * - ``rd_kind``, ``rd_valid`` outputs
+     - 767, 757 late
+     - they select the read rows' slices and the lookup's answer in the
+       same cycle
+   * - ``stat_freed`` output
+     - 746 late
+     - registered beside the pair, ahead of the credit adders
 
 We first planned 350 ps on each side. The first flat timing across both levels
 showed the spine needing up to 733 ps for the fill inputs of the northern
 banks and about 800 ps from a bank's read data to the response register,
 while the bank's own port paths took at most 325 ps (``clk_en`` to the root
 gate's enable) and 287 ps (``rd_`` outputs). The spine's wires run the height
-of the die, so the split follows them. At 600 and 650 ps the bank keeps 45 ps
-(``clk_en``) and 33 ps (``rd_``) of its own margin.
+of the die, so the split follows them, and release 1.2 signed the bank off at
+600 and 650 ps on every pin. Its flat timing then missed that split on five
+groups, by up to 151.2 ps on ``ins_leaf`` at the north pair, because the
+insertion registers drove every bank from the south end. The shares above
+come from that flat timing, per port name (run record "Partition budget: a
+split from the flat timing"), with three changes of the spine that move the
+far ends closer:
+
+* The insertion registers are placed in the middle of the spine, between pair
+  rows 1 and 2. The fill port's registers reach them across half the die, and
+  they reach every bank across the other half. No cycle is added.
+* Each bank's ``stat_freed`` is registered beside its pair, ahead of the
+  credit adders at the south end, so a freed slot returns its credit one
+  cycle later.
+* Each pair takes ``bist_en`` from its own copy of the BIST enable register,
+  beside the pair.
 
 The run record "Partition budget" gives the spine's arrival and required time
 at every bank pin in the final flat timing, by pin group and instance, with

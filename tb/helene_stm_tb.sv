@@ -271,8 +271,8 @@ module helene_stm_tb;
 
   initial begin
     longint limit;
-    limit = 100000;
     #(1.0);
+    limit = test == "bist" ? 250000 : 100000;   // the bist run also holds the short BIST cases
     while (cycle < limit)
       @(posedge clk);
     sb.fail("watchdog: run did not finish");
@@ -1826,6 +1826,112 @@ module helene_stm_tb;
         sb.fail($sformatf("bench: select case has no fourth offer at slot %0d", s + 1));
   endtask
 
+  // BIST AGAINST FREES IN FLIGHT
+  // mbist_en rises at a swept cycle of a write-back of a full stash, while freed slots are on their
+  // way to the credits, and the next round fills every slot again. A credit counted twice sends a
+  // block to a bank with no free slot, which the lookups of the full stash see. Every other round
+  // cuts BIST short after 40 cycles.
+  task automatic fill_every_slot(logic [23:0] stuck_leaf, logic [23:0] leaf, output int id);
+    raise_persistent(8 * sb.slots - 100, stuck_leaf);
+    for (int level = 24; level >= 0; level--)
+      for (int k = 0; k < 4; k++)
+        void'(tree.create(chan.fresh_address(), leaf, level, leaf));
+    id = directed_path(leaf);
+    `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, 4000, "path that fills every slot")
+    if (tree.stash_count() != 8 * sb.slots)
+      sb.fail($sformatf("bench: stash holds %0d blocks, not every slot", tree.stash_count()));
+    lookup_stash();
+  endtask
+
+  task automatic bist_frees();
+    int bist_cycles;
+    int id;
+    int width;
+    width = 40;
+    chan.leaf_mode = 1;
+    void'(chan.populate(300, 10));
+    run_paths(2, 6000);
+    for (int round = 0; round < 8; round++) begin
+      logic [23:0] leaf;
+      leaf = $urandom;
+      fill_every_slot(leaf ^ 24'h400000, leaf, id);
+      evict_now();
+      `WAIT_UNTIL(wb_valid === 1'b1, 3000, "first write-back beat of the full stash")
+      cycles(round);
+      if (round % 2 == 0) begin
+        run_bist(16'h0000, bist_cycles);
+      end else begin
+        @(posedge clk);
+        #(0.41 * period_ns);
+        mbist_en = 1;
+        abandon_traffic();
+        #(width * period_ns);
+        mbist_en = 0;
+        sb.quiet = 0;
+        cycles(100);
+      end
+      sb.persistent = 0;
+      $display("BIST %0d cycles after the first write-back beat of a full stash", round);
+    end
+    fill_every_slot(24'h2D2D2D, 24'h6D2D2D, id);
+    evict_now();
+    drain(4000);
+  endtask
+
+  // SHORT BIST
+  // mbist_en high for width clk cycles while every bank is idle with its clock gated off and blocks
+  // are stored. The stash must be empty after it, and every slot usable once. With pending a path is
+  // offered as soon as fill_ready has fallen, and each of its blocks must hit.
+  task automatic short_bist(int width, bit pending);
+    int id;
+    logic [31:0] old_blocks[$];
+    chan.leaf_mode = 1;
+    void'(chan.populate(300, 10));
+    run_paths(2, 6000);
+    void'(add_stuck_blocks(24'h3C0000, 40));
+    directed_access(24'h3C0000, 3000);
+    drain(3000);
+    tree.stashed_list(old_blocks);
+    if (old_blocks.size() == 0)
+      sb.fail("bench: nothing in the stash before BIST");
+    cycles(100);
+    @(posedge clk);
+    #(0.41 * period_ns);
+    mbist_en = 1;
+    abandon_traffic();
+    #(width * period_ns);
+    mbist_en = 0;
+    sb.quiet = 0;
+    // A handshake up to four cycles after mbist_en rises belongs to the abandoned traffic, whatever
+    // mbist_en does meanwhile, so the next path waits for fill_ready to fall.
+    if (pending) begin
+      `WAIT_UNTIL(fill_ready === 1'b0, 10, "fill_ready low after mbist_en")
+      void'(add_path_blocks(24'h1E1E1E, 4, 1));
+      id = directed_path(24'h1E1E1E);
+      `WAIT_UNTIL(chan.paths[id].state == chan.OPEN, 3000, "path offered as BIST ends")
+      lookup_stash();
+      evict_now();
+      drain(3000);
+    end
+    cycles(200);
+    foreach (old_blocks[i])
+      look.push(old_blocks[i], 0, '0, 0);
+    drain(4000);
+    sb.persistent = 0;
+    $display("BIST of %0d cycles, %0d blocks stored before it", width, old_blocks.size());
+    fill_every_slot(24'h2D2D2D, 24'h6D2D2D, id);
+    evict_now();
+    drain(4000);
+  endtask
+
+  task automatic test_short_bist();
+    short_bist(3, 1);
+    short_bist(1, 0);
+    short_bist(2, 1);
+    bist_frees();
+    final_sweep();
+  endtask
+
   // MAIN: starts after every unit has set its own state at time zero
   initial begin
     #(0.001);
@@ -1839,7 +1945,10 @@ module helene_stm_tb;
     case (test)
       "workload": test_workload();
       "lookup": test_lookup();
-      "bist": test_bist();
+      "bist": begin
+        test_short_bist();
+        test_bist();
+      end
       "bist_traffic": test_bist_traffic();
       "resets": test_resets();
       "fabric_reset": test_fabric_reset();

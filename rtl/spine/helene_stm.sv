@@ -98,6 +98,7 @@ module helene_stm (
   // MBIST
   logic        mbist_en_sync;
   logic        bist_active;
+  logic        bist_active_next;
   logic        bist_valid;
   logic        bist_write;
   logic [5:0]  bist_addr;
@@ -118,6 +119,7 @@ module helene_stm (
     .rst_n           (core_rst_n),
     .mbist_en        (mbist_en_sync),
     .bist_active     (bist_active),
+    .bist_active_next (bist_active_next),
     .bist_valid      (bist_valid),
     .bist_write      (bist_write),
     .bist_addr       (bist_addr),
@@ -140,7 +142,7 @@ module helene_stm (
     if (!core_rst_n) begin
       pair_bist_en <= '0;
     end else begin
-      pair_bist_en <= {4{mbist_en_sync}};
+      pair_bist_en <= {4{bist_active_next}};
     end
   end
 

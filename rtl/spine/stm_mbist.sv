@@ -4,6 +4,7 @@ module stm_mbist (
   input  logic        rst_n,
   input  logic        mbist_en,
   output logic        bist_active,
+  output logic        bist_active_next,  // D input of bist_active, for its copies
   output logic        bist_valid,
   output logic        bist_write,
   output logic [5:0]  bist_addr,
@@ -122,6 +123,26 @@ module stm_mbist (
   end
 
   // BROADCAST
+  // MINIMUM LENGTH
+  // A BIST cut short within a few cycles could end before a bank whose clock was gated has woken, seen
+  // bist_en and lowered stat_ready, so that bank would keep its blocks or take a fill beat while it clears
+  // its index. Once raised, bist_active therefore stays high for at least MIN_ACTIVE_CYCLES.
+  localparam logic [2:0] MIN_ACTIVE_CYCLES = 3'd6;
+
+  logic [2:0] active_count;
+
+  assign bist_active_next = mbist_en | (active_count != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_count <= 3'd0;
+    end else if (mbist_en && !bist_active) begin
+      active_count <= MIN_ACTIVE_CYCLES - 3'd1;
+    end else if (active_count != 3'd0) begin
+      active_count <= active_count - 3'd1;
+    end
+  end
+
   logic marching;
 
   assign marching = (state == STATE_MARCH) & mbist_en;
@@ -136,7 +157,7 @@ module stm_mbist (
       bist_invert <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
-      bist_active <= mbist_en;
+      bist_active <= bist_active_next;
       bist_valid <= marching;
       bist_write <= marching & operation_write;
       bist_background <= marching & background;
