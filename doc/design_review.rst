@@ -705,3 +705,108 @@ pipeline).
      - The mutation check on the top.
      - Mutation check at ``cabe888``: caught in ``+test=directed``, 29 of 30
        and 17 of 20.
+   * - R48
+     - Release run 1.2: the insertion registers drove every bank from the
+       south end of the spine, and the partition budget's margin on the
+       ``ins_`` inputs fell by about 130 ps per pair pitch (95 um), from
+       +242.8 ps at pair 0 to -151.2 ps at ``u_bank7/ins_leaf[15]``.
+     - serious
+     - The flow holds the insertion registers in a box across the spine
+       between pair rows 1 and 2 during global placement, so that the port
+       registers reach them across half the die and they reach every bank
+       across the other half. No cycle is added. The bank gives
+       ``ins_addr`` and ``ins_data`` 720 ps and ``ins_leaf`` 756 ps.
+     - The partition budget check, flat timing, the bench's ``workload``
+       (400 cycles per path access).
+     - STATUS_R48
+   * - R49
+     - Release run 1.2: ``sel_`` inputs missed the budget by 68.7 ps at
+       ``u_bank7/sel_path_leaf[13]`` (one register in the write-back unit for
+       all eight banks) and their hold by 10.3 ps at FF at
+       ``u_bank2/sel_read_slot[1]`` (registers beside the middle pairs).
+     - moderate
+     - No register stage, so the select loop keeps 6 of its 8 cycles (25
+       levels in 150 cycles, within the 200 beats of a write-back). The bank
+       gives ``sel_path_leaf`` 715 ps and takes ``sel_read_slot`` and
+       ``sel_read_tag`` from 25 ps before its reference. The hold is thus
+       met by the bank's side of the budget, not by delay in the spine.
+     - The partition budget check, bank sign-off timing.
+     - STATUS_R49
+   * - R50
+     - Release run 1.2: ``stat_freed`` missed its output budget at five banks
+       (-81.4 ps at ``u_bank1``): it ran through the credit adders at the
+       south end in the same cycle, the south pair's too.
+     - moderate
+     - A status register beside each pair, ahead of the credit adders, so a
+       freed slot returns its credit one cycle later. The persistent
+       occupancy is sampled five cycles after the write-back ends instead of
+       four, and ``lookup_overflow`` changes seven edges after the last
+       write-back handshake instead of six (the interface allows eight).
+     - The partition budget check, the bench's ``workload`` and
+       ``overflow``, the BIST cases of R54 with frees in flight.
+     - STATUS_R50
+   * - R51
+     - Release run 1.2: ``rd_kind`` missed its output budget by 109.3 ps at
+       ``u_bank1``, and the flow's final report had 74 pins inside the read
+       rows' slices at up to 261.8 ps of slew against its 100 ps target.
+     - moderate
+     - The bank gives ``rd_kind`` 767 ps and ``rd_valid`` 757 ps, which its
+       output registers allow. The lookup keeps 9 cycles and the write-back
+       read its fixed return.
+     - The partition budget check, the bench's ``lookup`` (9 cycles).
+     - STATUS_R51
+   * - R52
+     - Release run 1.2: ``bist_en`` missed its budget by 7.7 ps at
+       ``u_bank7``, behind the spine-wide fan-out of ``bist_active``.
+     - minor
+     - Each pair takes ``bist_en`` from its own copy of ``bist_active``'s
+       register, placed beside the pair. Same cycle as before.
+     - The partition budget check in the ``bist`` mode, the bench's ``bist``
+       (1,303 cycles) in RTL and gate simulation.
+     - STATUS_R52
+   * - R53
+     - The new registers (eight status stages, four BIST enable copies) would
+       take the spine's seven ``clk`` chains past 1,100 flops, and all 40
+       scan ports are in use.
+     - moderate
+     - The flow stitches each into a bank chain ahead of the bank's scan
+       input (``scan_block_stages``): bank ``b``'s status stage into its
+       chain 0, pair ``p``'s copy into chain 1 of bank ``2p``.
+     - The scan map and the scan shift simulation through every chain.
+     - STATUS_R53
+   * - R54
+     - Review of the changed design: with ``mbist_en`` high for one cycle, a
+       bank whose clock was gated never saw ``bist_en`` and kept its blocks
+       while its credits were reset; with two or three cycles,
+       ``banks_ready`` still held the old ``stat_ready`` when ``bist_active``
+       fell, so the fill took beats while the banks rewrote their index and
+       those blocks were lost. Present since release 1.0.
+     - serious
+     - ``bist_active`` stays high for at least six cycles once raised, and
+       the pairs' copies load the same next value.
+     - The bench's ``bist`` run: BIST of three cycles with a path offered
+       once ``fill_ready`` falls, of one cycle with the banks' clocks gated
+       off, of two cycles with a path, and BIST raised at each of the first
+       eight cycles of a write-back of a full stash.
+     - Bench at ``644e751``: passes. On the RTL before the fix the ``bist``
+       run fails (blocks of the offered path miss).
+   * - R55
+     - Review of the changed design: after a pulse of ``mbist_en`` shorter
+       than the synchronizer's latency, a front end that starts a path while
+       ``fill_ready`` is still high loses that path's first beat, and its
+       blocks' beats pair wrongly from then on.
+     - minor
+     - None in the RTL. The interface already abandons every handshake up to
+       four cycles after ``mbist_en`` rises. The bench's short BIST case
+       waits for ``fill_ready`` to fall before it offers the next path.
+     - The bench's ``bist`` run (short BIST cases).
+     - Passes with the wait. Without it, the three-cycle case failed on
+       these lost beats with the fix of R54 as well (run of the review).
+   * - R56
+     - Release run 1.2: the top's ECO route stopped on pins that the round
+       had not touched (DRT-1231, ``u_writeback.u_buffer`` flops), and
+       routed only at its third session.
+     - minor
+     - Not traced. The round keeps its retries.
+     - The top's ECO stage.
+     - STATUS_R56
