@@ -8,26 +8,32 @@ threshold and port-timing rules, R20 from the first trial route of the
 placed top, R22 to R30 from reading the top's first sign-off run, the
 project's own checks and the flow scripts, R31 to R34 from the closure
 run and the release run, R35 to R37 from reading release run 1.0, R38 to
-R41 from reading release run 1.1, and R42 to R45 from the top's ECO stage in
-release run 1.2. The
-last column says what has been run at this revision and what it gave. These runs count:
+R41 from reading release run 1.1, R42 to R45 from the top's ECO stage in
+release run 1.2, R46 and R47 from the partition split study and the mutant
+check, R48 to R53 from release run 1.2's partition budget, R54 and R55 from a
+review of the changed design that hunted faults across fill, lookup, select,
+write-back, overflow, reset, BIST and scan shift, and R57 from the top's route
+stage of release 1.3. The last column says what has been run at this revision
+and what it gave. These runs count:
 
-* the top's bench (``signoff run --only design,bench`` on ``helene_stm``),
-  whose eleven runs all pass
+* the top's bench (``signoff run --only design,bench`` on ``helene_stm`` at
+  ``644e751``), whose twelve runs all pass (16 of 16 items)
 * ``make model``, in which every correct configuration of the protocol models
   passes and every broken one fails on the expected property
 * the 23 tests of the reference model, which pass
-* the four-state simulation, which passes
-* bank sign-off run 2, the full sign-off run on the routed bank, which fails on
-  IR drop, on the control mutants (12 of 20 with the earlier bench, bar 14) and
-  on the record check, and passes every other check that it judges
+* release run 1.2 of both levels (run record "Release run 1.2"): both levels
+  give SIGNOFF PASS, and the own checks pass on its layouts but for the
+  partition budget
+* ``make signoff`` at ``4d07a61`` (run record "Release run 1.3"): the bank
+  gives SIGNOFF PASS against its split budget; the partition budget check
+  passes on the top's clock-tree database (estimates); the top's route stage
+  stopped at global route (R57)
 
-The mutant check on the top's draw catches 27 of 30 mutants (bar 26) and 17 of
-20 in the control logic (bar 14), the bank's own draw 26 of 30 and 15 of 20, and
-the run record "Mutant check" gives the reasoning for each survivor. The bank
-passes its sign-off. The top is routed, and its first sign-off run and the
-checks across both levels have run (run records "Top sign-off run 1" and "Own
-checks").
+The mutant check on the top's draw catches 29 of 30 mutants (bar 26) and 17 of
+20 in the control logic (bar 14) with the directed run's select case, the bank's
+own draw 26 of 30 and 15 of 20, and the run record "Mutant check" gives the
+reasoning for each survivor. Rows whose fix came with release 1.3 are open
+until its top is routed and signed off.
 
 The bench runs named below are ``workload`` (sustained traffic through a
 shared channel model whose tree model samples each bucket at read issue, with
@@ -718,7 +724,10 @@ pipeline).
        ``ins_addr`` and ``ins_data`` 720 ps and ``ins_leaf`` 756 ps.
      - The partition budget check, flat timing, the bench's ``workload``
        (400 cycles per path access).
-     - STATUS_R48
+     - Clock-tree database of ``make signoff`` at ``4d07a61`` (estimated
+       parasitics, none on clock nets): +288.1 ps of setup at SS and +19.8 ps
+       of hold at FF on ``ins_``, about 86 ps per 100 um of trunk (release
+       run 1.2: about 130 routed). Open until a routed top (R57).
    * - R49
      - Release run 1.2: ``sel_`` inputs missed the budget by 68.7 ps at
        ``u_bank7/sel_path_leaf[13]`` (one register in the write-back unit for
@@ -731,7 +740,9 @@ pipeline).
        ``sel_read_tag`` from 25 ps before its reference. The hold is thus
        met by the bank's side of the budget, not by delay in the spine.
      - The partition budget check, bank sign-off timing.
-     - STATUS_R49
+     - Bank sign-off at ``4d07a61``: PASS (setup +13.8 ps, hold +6.6 ps at
+       FF). Clock-tree database: ``sel_`` +249.7 ps of setup, +16.4 ps of
+       hold at FF. Open until a routed top.
    * - R50
      - Release run 1.2: ``stat_freed`` missed its output budget at five banks
        (-81.4 ps at ``u_bank1``): it ran through the credit adders at the
@@ -744,7 +755,9 @@ pipeline).
        write-back handshake instead of six (the interface allows eight).
      - The partition budget check, the bench's ``workload`` and
        ``overflow``, the BIST cases of R54 with frees in flight.
-     - STATUS_R50
+     - Bench at ``644e751``: passes, 400 cycles per access, no bubble.
+       Clock-tree database: ``stat_`` +285.7 ps. The path from the status
+       stages to ``credit_total`` is the worst at global route (R57).
    * - R51
      - Release run 1.2: ``rd_kind`` missed its output budget by 109.3 ps at
        ``u_bank1``, and the flow's final report had 74 pins inside the read
@@ -754,7 +767,8 @@ pipeline).
        output registers allow. The lookup keeps 9 cycles and the write-back
        read its fixed return.
      - The partition budget check, the bench's ``lookup`` (9 cycles).
-     - STATUS_R51
+     - Clock-tree database: ``rd_`` +143.2 ps. The slices' slew was not
+       examined again, since no top of release 1.3 reached routing (open).
    * - R52
      - Release run 1.2: ``bist_en`` missed its budget by 7.7 ps at
        ``u_bank7``, behind the spine-wide fan-out of ``bist_active``.
@@ -763,7 +777,8 @@ pipeline).
        register, placed beside the pair. Same cycle as before.
      - The partition budget check in the ``bist`` mode, the bench's ``bist``
        (1,303 cycles) in RTL and gate simulation.
-     - STATUS_R52
+     - Clock-tree database: ``bist_`` inputs +190.4 ps. Bench ``bist``
+       passes (1,303 cycles).
    * - R53
      - The new registers (eight status stages, four BIST enable copies) would
        take the spine's seven ``clk`` chains past 1,100 flops, and all 40
@@ -773,7 +788,10 @@ pipeline).
        input (``scan_block_stages``): bank ``b``'s status stage into its
        chain 0, pair ``p``'s copy into chain 1 of bank ``2p``.
      - The scan map and the scan shift simulation through every chain.
-     - STATUS_R53
+     - The scan stage at ``1e03ca0`` stitched every chain within 1,100
+       flops (``4d07a61`` stopped at 1,101 on chain 35 once the BIST counter
+       of R54 was added, so its three flops joined bank chains too). The scan
+       map and the shift simulation need a final layout and did not run.
    * - R54
      - Review of the changed design: with ``mbist_en`` high for one cycle, a
        bank whose clock was gated never saw ``bist_en`` and kept its blocks
@@ -809,4 +827,21 @@ pipeline).
      - minor
      - Not traced. The round keeps its retries.
      - The top's ECO stage.
-     - STATUS_R56
+     - Not traced: no ECO stage of release 1.3 ran.
+   * - R57
+     - ``make signoff`` at ``4d07a61``: with the insertion registers held in
+       the middle of the spine, global placement drew the fill port's
+       registers (median 172 um up the spine), ``fill_ready`` (219 um) and
+       the credit adders toward them. The route stage's global route needed
+       34 extra iterations, repair buffered 2,612 nets, and setup was
+       -160.0 ps at SS after repair (``u_fill.credit_total[7]_reg``), so the
+       stage stopped before detailed routing.
+     - serious
+     - The fill port's registers and ``fill_ready`` are held in the south
+       band beside the fill pins as well.
+     - The top's route stage (its gate at global route), sign-off timing.
+     - Trial at the current commit: the registers stayed beside the pins,
+       but global routing again needed 34 extra iterations and detoured the
+       clock trunk (-1,142.5 ps before repair; after repair still running when this was written).
+       Open: the south half of the spine carries about 320 more vertical
+       wires than in release 1.2 (run record "Release run 1.3").

@@ -11,8 +11,30 @@ and own checks ran as separate invocations. ``make signoff`` then ran end to end
 empty ``build/`` and gave every checkpoint of both levels as in release run 1.2, with the same sign-off
 figures and own-check results.
 
-Changes since 1.1
------------------
+Release 1.3, in progress
+------------------------
+
+Release 1.3 closes the partition budget at its cause and is not yet signed off; until it is, release
+1.2 (built from ``7233cf0`` and earlier) is the signed-off design. The changes so far:
+
+* RTL (reason: release run 1.2's partition budget check): ``stat_freed`` is registered beside each pair
+  ahead of the fill's credit adders, so a freed slot returns its credit one cycle later and the
+  persistent occupancy is sampled five cycles after a write-back ends; each pair takes ``bist_en`` from
+  its own copy of the BIST enable register (``4d07a61``). No cycle is added to fill, lookup or select.
+* RTL: a BIST holds the stash for at least six cycles, so a short ``mbist_en`` pulse can no longer leave
+  a clock-gated bank uncleared or let the fill in during the banks' index rewrite (``644e751``, review
+  entry R54, present since release 1.0).
+* Flow: registers held in floorplan boxes during global placement (the insertion registers in the
+  middle of the spine, each status stage and BIST enable copy beside its pair, and the fill port's
+  registers in the south band); named flops stitched into a bank's chain ahead of its scan input.
+* Bank SDC: a share per port name with early delays of 10 ps on the insertion and request inputs. The
+  bank rebuilt against it gives ``SIGNOFF PASS`` (``make signoff`` at ``4d07a61``: setup +13.8 ps at
+  SS, hold +6.6 ps at FF).
+
+The top of release 1.3 has not been routed yet (run record "Release run 1.3").
+
+Changes from 1.1 to 1.2
+-----------------------
 
 * RTL: the write-back chain runs in two halves that meet at the write-back unit's return registers in
   the middle of the spine, joined in kept 16-bit slices with their own gates, as the lookup chain does

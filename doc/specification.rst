@@ -641,7 +641,10 @@ over the two middle pair rows, where the fill trunk, both read chains and the
 offers to the merge pass together. Trial routes of the placed top converged
 with 0 overflow at 45 and at 52 um (run record "Spine congestion at the top").
 The spine is therefore 45 um wide, which leaves about 40% of its vertical
-tracks to the trunks.
+tracks to the trunks. With the insertion registers in the middle of the spine
+(release 1.3), the south half carries the fill twice, from the port registers
+up to the insertion registers and from there down to pairs 0 and 1, so about
+320 more wires cross it than in release 1.2.
 
 The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um in the
 plan. The die height is four bank heights, three channels of at most 12 um and

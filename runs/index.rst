@@ -286,6 +286,46 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - not run
      - 3,472 (release 1.2 bank)
 
+   * - release 1.3 placement trial (``4d07a61``, placed bank's abstract)
+     - helene_stm
+     - placement: insertion registers in their box; trial global route 0 overflow after 7 extra
+       iterations
+     - +1.2 (flow, ideal clocks)
+     - 0
+     - -5.7 (flow)
+     - 0 (trial)
+     - not run
+     - not recorded
+   * - ``make signoff`` at ``4d07a61`` (release 1.3, empty ``build/``)
+     - stash_bank
+     - GDS and views; SIGNOFF PASS, 28 checks
+     - +13.8 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 3,482.2
+   * - ``make signoff`` at ``4d07a61`` (release 1.3, empty ``build/``)
+     - helene_stm
+     - clock tree (+31.2 setup, +9.6 hold in the flow; partition budget passes on its database,
+       estimates); the route stage stopped at its gate: -160.0 after repair on global routes
+     - -160.0 (flow, global route)
+     - -1,827.2
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - release 1.3 trial, fill port registers held in the south band (``1e03ca0`` and the box)
+     - helene_stm
+     - route stage, global route: 0 overflow after 34 extra iterations, the clock trunk detoured
+       (81.8 fF on ``clk_trunk_1``); repair still running when this was written
+     - -1,142.5 (flow, before repair)
+     - -148,897.1
+     - -27.0 (flow, before repair)
+     - 0
+     - not run
+     - not recorded
+
 Records
 -------
 
@@ -302,6 +342,8 @@ Records
   release run 1.1.
 - ``release_1_2.rst``: what release run 1.1 showed, the changes that followed, their trial,
   release run 1.2, and the five runs of the top's rewritten ECO round.
+- ``release_1_3.rst``: the changes that close the partition budget at its cause, their trials at
+  placement and after the clock tree, the review of the changed design, and the runs so far.
 - ``top_rtl_names.rst``: register names through synthesis, and the rtl check on the synthesized top.
 - ``partition_split.rst``: a split of the partition budget per port name, judged on release 1.2's
   layouts, and why ``ins_leaf`` still misses.

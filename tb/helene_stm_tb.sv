@@ -1826,6 +1826,17 @@ module helene_stm_tb;
         sb.fail($sformatf("bench: select case has no fourth offer at slot %0d", s + 1));
   endtask
 
+  // mbist_en high for width clk cycles, traffic abandoned
+  task automatic pulse_bist(int width);
+    @(posedge clk);
+    #(0.41 * period_ns);
+    mbist_en = 1;
+    abandon_traffic();
+    #(width * period_ns);
+    mbist_en = 0;
+    sb.quiet = 0;
+  endtask
+
   // BIST AGAINST FREES IN FLIGHT
   // mbist_en rises at a swept cycle of a write-back of a full stash, while freed slots are on their
   // way to the credits, and the next round fills every slot again. A credit counted twice sends a
@@ -1861,13 +1872,7 @@ module helene_stm_tb;
       if (round % 2 == 0) begin
         run_bist(16'h0000, bist_cycles);
       end else begin
-        @(posedge clk);
-        #(0.41 * period_ns);
-        mbist_en = 1;
-        abandon_traffic();
-        #(width * period_ns);
-        mbist_en = 0;
-        sb.quiet = 0;
+        pulse_bist(width);
         cycles(100);
       end
       sb.persistent = 0;
@@ -1895,13 +1900,7 @@ module helene_stm_tb;
     if (old_blocks.size() == 0)
       sb.fail("bench: nothing in the stash before BIST");
     cycles(100);
-    @(posedge clk);
-    #(0.41 * period_ns);
-    mbist_en = 1;
-    abandon_traffic();
-    #(width * period_ns);
-    mbist_en = 0;
-    sb.quiet = 0;
+    pulse_bist(width);
     // A handshake up to four cycles after mbist_en rises belongs to the abandoned traffic, whatever
     // mbist_en does meanwhile, so the next path waits for fill_ready to fall.
     if (pending) begin

@@ -68,8 +68,14 @@ set port_enable_depth 2             ;# logic gates (buffers aside) searched from
 #   at the north pair.
 # - Each bank's status stage sits at the spine's edge beside its bank, and each pair's BIST enable copy in
 #   the spine at the pair's height, so that the bank pins' paths to and from them stay short.
+# - The fill port's registers and fill_ready stay in the south band beside the fill pins. Without a box
+#   of their own, global placement drew them toward the insertion registers (median 172 um up the
+#   spine, fill_ready at 219 um), which stretched the fill port's paths over half the die.
 set placement_anchors {
   ins_* {108.0 198.72 151.0 209.52}
+  u_fill.port_* {72.0 2.70 106.0 16.20}
+  u_fill.ready_sampled_reg {100.0 2.70 106.0 3.78}
+  fill_ready_reg {100.0 2.70 106.0 3.78}
 }
 foreach {bank x0 x1} {0 107.5 110.5 1 148.5 151.5} {
   for {set pair 0} {$pair < 4} {incr pair} {

@@ -8,12 +8,26 @@ each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`
 
 ![Routed top of release 1.2: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
-**Release 1.2. Status: both levels are signed off.** Release run 1.2 (`runs/release_1_2.rst`) gives
-`SIGNOFF PASS stash_bank` (28 checks; PASS with `--release`, 29 checks, at `790a097`) and `SIGNOFF PASS
-helene_stm` (29 checks, recorded in `runs/signoff.csv`, at `f8ed020`). The top meets setup (+17.7 ps at
-SS) and hold (+4.2 ps at FF), port skew (34.8 ps against 50 ps) and clock slew (37.1 ps at TT). Of the
-project's own checks every one passes on the final layouts except the partition budget, which stays
-open (`signoff/pending`). With `--release` (nothing open, the lock and record compared as well) the top gives SIGNOFF PASS too, 30 checks, at `f8ed020`.
+**Signed off: release 1.2, built from `7233cf0` and earlier. In progress: release 1.3, which closes the
+partition budget at its cause and is not yet signed off.** Release run 1.2 (`runs/release_1_2.rst`)
+gives `SIGNOFF PASS stash_bank` (28 checks; PASS with `--release`, 29 checks, at `790a097`) and `SIGNOFF
+PASS helene_stm` (29 checks, recorded in `runs/signoff.csv`, at `f8ed020`). The top meets setup (+17.7
+ps at SS) and hold (+4.2 ps at FF), port skew (34.8 ps against 50 ps) and clock slew (37.1 ps at TT). Of
+the project's own checks every one passes on its final layouts except the partition budget, which stays
+open (`signoff/pending`). With `--release` the top gives SIGNOFF PASS too, 30 checks, at `f8ed020`.
+`make signoff` at `7233cf0` rebuilds release 1.2 (the inputs of every stage are those of `fb32cca`).
+
+Release 1.3 (`runs/release_1_3.rst`). The commits from `4d07a61` on place the insertion registers in the
+middle of the spine, register `stat_freed` beside each pair, give each pair its own copy of the BIST
+enable register, split the bank's budget per port name, and hold a BIST for at least six cycles (a
+serious fault that the review of the changes found, review entry R54). `make signoff` ran from an empty
+`build/` in a fresh clone at `4d07a61`: the bank gave `SIGNOFF PASS stash_bank` (28 checks, setup +13.8
+ps at SS, hold +6.6 ps at FF), and the partition budget check, read on the top's clock-tree database,
+passed on every group (estimates: placement parasitics, none on the clock nets). The top's route stage
+then stopped at its gate before detailed routing: setup -160.0 ps at SS on global routes after repair
+(`u_fill.credit_total[7]_reg`). Global placement had drawn the fill port's registers and `fill_ready`
+toward the insertion registers in the middle (median 172 um up the spine), and the credit adders with
+them. A trial with the fill port's registers and `fill_ready` also held in the south band (the current commit) kept them there (median 8 um up the die), but its global route again needed 34 extra iterations, and before repair setup was -1,142.5 ps at SS, with even the clock trunk detoured (`clk_trunk_1` driving 81.8 fF, 384.9 ps). The south half of the spine now carries the fill twice (port registers up to the insertion registers, and down again to pairs 0 and 1), about 320 more vertical wires than release 1.2 in a spine whose width the die area limit fixes.
 
 Where the figures come from. Release run 1.2 began in a fresh clone with an empty `build/`: the bank
 from `b988e12` to `327e0a0` on 6 threads, the top from synthesis to detailed routing at `327e0a0` on 8.
@@ -73,37 +87,43 @@ registers (release run 1.1, R38; no cycle added). Coverage runs in CI.
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes, review table (R1 to R47) and release
-notes; the Murphi models (`make model`); the RTL of both levels; the testbench (twelve runs, all
-passing, mutant bars met at both levels); both levels through GDS with a passing sign-off (the bank
-also with `--release`); the own checks other than the partition budget (four-state, port registers,
-SLVT share, flat timing in func and bist at SS and FF, clock tree and clock slew through both levels,
-scan map and scan shift, views, IR sum and idle power); the hand-off views, their check, and the scan,
-BIST and budget records; `make signoff` from an empty `build/` (at `fb32cca`, equal to release run
-1.2); CI (9 steps passed at `b2a69aa` on a fresh clone with an empty environment and `HOME`, 3
-threads, about 25 minutes).
+Closed for release 1.2 (at `7233cf0`): the specification, interface, integration notes, review table
+(R1 to R47) and release notes; the Murphi models (`make model`); the RTL of both levels; the testbench
+(twelve runs, all passing, mutant bars met at both levels); both levels through GDS with a passing
+sign-off (the bank also with `--release`); the own checks other than the partition budget (four-state,
+port registers, SLVT share, flat timing in func and bist at SS and FF, clock tree and clock slew through
+both levels, scan map and scan shift, views, IR sum and idle power); the hand-off views, their check,
+and the scan, BIST and budget records; `make signoff` from an empty `build/` (at `fb32cca`, equal to
+release run 1.2); CI (9 steps passed at `b2a69aa` on a fresh clone with an empty environment and
+`HOME`, 3 threads, about 25 minutes).
+
+Done for release 1.3 at the current commit: the RTL and flow changes above; the review of the changed
+design (R48 to R57), whose serious finding R54 is fixed and tested; the bench (twelve runs, the `bist`
+run now with the short BIST cases, 16 of 16 items passing); the bank rebuilt against its split budget
+and signed off (`make signoff` at `4d07a61`, `runs/signoff.csv`); the partition budget check on the
+top's clock-tree database (all groups pass, estimates). The specification, interface, integration and
+flow notes describe release 1.3.
 
 Open (each with its figure in `signoff/pending` where it has one):
 
-- Partition budget: the spine misses the bank's 600/650 ps split on `ins_`, `rd_`, `stat_`, `sel_` and
-  `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. A split per port
-  name, judged on these layouts, holds at both sides but for `ins_leaf` (-9.2 ps), where the bank's hold
-  repair put a 131 ps hold cell on every data input against an early input delay of 0
-  (`runs/partition_split.rst`). Two trials rebuilt the bank alone against that split with an early
-  delay of 10 ps on the `ins_` and `req_` inputs: with `ins_leaf` at 756 ps the bank passes sign-off
-  timing and the budget misses by 5.2 ps on `ins_` alone; at 790 ps the budget passes against the
-  release top and the bank fails hold on 24 `ins_leaf` registers; a third at 770 ps with an early delay
-  of 20 ps passes the budget and fails the bank on setup and hold. Closing it needs the spine's
-  `ins_leaf` trunk about 10 ps faster and both levels rebuilt and signed off again, or a register stage
-  on the fill trunk, which changes the fill protocol.
-- `make signoff` ends with an error, since the partition budget fails; every other step passed in its
-  end-to-end run.
-- The bank still uses the single-session ECO round (`flow/eco.tcl`), with which its signed-off database
-  was built; it repeats the edit step of the top's `flow/eco_round.tcl` and moves to it when the bank is
-  next rebuilt.
+- Release 1.3's top: its route stage stopped at global route in `make signoff` at `4d07a61` (setup
+  -160.0 ps at SS after repair, R57), so it has no routed layout, sign-off, hand-off views or own checks
+  yet, and `make signoff` at the current commit has not run to its end. The middle placement of the insertion registers costs the south half of the spine about 320 more vertical wires, which global routing only resolves by long detours (`runs/release_1_3.rst`). The next attempt must relieve that (a faster trunk from the south end, planned from the trunk figures, or fewer wires through the south half) before a full rebuild.
+- Partition budget: release 1.2's layouts miss the bank's 600/650 ps split on `ins_`, `rd_`, `stat_`,
+  `sel_` and `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. The
+  split per port name and the spine's changes of release 1.3 pass on the clock-tree database (estimates),
+  and the routed figure waits for the top above. The pending row lists the four attempts.
+- The read rows' slices: 74 pins over the flow's 100 ps slew target in release 1.2 (up to 261.8 ps);
+  not examined again, since no top of release 1.3 was routed.
+- The bank still uses the single-session ECO round (`flow/eco.tcl`). The rebuild of release 1.3 kept it,
+  so that the bank repeats the trial whose sign-off had passed; it moves to `flow/eco_round.tcl` at a
+  later rebuild.
 - The top's ECO route stops twice on the same two scan flop pins without access points (DRT-1231) on
-  nets it did not touch, and routes at the third session. Nothing was edited near those pins, and each
-  keeps its stored access point; the cause was not traced.
+  nets it did not touch, and routes at the third session (release 1.2). Not traced; no ECO stage of
+  release 1.3 ran.
+- The bank's SDC comment on `rd_valid`, `rd_kind` and `stat_freed` still says that
+  `stat_freed` feeds the credit logic in its cycle; correcting it rekeys every bank stage, so it waits
+  for the next bank change.
 - Mutants: the bank_select survivor of the top's draw is caught by the directed run's select case at
   `cabe888`, but the same term at slots 26 to 30 is out of that case's reach (`runs/mutants.rst`). The
   signed-off top run predates the case and still lists the survivor.
