@@ -27,7 +27,7 @@ and what it gave. These runs count:
 * ``make signoff`` at ``4d07a61`` (run record "Release run 1.3"): the bank
   gives SIGNOFF PASS against its split budget; the partition budget check
   passes on the top's clock-tree database (estimates); the top's route stage
-  stopped at global route (R57)
+  failed on global routes (R57)
 
 The mutant check on the top's draw catches 29 of 30 mutants (bar 26) and 17 of
 20 in the control logic (bar 14) with the directed run's select case, the bank's
@@ -834,8 +834,9 @@ pipeline).
        registers (median 172 um up the spine), ``fill_ready`` (219 um) and
        the credit adders toward them. The route stage's global route needed
        34 extra iterations, repair buffered 2,612 nets, and setup was
-       -160.0 ps at SS after repair (``u_fill.credit_total[7]_reg``), so the
-       stage stopped before detailed routing.
+       -160.0 ps at SS after setup repair (``u_fill.credit_total[7]_reg``);
+       hold repair then stopped on routing congestion (GRT-0232), before
+       detailed routing.
      - serious
      - The fill port's registers and ``fill_ready`` are held in the south
        band beside the fill pins as well.

@@ -308,7 +308,8 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
    * - ``make signoff`` at ``4d07a61`` (release 1.3, empty ``build/``)
      - helene_stm
      - clock tree (+31.2 setup, +9.6 hold in the flow; partition budget passes on its database,
-       estimates); the route stage stopped at its gate: -160.0 after repair on global routes
+       estimates); the route stage failed on global routes: -160.0 after setup repair, then
+       GRT-0232 (routing congestion) in hold repair
      - -160.0 (flow, global route)
      - -1,827.2
      - not recorded

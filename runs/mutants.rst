@@ -60,6 +60,13 @@ for 29 of 30 and 17 of 20, with the four survivors of the kinds above. The same 
 is still out of reach, since with every bank alike at most 19 blocks per bank lie below a path's held
 runs.
 
+With release 1.3's RTL and bench (the status stage, the BIST enable copies, the BIST length counter and
+the short BIST cases), the mutation check on the top (``signoff run --only
+lock,design,bench,mutants,coverage``, the CI step, on the working checkout after ``257d1d5``) again
+caught 29 of 30 and 17 of 20. Its four survivors are of the kinds above: the way-1 liveness stuck live
+in ``bank_index``, ``collecting`` in ``stm_lookup`` twice, and the candidate recomputed in
+``bank_slots``.
+
 Bank draw
 ---------
 

@@ -98,8 +98,8 @@ clock tree             FF in the flow, register latencies 431.9 to 476.9 ps at S
 top, route stage       global route 0 overflow after 34 extra iterations; setup -1,566.0 ps at SS
                        before repair (a write-back chain net of 130 fF); repair buffered 2,612
                        nets (4,911 buffers) and sized 2,188 cells, leaving -160.0 ps at SS
-                       (``u_fill.credit_total[7]_reg``); the stage stopped at its gate of -50 ps
-                       before detailed routing
+                       (``u_fill.credit_total[7]_reg``); hold repair then stopped on routing
+                       congestion (GRT-0232), before detailed routing
 ====================== ========================================================================
 
 Where the cells went. The placed top of this run, against the boxes (lowest to highest y in um, and
