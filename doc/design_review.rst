@@ -789,9 +789,11 @@ pipeline).
        chain 0, pair ``p``'s copy into chain 1 of bank ``2p``.
      - The scan map and the scan shift simulation through every chain.
      - The scan stage at ``1e03ca0`` stitched every chain within 1,100
-       flops (``4d07a61`` stopped at 1,101 on chain 35 once the BIST counter
-       of R54 was added, so its three flops joined bank chains too). The scan
-       map and the shift simulation need a final layout and did not run.
+       flops (the BIST counter of R54 had taken chain 35 to 1,101, so its
+       three flops joined bank chains too). Stitched into the south banks,
+       their wires missed the ``scan_`` input budget by 86.5 ps in a trial;
+       they now join ``u_bank7`` (not yet run). The scan map and the shift
+       simulation need a final layout and did not run.
    * - R54
      - Review of the changed design: with ``mbist_en`` high for one cycle, a
        bank whose clock was gated never saw ``bist_en`` and kept its blocks
@@ -843,6 +845,9 @@ pipeline).
      - The top's route stage (its gate at global route), sign-off timing.
      - Trial at the current commit: the registers stayed beside the pins,
        but global routing again needed 34 extra iterations and detoured the
-       clock trunk (-1,142.5 ps before repair; after repair still running when this was written).
-       Open: the south half of the spine carries about 320 more vertical
-       wires than in release 1.2 (run record "Release run 1.3").
+       clock trunk (-1,142.5 ps before repair; the run was stopped during
+       repair). With the insertion registers back at the south end and the
+       rest kept, the clock-tree database routed globally after 5 extra
+       iterations (951,684 um against 1,184,066) and the partition budget
+       passed every group there but the BIST counter's scan stages (run
+       record "Release run 1.3"). Open.

@@ -284,7 +284,7 @@ and the tie that the RTL puts on ``scan_out`` gives way to the chain's last flop
 whose test enable synthesis tied low get ``scan_en``. Flops that a level names in ``scan_block_stages``
 join a hardened block's chain instead, between the net on the block's scan input and that pin. At the top,
 each bank's status stage joins the bank's chain 0, each pair's BIST enable copy chain 1 of the pair's west
-bank, and the three bits of the BIST length counter chain 1 of banks 1, 3 and 5, so the spine's seven
+bank, and the three bits of the BIST length counter chains 1 to 3 of bank 7 beside them, so the spine's seven
 ``clk`` chains stay within 1,100 flops (with the counter among them, chain 35 held 1,101). The chain map is ``reports/scan_chains.txt`` (chain,
 clock, length, polarity at ``scan_out``, first and last flop), and ``reports/scan_order.txt`` lists every
 flop with the polarity of its QN against the bit shifted in.

@@ -319,11 +319,22 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
    * - release 1.3 trial, fill port registers held in the south band (``1e03ca0`` and the box)
      - helene_stm
      - route stage, global route: 0 overflow after 34 extra iterations, the clock trunk detoured
-       (81.8 fF on ``clk_trunk_1``); repair still running when this was written
+       (81.8 fF on ``clk_trunk_1``); stopped during repair on global routes after about 50 minutes
      - -1,142.5 (flow, before repair)
      - -148,897.1
      - -27.0 (flow, before repair)
      - 0
+     - not run
+     - not recorded
+   * - release 1.3 trial, insertion registers at the south end (current commit without their box)
+     - helene_stm
+     - clock tree; trial global route 0 overflow after 5 extra iterations (951,684 um); partition
+       budget on its database passes every group but ``scan_`` inputs (-86.5, the BIST counter's
+       chain stages), estimates
+     - +29.3 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0 (trial)
      - not run
      - not recorded
 

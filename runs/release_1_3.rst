@@ -100,7 +100,14 @@ top, route stage       global route 0 overflow after 34 extra iterations; setup 
                        nets (4,911 buffers) and sized 2,188 cells, leaving -160.0 ps at SS
                        (``u_fill.credit_total[7]_reg``); hold repair then stopped on routing
                        congestion (GRT-0232), before detailed routing
+top sign-off and own   no layout to judge: the top's sign-off failed on every layout check, the
+checks                 own checks that read layouts or sign-off reports failed for want of them
+                       (the port register check on the netlist passed, 1,072 bits); ``make
+                       signoff`` exited with 2 after 4 h 22 min
 ====================== ========================================================================
+
+The failed top run's ``--record`` left only its synthesis cell count, so ``runs/signoff.csv`` keeps
+release run 1.2's top rows and takes this run's bank rows.
 
 Where the cells went. The placed top of this run, against the boxes (lowest to highest y in um, and
 the median):
@@ -144,7 +151,9 @@ setup at SS before repair       -1,566.0 ps                             -1,142.5
 worst path before repair        write-back chain net of 130.2 fF         ``ins_data[155]`` behind a
                                                                         clock trunk stage of 81.8 fF
                                                                         (384.9 ps)
-after repair                    -160.0 ps (``credit_total``)            still running when this was written
+after repair                    -160.0 ps (``credit_total``)            not reached: repair_design on
+                                                                        global routes was stopped at
+                                                                        06:38 after about 50 minutes
 =============================== ======================================= =============================
 
 The port registers stayed at the pins, and the trial's setup before repair improved, but global routing
@@ -156,13 +165,45 @@ more than in release 1.2, in a spine of 45 um that the die area limit (105,500 u
 does not let grow. Global routing resolves the overflow only by long detours, which repair then has to
 buffer.
 
+Trial: insertion registers back at the south end
+------------------------------------------------
+
+A second trial took the insertion registers' box out and kept every other change of the current
+commit (fill port registers in the south band, status stages and BIST copies beside their pairs, the
+bank of ``4d07a61``), through the clock tree on 8 threads in a checkout of its own. Placement put the
+insertion registers at the south end (median 11 um up the die, 90% below 53 um), as in release 1.2.
+
+================================ ====================== ======================
+figure                           insertion registers    insertion registers
+                                 in the middle          at the south end
+================================ ====================== ======================
+clock tree, setup / hold (flow)  +24.9 / +10.2 ps       +29.3 / +9.3 ps
+global route of the clock-tree   34 extra iterations,   5 extra iterations,
+database                         1,184,066 um,          951,684 um,
+                                 usage 34.3%            usage 27.9%
+partition budget on the clock-   (``4d07a61``)
+tree database (estimates)
+``ins_`` setup at SS             +288.1 ps              +193.2 ps
+``ins_`` hold at FF              +19.8 ps               +3.7 ps
+``rd_`` setup at SS              +143.2 ps              +86.7 ps
+``scan_`` inputs setup at SS     passes                 -86.5 ps at
+                                                        ``u_bank1/scan_in[1]``
+================================ ====================== ======================
+
+With the split budget the bank now signs off with, the south end leaves the insertion trunk +193.2 ps
+at this stage, and global routing converges as it did in release 1.2. The one miss is the BIST length
+counter of R54, which ``1e03ca0`` stitched into chain 1 of banks 1, 3 and 5: its flops sit beside the
+BIST controller at the north end, so their wires to the south banks' scan inputs cross the die. The
+current commit stitches them into chains 1 to 3 of ``u_bank7`` instead (not yet run). The trial's
+global route ran without the route stage's repair, and the partition figures rest on placement
+parasitics with none on the clock nets.
+
 Next
 ----
 
-The partition budget passed with wide margins on the clock-tree database (``ins_`` +288.1 ps), so the
-insertion trunk has room to spare. The next attempt should keep the fill's wires through the south half
-near release 1.2's count: the insertion registers back at the south end with a trunk planned from the
-figures above (a repeater every 80 um gave about 130 ps per 100 um routed in release 1.2; the spine needs
-the north pair about 10 ps earlier than release 1.2's trunk delivered against the split budget that the
-bank now signs off with), or the insertion registers lower than the middle, judged at global route
-before a full rebuild.
+The insertion registers go back to the south end, with the bank's split budget, the status stages and
+the BIST copies kept, and the counter's flops in ``u_bank7``'s chains. That top is then taken through
+the route stage and judged at global route before a full rebuild of both levels. The routed trunk of
+release 1.2 took about 130 ps per 100 um with a repeater every 80 um at most; the spine needed the north
+pair's ``ins_leaf`` about 10 ps earlier than that trunk delivered against the 756 ps that the bank now
+takes, so the trunk's repeaters are to be planned from the routed figure of that run.

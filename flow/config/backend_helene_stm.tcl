@@ -6,7 +6,9 @@ set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
 set scan_exclude {*sync_stage* *scan_in_stage* *scan_out_stage*} ;# synchronizers, and the bank chains' port stages
 # The banks' status stages, the pairs' BIST enable copies and the BIST length counter join bank chains
 # ahead of the bank's scan input, so the spine's own chains stay within 1,100 flops: bank b's stage its
-# chain 0, pair p's copy chain 1 of bank 2p, and counter bit k chain 1 of bank 2k+1.
+# chain 0, pair p's copy chain 1 of bank 2p, and counter bit k chain k+1 of bank 7, beside the BIST
+# controller at the north end. Stitched into the south banks, the counter's wire to their scan inputs
+# missed the partition budget by 86.5 ps in a trial.
 set scan_block_stages {}
 for {set bank 0} {$bank < 8} {incr bank} {
   lappend scan_block_stages [list "bank_stat_freed\[$bank\]_reg" u_bank$bank "scan_in\[0\]"]
@@ -15,7 +17,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   lappend scan_block_stages [list "pair_bist_en\[$pair\]_reg" u_bank[expr {2 * $pair}] "scan_in\[1\]"]
 }
 for {set bit 0} {$bit < 3} {incr bit} {
-  lappend scan_block_stages [list "u_mbist.active_count\[$bit\]_reg" u_bank[expr {2 * $bit + 1}] "scan_in\[1\]"]
+  lappend scan_block_stages [list "u_mbist.active_count\[$bit\]_reg" u_bank7 "scan_in\[[expr {$bit + 1}]\]"]
 }
 set scan_max_length 1100
 set scan_strip_height 5.4

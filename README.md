@@ -25,15 +25,19 @@ serious fault that the review of the changes found, review entry R54). `make sig
 ps at SS, hold +6.6 ps at FF), and the partition budget check, read on the top's clock-tree database,
 passed on every group (estimates: placement parasitics, none on the clock nets). The top's route stage
 then failed before detailed routing: setup repair on global routes left -160.0 ps at SS
-(`u_fill.credit_total[7]_reg`), and hold repair stopped on routing congestion (GRT-0232). Global
-placement had drawn the fill port's registers and `fill_ready` toward the insertion registers in the
-middle (median 172 um up the spine), and the credit adders with them. A trial with the fill port's
-registers and `fill_ready` also held in the south band (the current commit) kept them there (median 8 um
-up the die), but its global route again needed 34 extra iterations, and before repair setup was -1,142.5
-ps at SS, with even the clock trunk detoured (`clk_trunk_1` driving 81.8 fF, 384.9 ps). The south half of
-the spine now carries the fill twice (port registers up to the insertion registers, and down again to
-pairs 0 and 1), about 320 more vertical wires than release 1.2 in a spine whose width the die area limit
-fixes. The table below therefore still gives release 1.2's figures.
+(`u_fill.credit_total[7]_reg`), and hold repair stopped on routing congestion (GRT-0232), so `make
+signoff` exited with 2 (4 h 22 min). Global placement had drawn the fill port's registers and
+`fill_ready` toward the insertion registers in the middle (median 172 um up the spine), and the credit
+adders with them. A trial with the fill port's registers and `fill_ready` also held in the south band
+(the current commit) kept them there (median 8 um up the die), but its global route again needed 34 extra
+iterations, and before repair setup was -1,142.5 ps at SS, with even the clock trunk detoured
+(`clk_trunk_1` driving 81.8 fF, 384.9 ps). The south half of the spine now carries the fill twice (port
+registers up to the insertion registers, and down again to pairs 0 and 1), about 320 more vertical wires
+than release 1.2 in a spine whose width the die area limit fixes. A second trial with the insertion
+registers back at the south end and every other change kept routed its clock-tree database globally after
+5 extra iterations (951,684 um of wire against 1,184,066), and the partition budget passed there on every
+group but the scan inputs that the BIST counter's chain stages feed (-86.5 ps; those stages now join
+`u_bank7`, not yet run). The table below therefore still gives release 1.2's figures.
 
 Where the figures come from. Release run 1.2 began in a fresh clone with an empty `build/`: the bank
 from `b988e12` to `327e0a0` on 6 threads, the top from synthesis to detailed routing at `327e0a0` on 8.
@@ -113,8 +117,12 @@ flow notes describe release 1.3.
 Open (each with its figure in `signoff/pending` where it has one):
 
 - Release 1.3's top: its route stage failed on global routes in `make signoff` at `4d07a61` (setup
-  -160.0 ps at SS after repair, then GRT-0232 in hold repair, R57), so it has no routed layout, sign-off, hand-off views or own checks
-  yet, and `make signoff` at the current commit has not run to its end. The middle placement of the insertion registers costs the south half of the spine about 320 more vertical wires, which global routing only resolves by long detours (`runs/release_1_3.rst`). The next attempt must relieve that (a faster trunk from the south end, planned from the trunk figures, or fewer wires through the south half) before a full rebuild.
+  -160.0 ps at SS after repair, then GRT-0232 in hold repair, R57), so it has no routed layout, sign-off,
+  hand-off views or own checks yet, and `make signoff` at the current commit has not run to its end. The
+  middle placement of the insertion registers costs the south half of the spine about 320 more vertical
+  wires, which global routing only resolves by long detours; with the registers at the south end and the
+  rest of release 1.3 kept, a trial routed globally with ease and passed the partition budget at the
+  clock tree on every functional group (`runs/release_1_3.rst`). That variant is the next full rebuild.
 - Partition budget: release 1.2's layouts miss the bank's 600/650 ps split on `ins_`, `rd_`, `stat_`,
   `sel_` and `bist_` setup and on `sel_` input hold at FF; flat timing across both levels passes. The
   split per port name and the spine's changes of release 1.3 pass on the clock-tree database (estimates),
