@@ -148,7 +148,7 @@ clock tree, setup / hold        +31.2 / +9.6 ps                         +24.9 / 
 global route                    0 overflow after 34 extra iterations    0 overflow after 34 extra
                                                                         iterations
 setup at SS before repair       -1,566.0 ps                             -1,142.5 ps
-worst path before repair        write-back chain net of 130.2 fF         ``ins_data[155]`` behind a
+worst path before repair        write-back chain net of 130.2 fF        ``ins_data[155]`` behind a
                                                                         clock trunk stage of 81.8 fF
                                                                         (384.9 ps)
 after repair                    -160.0 ps (``credit_total``)            not reached: repair_design on
