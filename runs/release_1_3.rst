@@ -195,7 +195,9 @@ global routes before repair      (trial at the current
 
 With the split budget the bank now signs off with, the south end leaves the insertion trunk +193.2 ps
 at this stage, and global routing converges as it did in release 1.2. Its route stage then read -1.5 ps
-of setup at SS on global routes before any repair. The one miss is the BIST length
+of setup at SS on global routes before any repair, and its repair there ended at +30.1 ps of setup
+(against its 30 ps margin) and +12.0 ps of hold, by repair's own figures. The run was stopped at the end
+of the session, before its incremental global route and detailed routing. The one miss is the BIST length
 counter of R54, which ``1e03ca0`` stitched into chain 1 of banks 1, 3 and 5: its flops sit beside the
 BIST controller at the north end, so their wires to the south banks' scan inputs cross the die. The
 current commit stitches them into chains 1 to 3 of ``u_bank7`` instead (not yet run). The trial's

@@ -36,9 +36,10 @@ registers up to the insertion registers, and down again to pairs 0 and 1), about
 than release 1.2 in a spine whose width the die area limit fixes. A second trial with the insertion
 registers back at the south end and every other change kept routed its clock-tree database globally after
 5 extra iterations (951,684 um of wire against 1,184,066; setup -1.5 ps at SS on global routes before
-repair, against -1,142.5 ps), and the partition budget passed there on every group but the scan inputs
-that the BIST counter's chain stages feed (-86.5 ps; those stages now join `u_bank7`, not yet run). The
-table below therefore still gives release 1.2's figures.
+repair, against -1,142.5 ps, and +30.1 ps after it by repair's own figure), and the partition budget
+passed there on every group but the scan inputs that the BIST counter's chain stages feed (-86.5 ps;
+those stages now join `u_bank7`, not yet run). The table below therefore still gives release 1.2's
+figures.
 
 Where the figures come from. Release run 1.2 began in a fresh clone with an empty `build/`: the bank
 from `b988e12` to `327e0a0` on 6 threads, the top from synthesis to detailed routing at `327e0a0` on 8.
