@@ -62,17 +62,16 @@ set port_enable_depth 2             ;# logic gates (buffers aside) searched from
 # ANCHORED REGISTERS
 # Boxes in um, from the floorplan of release 1.2 (spine from x 106.92 to 152.06 um; pair k from
 # y 17.28 + 95.04 k to 105.84 + 95.04 k, so the channel between pairs 1 and 2 is centred at y 204.12).
-# - The insertion registers go to the middle of the spine, between pair rows 1 and 2: the fill port's
-#   registers reach them across half the die, and they reach every bank across the other half. With them
-#   at the south end, release run 1.2's partition budget fell by about 130 ps per pair pitch to -151.2 ps
-#   at the north pair.
+# - The insertion registers are not anchored: placement keeps them at the south end beside the fill port
+#   registers. Held in the middle of the spine (between pair rows 1 and 2), they made the south half of the
+#   spine carry the fill twice, port registers up to them and back down to pairs 0 and 1, and global route
+#   of the top needed 34 extra congestion iterations (release 1.3 runs); at the south end it needed 5.
 # - Each bank's status stage sits at the spine's edge beside its bank, and each pair's BIST enable copy in
 #   the spine at the pair's height, so that the bank pins' paths to and from them stay short.
 # - The fill port's registers and fill_ready stay in the south band beside the fill pins. Without a box
-#   of their own, global placement drew them toward the insertion registers (median 172 um up the
-#   spine, fill_ready at 219 um), which stretched the fill port's paths over half the die.
+#   of their own and with the insertion registers in the middle, global placement drew them toward those
+#   (median 172 um up the spine, fill_ready at 219 um), which stretched the fill port's paths over half the die.
 set placement_anchors {
-  ins_* {108.0 198.72 151.0 209.52}
   u_fill.port_* {72.0 2.70 106.0 16.20}
   u_fill.ready_sampled_reg {100.0 2.70 106.0 3.78}
   fill_ready_reg {100.0 2.70 106.0 3.78}
