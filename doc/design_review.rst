@@ -717,11 +717,13 @@ pipeline).
        ``ins_`` inputs fell by about 130 ps per pair pitch (95 um), from
        +242.8 ps at pair 0 to -151.2 ps at ``u_bank7/ins_leaf[15]``.
      - serious
-     - The flow holds the insertion registers in a box across the spine
-       between pair rows 1 and 2 during global placement, so that the port
-       registers reach them across half the die and they reach every bank
-       across the other half. No cycle is added. The bank gives
-       ``ins_addr`` and ``ins_data`` 720 ps and ``ins_leaf`` 756 ps.
+     - The bank gives ``ins_addr`` and ``ins_data`` 720 ps and ``ins_leaf``
+       756 ps, with an early delay of 10 ps so that its hold repair puts no
+       delay cell behind them, and the spine keeps the rest of the cycle for
+       the trunk. No cycle is added. Holding the insertion registers in the
+       middle of the spine (``4d07a61``) halved the trunk but made the
+       top's global route fail (R57); they stay at the south end
+       (``a8a7d8a``).
      - The partition budget check, flat timing, the bench's ``workload``
        (400 cycles per path access).
      - Clock-tree database of ``make signoff`` at ``4d07a61`` (estimated

@@ -190,14 +190,13 @@ port-enable path among its worst.
 A level can hold named registers in boxes of its floorplan during global placement (``placement_anchors``:
 a name pattern and a box in um). The stage lays each group out in name order over its box's rows and keeps it
 fixed while global placement pulls the group's logic to it, then releases it for repair and legalization. The
-top holds the insertion registers (``ins_*``, 322 flops) in a box across the spine between pair rows 1 and 2,
-each bank's status stage (``bank_stat_freed``) at the spine's edge beside its bank, and each pair's BIST
+top holds each bank's status stage (``bank_stat_freed``) at the spine's edge beside its bank, and each pair's BIST
 enable copy (``pair_bist_en``) in the spine at the pair's height, and the fill port's registers with
-``fill_ready`` in the south band beside the fill pins, where placement otherwise drew them toward the
-insertion registers. With the insertion registers at the south end, release run 1.2's fill trunk reached
-the north pair 151 ps beyond the bank's budget; in the middle, the south half of the spine carries the
-fill twice, and the top's global route needed 34 extra iterations and long detours (run record "Release
-run 1.3").
+``fill_ready`` in the south band beside the fill pins, where placement drew them toward the
+insertion registers when those were held in the middle of the spine. The insertion registers (``ins_*``,
+322 flops) have no box and stay at the south end: held in a box across the spine between pair rows 1 and
+2, they made the south half of the spine carry the fill twice, and the top's global route needed 34 extra
+iterations and long detours (run record "Release run 1.3").
 
 The bank's views for the top's early stages are written from the placed bank into
 ``build/stash_bank/abstract/``, one corner a session, and ``block_views`` in the top's settings names the

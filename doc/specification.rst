@@ -48,8 +48,8 @@ Normal operation
 Fill
    The decryption engine delivers a path leaf to root on the fill port. The
    spine registers each beat at the south edge, and in the next cycle the
-   insertion registers, placed in the middle of the spine, take it and drive
-   it north and south to the banks. Dummy blocks (``real`` low) are dropped.
+   insertion registers beside them take it and drive it north along the spine
+   to the banks. Dummy blocks (``real`` low) are dropped.
    The distributor gives every real block to one bank, round robin among the
    banks that hold a free-slot credit. A bank's freed slots come back as
    credits one cycle after the bank reports them, through a status register
@@ -551,12 +551,18 @@ of the die, so the split follows them, and release 1.2 signed the bank off at
 groups, by up to 151.2 ps on ``ins_leaf`` at the north pair, because the
 insertion registers drove every bank from the south end. The shares above
 come from that flat timing, per port name (run record "Partition budget: a
-split from the flat timing"), with three changes of the spine that move the
-far ends closer:
+split from the flat timing"): the bank's input paths behind ``ins_`` and
+``req_`` are kept short by an early delay of 10 ps, so that its hold repair
+puts no delay cell behind them, and the spine keeps the rest of the cycle for
+the trunk. Two changes of the spine move the far ends of the status and BIST
+paths closer:
 
-* The insertion registers are placed in the middle of the spine, between pair
-  rows 1 and 2. The fill port's registers reach them across half the die, and
-  they reach every bank across the other half. No cycle is added.
+* The insertion registers stay at the south end, beside the fill port's
+  registers, and no cycle is added to the fill. Release 1.3's first runs held
+  them in the middle of the spine, between pair rows 1 and 2, so that each
+  half of the trunk would be half as long; the south half of the spine then
+  carried the fill twice and the top's global route did not converge (run
+  record "Release run 1.3").
 * Each bank's ``stat_freed`` is registered beside its pair, ahead of the
   credit adders at the south end, so a freed slot returns its credit one
   cycle later.
@@ -642,9 +648,10 @@ offers to the merge pass together. Trial routes of the placed top converged
 with 0 overflow at 45 and at 52 um (run record "Spine congestion at the top").
 The spine is therefore 45 um wide, which leaves about 40% of its vertical
 tracks to the trunks. With the insertion registers in the middle of the spine
-(release 1.3), the south half carries the fill twice, from the port registers
-up to the insertion registers and from there down to pairs 0 and 1, so about
-320 more wires cross it than in release 1.2.
+(release 1.3's first runs), the south half carried the fill twice, from the
+port registers up to the insertion registers and from there down to pairs 0
+and 1, about 320 more wires than in release 1.2, and the top's global route
+did not converge; they stay at the south end.
 
 The die width is two bank widths plus the spine, 2 x 100 + 35 = 235 um in the
 plan. The die height is four bank heights, three channels of at most 12 um and

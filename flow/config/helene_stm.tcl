@@ -68,14 +68,15 @@ set port_enable_depth 2             ;# logic gates (buffers aside) searched from
 #   of the top needed 34 extra congestion iterations (release 1.3 runs); at the south end it needed 5.
 # - Each bank's status stage sits at the spine's edge beside its bank, and each pair's BIST enable copy in
 #   the spine at the pair's height, so that the bank pins' paths to and from them stay short.
-# - The fill port's registers and fill_ready stay in the south band beside the fill pins. Without a box
-#   of their own and with the insertion registers in the middle, global placement drew them toward those
-#   (median 172 um up the spine, fill_ready at 219 um), which stretched the fill port's paths over half the die.
-set placement_anchors {
-  u_fill.port_* {72.0 2.70 106.0 16.20}
-  u_fill.ready_sampled_reg {100.0 2.70 106.0 3.78}
-  fill_ready_reg {100.0 2.70 106.0 3.78}
-}
+# - The fill port's registers and fill_ready are not anchored either. With the insertion registers in the
+#   middle, global placement drew them toward those (median 172 um up the spine, fill_ready at 219 um), and
+#   a box in the south band (x 72 to 106, y 2.70 to 16.20) kept them at the pins; with the insertion
+#   registers at the south end as well, that box packed the port registers, their input and hold buffers
+#   and the insertion registers to 90-99% of the rows over the fill pins, and the route stage's incremental
+#   global route after repair detoured their nets (up to 89.8 fF on one input net, setup -1,887.5 ps at SS
+#   on fill_data[162], against +30.5 ps before it). Release 1.2, with none of these boxes, placed them
+#   beside the pins.
+set placement_anchors {}
 foreach {bank x0 x1} {0 107.5 110.5 1 148.5 151.5} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set centre [expr {61.56 + 95.04 * $pair}]
