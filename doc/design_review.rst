@@ -12,8 +12,8 @@ R41 from reading release run 1.1, R42 to R45 from the top's ECO stage in
 release run 1.2, R46 and R47 from the partition split study and the mutant
 check, R48 to R53 from release run 1.2's partition budget, R54 and R55 from a
 review of the changed design that hunted faults across fill, lookup, select,
-write-back, overflow, reset, BIST and scan shift, and R57 from the top's route
-stage of release 1.3. The last column says what has been run at this revision
+write-back, overflow, reset, BIST and scan shift, R57 and R58 from the top's route
+stages of release 1.3. The last column says what has been run at this revision
 and what it gave. These runs count:
 
 * the top's bench (``signoff run --only design,bench`` on ``helene_stm`` at
@@ -842,8 +842,9 @@ pipeline).
        hold repair then stopped on routing congestion (GRT-0232), before
        detailed routing.
      - serious
-     - The fill port's registers and ``fill_ready`` are held in the south
-       band beside the fill pins as well.
+     - The insertion registers stay at the south end (``a8a7d8a``), so
+       nothing draws the fill port's registers up the spine; the box that
+       held them in the south band was taken out again (R58).
      - The top's route stage (its gate at global route), sign-off timing.
      - Trial at the current commit: the registers stayed beside the pins,
        but global routing again needed 34 extra iterations and detoured the
@@ -853,3 +854,17 @@ pipeline).
        iterations (951,684 um against 1,184,066) and the partition budget
        passed every group there but the BIST counter's scan stages (run
        record "Release run 1.3"). Open.
+   * - R58
+     - Route stage at ``a8a7d8a``: the box that held the fill port's
+       registers and ``fill_ready`` in the south band (x 72 to 106 um, y 2.7
+       to 16.2 um), with the insertion registers at the south end as well,
+       packed the rows over the fill pins to 90-99%. Repair on global routes
+       reached +30.5 ps of setup at SS, and the incremental global route
+       after it then detoured the fill inputs' nets (89.8 fF on the net into
+       ``input1342``, whose cells lie within 20 um) to -1,887.5 ps at
+       ``u_fill.port_data[162]_reg``, with no overflow reported.
+     - serious
+     - The box is gone (``661c83d``); the fill port's registers are placed
+       freely, as in release 1.2. Boxes stay for single registers only.
+     - The top's route stage (its gate at global route), sign-off timing.
+     - Open until the top's route stage at ``661c83d`` has run.

@@ -191,12 +191,14 @@ A level can hold named registers in boxes of its floorplan during global placeme
 a name pattern and a box in um). The stage lays each group out in name order over its box's rows and keeps it
 fixed while global placement pulls the group's logic to it, then releases it for repair and legalization. The
 top holds each bank's status stage (``bank_stat_freed``) at the spine's edge beside its bank, and each pair's BIST
-enable copy (``pair_bist_en``) in the spine at the pair's height, and the fill port's registers with
-``fill_ready`` in the south band beside the fill pins, where placement drew them toward the
-insertion registers when those were held in the middle of the spine. The insertion registers (``ins_*``,
-322 flops) have no box and stay at the south end: held in a box across the spine between pair rows 1 and
-2, they made the south half of the spine carry the fill twice, and the top's global route needed 34 extra
-iterations and long detours (run record "Release run 1.3").
+enable copy (``pair_bist_en``) in the spine at the pair's height. The insertion registers (``ins_*``, 322
+flops) have no box and stay at the south end: held in a box across the spine between pair rows 1 and 2,
+they made the south half of the spine carry the fill twice, and the top's global route needed 34 extra
+iterations and long detours. Nor have the fill port's registers and ``fill_ready``: a box in the south
+band had kept them beside the fill pins while the insertion registers sat in the middle, but with both at
+the south end it packed the rows over the fill pins to 90-99%, and the route stage's incremental global
+route after repair detoured their nets by hundreds of um (run record "Release run 1.3"). A box packs its
+group at full row density, so it suits a few registers, not hundreds.
 
 The bank's views for the top's early stages are written from the placed bank into
 ``build/stash_bank/abstract/``, one corner a session, and ``block_views`` in the top's settings names the

@@ -25,10 +25,11 @@ Release 1.3 closes the partition budget at its cause and is not yet signed off; 
   a clock-gated bank uncleared or let the fill in during the banks' index rewrite (``644e751``, review
   entry R54, present since release 1.0).
 * Flow: registers held in floorplan boxes during global placement (each status stage and BIST enable
-  copy beside its pair, and the fill port's registers in the south band); named flops stitched into a
-  bank's chain ahead of its scan input. The insertion registers stay at the south end: held in the
-  middle of the spine (``4d07a61`` to ``f8b4387``), they made the top's global route fail to converge
-  (``a8a7d8a``).
+  copy beside its pair); named flops stitched into a bank's chain ahead of its scan input. The insertion
+  registers stay at the south end: held in the middle of the spine (``4d07a61`` to ``f8b4387``), they
+  made the top's global route fail to converge (``a8a7d8a``). The fill port's registers are not held
+  either: their box in the south band packed the rows over the fill pins, and the route stage's
+  incremental global route detoured their nets (``661c83d``).
 * Bank SDC: a share per port name with early delays of 10 ps on the insertion and request inputs. The
   bank rebuilt against it gives ``SIGNOFF PASS`` (``make signoff`` at ``4d07a61``: setup +13.8 ps at
   SS, hold +6.6 ps at FF).

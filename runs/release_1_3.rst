@@ -204,6 +204,36 @@ current commit stitches them into chains 1 to 3 of ``u_bank7`` instead (not yet 
 global route ran without the route stage's repair, and the partition figures rest on placement
 parasitics with none on the clock nets.
 
+Top at ``a8a7d8a``: insertion registers at the south end
+--------------------------------------------------------
+
+``a8a7d8a`` takes the insertion registers' box out of the committed flow and keeps the fill port's box.
+The top ran from its floorplan on the bank of ``4d07a61`` (whose inputs are unchanged), 8 threads:
+
+* Scan stage: chains 0 to 39 within 1,100 flops; the BIST counter's three flops ahead of
+  ``u_bank7/scan_in[1]`` to ``[3]``.
+* Clock tree: setup +32.3 ps at SS, hold +9.3 ps at FF (the flow's figures).
+* Partition budget on the clock-tree database (placement parasitics, none on the clock nets; a scratch
+  copy of the check that skips its test for unannotated clock nets): every group passes, ``scan_``
+  inputs now +256.4 ps at ``u_bank7/scan_in[1]`` and +3.8 ps of hold at FF (``u_bank0/scan_in[3]``);
+  ``ins_`` +193.2 ps setup and +3.7 ps hold at FF, ``rd_`` +86.7 ps, ``req_`` +189.1 ps, ``sel_``
+  +261.2 ps, ``stat_`` +326.4 ps, ``bist_`` +241.2 ps.
+* Route stage: global route after 4 extra iterations (945,455 um, no overflow), setup -2.0 ps at SS
+  before repair; repair buffered 2,274 nets (2,649 buffers) and reached +30.5 ps of setup and +12.0 ps
+  of hold with 143 hold buffers. The incremental global route after detailed placement then reported
+  no overflow, but setup fell to -1,887.5 ps at SS, at ``u_fill.port_data[162]_reg``: the net from the
+  hold buffer on ``fill_data[162]`` into its input buffer carries 89.8 fF (566 ps for an HB4xp67),
+  although every cell of the path lies within 20 um. The next paths are fill inputs and insertion
+  register inputs of the same corner. The stage stopped at its gate, before detailed routing.
+
+Cell density of the placed-and-repaired database in 10 x 4 um bins: 90 to 99% over x 70 to 100 um, y
+4 to 12 um, the box that held the fill port's registers (x 72 to 106, y 2.7 to 16.2), where the
+insertion registers, the input buffers and the hold buffers of the fill port now sit too. The box
+places its group at full row density over its rows; with the insertion registers in the middle, the
+port registers had that corner to themselves. The rows over the fill pins left the incremental route
+no room for the new buffers' nets, so they were detoured. ``661c83d`` takes that box out, as release
+1.2 had none; the status stages and BIST copies (one flop a box) stay held (review entry R58).
+
 Next
 ----
 
