@@ -4,11 +4,11 @@
 BACKEND_COMMON := $(OPEN) flow/config/backend_common.tcl
 stash_bank_BLOCKS :=
 helene_stm_BLOCKS := stash_bank
-# The ECO stage's scripts, the first of them run. The top routes its round in sessions of their own
-# (eco_round.tcl, eco_route.tcl). The bank keeps the single-session eco.tcl, with which its release 1.2
+# The ECO stage's scripts, the first of them run. The top routes its rounds in sessions of their own
+# (eco_round.tcl, eco_route.tcl, eco_extract.tcl). The bank keeps the single-session eco.tcl, with which its release 1.2
 # database was built, until it is next rebuilt: its stage key then stays that of the signed-off database.
 stash_bank_ECO := flow/eco.tcl
-helene_stm_ECO := flow/eco_round.tcl flow/eco_route.tcl flow/config/eco_helene_stm.tcl
+helene_stm_ECO := flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/config/eco_helene_stm.tcl
 
 define backend_stages
 $(eval $(call stage_rule,$(1),scan,scan.odb,$(BUILD)/$(1)/place.odb $(BACKEND_COMMON) flow/scan.tcl flow/config/backend_$(1).tcl,$(openroad_version),$(call run_openroad,flow/scan.tcl)))

@@ -5,18 +5,40 @@
 # unrouted as well. A route stopped inside one session leaves that session's router in a state that the
 # next route does not recover from: in release run 1.2 the third attempt in one session began with 43,599
 # markers for 857 rerouted nets, and the full reroute after it stalled at 18,483.
+#
+# ROUNDS
+# The first round starts from the route stage's database and parasitics. Each further round (up to
+# eco_rounds) starts from the previous round's routed database, saved as eco_N.odb, with parasitics that a
+# session of its own (flow/eco_extract.tcl) extracted from it: the ECO route's own wires are then what is
+# timed. Release run 1.3's single round estimated +13.8 ps of setup at SS after sizing, and its routed
+# database read -6.5 ps at a clock gate's enable; one of its new hold buffers' nets was routed over 141.5 um
+# for 14.9 um between its pins (516 ps of slew at SS). Neither is seen before the round's own route.
 source flow/open.tcl
 source flow/config/backend_$level.tcl
 source flow/config/eco_$level.tcl
 
-load_routed_stage route $repair_corners
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set start_stage route
+  set start_spef $level_dir/route.spef
+  set routed_name eco_routed
+} else {
+  set start_stage eco_[expr {$round - 1}]
+  set start_spef $level_dir/$start_stage.spef
+  set routed_name ${start_stage}_routed
+}
+set setup_margin_ps [lindex $eco_setup_margin_ps [expr {min($round, [llength $eco_setup_margin_ps]) - 1}]]
+puts "ECO round $round of $eco_rounds, from $start_stage.odb; setup margin $setup_margin_ps ps"
+
+load_routed_stage $start_stage $repair_corners
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires, extracted by the route stage. The kit has one set of rules, so both
-# corners read the same file. This session extracts nothing, because extraction drops the router's patches.
-foreach corner $repair_corners { read_spef -corner $corner $level_dir/route.spef }
-set figures [report_stage eco_routed $report_clocks]
+# Parasitics of the routed wires, extracted by the route stage (or for the previous round). The kit has
+# one set of rules, so both corners read the same file. This session extracts nothing, because extraction
+# drops the router's patches.
+foreach corner $repair_corners { read_spef -corner $corner $start_spef }
+set figures [report_stage $routed_name $report_clocks]
 
 set misses {}
 foreach key {setup_wns_ss_ps hold_wns_ff_ps hold_wns_ss_ps} {
@@ -95,8 +117,71 @@ proc rehang_clock_sink {iterm} {
   return "from [$buffer getName] ([expr {[distance $register $buffer] / 1000.0}] um) to [$best getName] ([expr {[distance $register $best] / 1000.0}] um), net [$target getName]"
 }
 
+# CLOCK BUFFERS FAR FROM THEIR DRIVER
+# A buffer or inverter of a clock tree whose input edge at SS is slower than eco_clock_buffer_slew_ps hangs
+# at the end of a long branch of its driver's net. It moves half way along the line to its driver: the
+# branch's delay and slew fall with the square of its length, and its own net, driven by a buffer for that
+# one branch alone, takes the length. Release run 1.3: clkbuf_leaf_20_clk_1_registers_out_regs, 42 um from
+# its driver, had 105.8 ps at SS against the constraints' 75 ps for clock paths. A larger driver was no
+# cure (97.5 ps behind a BUFx24 in its place). Only the tree builder's buffers move (eco_movable_clock_
+# buffers): the trunk, its branches, taps and delay chains set each pair's latency, and a trial that moved
+# the tap of pair 0 (79.1 ps at its input) half way to its branch buffer made u_bank1's clock 66 ps later
+# (setup -27.0 ps, hold -32.0 ps at FF, insertion 619.0 ps). Such a pin is printed and left.
+proc slow_clock_buffers {limit_ps} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+      if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    set pin [get_pins -quiet "[get_name_of_inst $inst]/[[$input getMTerm] getName]"]
+    if {$pin eq ""} { error "clock buffer [$inst getName]: no timing pin for its input" }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set movable 0
+    foreach pattern $::eco_movable_clock_buffers {
+      if {[string match $pattern [$inst getName]]} { set movable 1 }
+    }
+    if {!$movable} {
+      puts [format "clock buffer %s, input at %.1f ps at SS: not the tree builder's, left in place" [$inst getName] $slew]
+      continue
+    }
+    lappend found [list $inst $slew]
+  }
+  return $found
+}
+
+# The instance's name as the timer writes it (brackets of a flattened name escaped).
+proc get_name_of_inst {inst} {
+  set name [$inst getName]
+  if {[string first "\\" $name] >= 0} { return $name }
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc move_toward_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+  }
+  set driver [output_iterm $net]
+  if {$driver eq "NULL"} { return "no driver on [$net getName]" }
+  lassign [[$driver getInst] getLocation] u v
+  lassign [$inst getLocation] x y
+  set nx [expr {($x + $u) / 2}]
+  set ny [expr {($y + $v) / 2}]
+  $inst setLocation $nx $ny
+  return [format "from %.2f %.2f to %.2f %.2f, half way to %s" [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [expr {$nx / 1000.0}] [expr {$ny / 1000.0}] [[$driver getInst] getName]]
+}
+
 set slow_sinks [slow_clock_sinks $eco_clock_pin_slew_ps]
 if {[llength $slow_sinks]} { lappend misses clock_pin_slew }
+set slow_buffers [slow_clock_buffers $eco_clock_buffer_slew_ps]
+if {[llength $slow_buffers]} { lappend misses clock_buffer_slew }
 if {![llength $misses]} {
   puts "routed timing and electrical limits met: no ECO edits"
   write_stage eco
@@ -182,8 +267,12 @@ foreach sink $slow_sinks {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   puts [format "clock pin %s at %.1f ps at SS: %s" $pin $slew [rehang_clock_sink $iterm]]
 }
+foreach entry $slow_buffers {
+  lassign $entry inst slew
+  puts [format "clock buffer %s, input at %.1f ps at SS: %s" [$inst getName] $slew [move_toward_driver $inst]]
+}
 repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
-repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_repair_timing_args
+repair_timing -setup -setup_margin $setup_margin_ps {*}$eco_repair_timing_args
 
 # CLOCK GATES WHOSE ENABLE STILL MISSES
 # Sizing cannot always close an enable that crosses the die to its clock gate. Such a gate gets one more
@@ -228,14 +317,14 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $repair_max_utilization
 set_dont_use $hold_cells
 
-# Unchanged cells are locked during legalization, so that only new and resized ones move; a new or resized
-# cell keeps a site free on each side.
+# Unchanged cells are locked during legalization, so that only new, resized and moved ones move; a new,
+# resized or moved cell keeps a site free on each side.
 set locked {}
 set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
@@ -321,5 +410,20 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   close $file
 }
 if {![file exists $level_dir/eco.odb]} {
-  error "ECO route stopped in each of $eco_route_attempts attempts on pins without access points"
+  if {$round == 1} {
+    error "ECO route stopped in each of $eco_route_attempts attempts on pins without access points"
+  }
+  # A later round's start is itself a complete routed database, which sign-off then judges as it is.
+  puts "ECO round $round: route stopped in each of $eco_route_attempts attempts; the stage keeps $start_stage.odb"
+  file copy -force $level_dir/$start_stage.odb $level_dir/eco.odb
+  exit
+}
+
+# NEXT ROUND
+if {$round < $eco_rounds} {
+  file rename -force $level_dir/eco.odb $level_dir/eco_$round.odb
+  set ::env(ECO_ROUND) $round
+  exec $openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_extract.tcl >@ stdout 2>@ stderr
+  set ::env(ECO_ROUND) [expr {$round + 1}]
+  exec $openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_round.tcl >@ stdout 2>@ stderr
 }

@@ -5,7 +5,13 @@
 # the margin for wires still to be routed no longer applies; hold keeps 12 ps, since sign-off reads hold
 # a few ps differently from the flow.
 set eco_electrical_margin_pct 0
-set eco_setup_margin_ps 20                ;# the first round estimated +11.3 ps at 10 ps; routed, it read -35.6 ps
+# Setup margin of each round. Release run 1.2's first round estimated +11.3 ps at 10 ps; routed, it read
+# -35.6 ps. Release run 1.3's round at 20 ps estimated +13.8 ps and read -6.5 ps once routed, at the write-back
+# return registers' clock gate behind u_bank6/rd_kind; the bank's output budget for rd_kind needs that path
+# 16.9 ps faster than its routed figure then (the partition budget check), so the second round, timed on
+# its start's own wires, repairs to 25 ps.
+set eco_setup_margin_ps {20 25}
+set eco_rounds 2
 set eco_hold_margin_ps 12
 # Release run 1.2's first round with these scripts took the wires of the nets of every cell within 1 um
 # of an edited one as well (4,149 nets for 244 cells). That prevented none of the router's stops, which
@@ -17,6 +23,8 @@ set eco_neighbour_reach_um 0
 set eco_repair_design_args {}
 set eco_route_attempts 5
 set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT, where edges are about 5% faster
+set eco_clock_buffer_slew_ps 70          ;# at SS, against the constraints' 75 ps for clock paths
+set eco_movable_clock_buffers {clkbuf_*}  ;# the tree builder's; the trunk's cells are named clk_*
 # Setup by sizing and threshold-voltage swaps only. The second run of the round, with the route stage's
 # sequence, reported every endpoint above +20.9 ps at SS, and read -10.8 ps once extracted: the two
 # clock-gate enables that missed came out with the same cells as before the round and 6 ps slower, so
