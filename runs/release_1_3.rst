@@ -234,12 +234,97 @@ port registers had that corner to themselves. The rows over the fill pins left t
 no room for the new buffers' nets, so they were detoured. ``661c83d`` takes that box out, as release
 1.2 had none; the status stages and BIST copies (one flop a box) stay held (review entry R58).
 
-Next
-----
+``make signoff`` at ``661c83d``
+-------------------------------
 
-The insertion registers go back to the south end, with the bank's split budget, the status stages and
-the BIST copies kept, and the counter's flops in ``u_bank7``'s chains. That top is then taken through
-the route stage and judged at global route before a full rebuild of both levels. The routed trunk of
-release 1.2 took about 130 ps per 100 um with a repeater every 80 um at most; the spine needed the north
-pair's ``ins_leaf`` about 10 ps earlier than that trunk delivered against the 756 ps that the bank now
-takes, so the trunk's repeaters are to be planned from the routed figure of that run.
+``make signoff`` ran once from a fresh clone at ``661c83d`` with an empty ``build/`` (bank on 6
+threads, top on 8): 5 h 33 min, exit 2. The bank's inputs are those of ``4d07a61``, so it came out as
+before. The top's flow figures, in the order of its stages:
+
+* Route stage: global route after 4 extra iterations (943,045 um, no overflow), setup -10.2 ps at SS
+  before repair; after repair and the incremental global route +19.2 ps of setup and -3.1 ps of hold at
+  FF, no overflow; detailed routing with 0 violations (5,305 s). Routed: setup +1.5 ps at SS, hold
+  -13.0 ps at FF, 136 pins over the flow's 100 ps slew target; the clock reaches the registers at 511.6
+  to 583.8 ps at SS.
+* ECO round: 26 buffers for slew, setup by sizing to +13.8 ps (the round's estimate), 193 hold
+  buffers, 219 nets rerouted. Its route stopped on ``u_writeback.u_buffer.header_leaf[2][6]_reg/SE``
+  and then on ``u_writeback.u_buffer.data[3][233]_reg/D`` (DRT-1231) and routed in its third session.
+* Final database: setup -6.5 ps at SS (``u_bank6/rd_kind`` into the clock gate ``_29086__clone_1``
+  of the write-back return registers), hold +11.1 ps at FF, 169 pins over the flow's slew target.
+
+Sign-off of the levels:
+
+======================== ==============================================================================
+level                    result
+======================== ==============================================================================
+``stash_bank``           SIGNOFF PASS, 28 checks (setup +13.8 ps at SS, hold +6.6 ps at FF)
+``helene_stm``           SIGNOFF FAIL, 25 checks passed. ``equiv`` and ``rtl``: 15 of 3,544 macro inputs
+                         differ, each a bank scan input behind one of the chain stages that the scan
+                         stage puts ahead of it (status stages, BIST enable copies, BIST counter; review
+                         entry R53), since with ``scan_en`` at 0 the pin then carries that flop's
+                         functional value, where the RTL has the scan port stage. ``slack``: -6.5 ps at
+                         SS, 2 endpoints. ``electrical``: 3 pins over 320 ps at SS, worst
+                         ``hold49055/A`` (516 ps) and ``_27046_/B2`` (478 ps), both on net ``_05305_``,
+                         which the ECO route laid over 141.5 um for 14.9 um between its pins
+======================== ==============================================================================
+
+Own checks on these layouts: four-state, port registers (1,072 bits), SLVT share (1.45% of the top,
+0.35% of both levels), scan map and scan shift (40 top chains and the bank's four), the views, IR sum
+(0.846% VDD, 0.936% VSS) and idle power (13.1%) pass. The clock tree check passes on insertion (511.4
+to 585.1 ps at SS) and skew (73.7 ps) and fails on clock slew: 105.8 ps at SS at the input of
+``clkbuf_leaf_20_clk_1_registers_out_regs``, 42 um from its driver, and 79.1 ps at the input of
+``clk_tap_0_1`` (75 ps allowed). Flat timing fails setup by 5.2 ps at SS in func and bist, on the
+same path; hold passes (+11.1 ps at FF). The partition budget check passes in func and bist, setup at
+SS and hold at SS and FF, at every bank instance in R0 and MY, for every group but ``rd_`` setup:
+
+========== ========= ============================= ============================= =========================
+group      direction setup SS                      hold SS                       hold FF
+========== ========= ============================= ============================= =========================
+``ins_``   input     +27.0 (``u_bank6/ins_addr``)  +38.8                         +4.6 (``u_bank0/ins_data``)
+``req_``   input     +15.3 (``u_bank0/req_addr``)  +57.5                         +12.7
+``sel_``   input     +122.0                        +46.2                         +4.1 (``u_bank0``)
+``bist_``  input     +191.4                        +100.2                        +49.9
+``scan_``  input     +79.7                         +41.7                         +14.6
+``clk_en`` input     +295.5                        +83.1                         +39.7
+``rst_n``  input     +104.4                        +79.8                         +30.0
+``rd_``    output    -23.4 (``u_bank6/rd_kind``)   +84.4                         +51.8
+``stat_``  output    +311.7                        +88.8                         +54.7
+``sel_``   output    +324.6                        +48.9                         +53.4
+``bist_``  output    +162.4                        +146.0                        +90.8
+``scan_``  output    +288.5                        +30.5                         +29.2
+========== ========= ============================= ============================= =========================
+
+The ``rd_kind`` miss is the same path as the setup miss: ``rd_kind`` of ``u_bank6`` (pair 3, the
+north end) reaches the enable of the clock gate of the write-back return registers at the south end
+through five BUFx12f, an AO222, an AO21 and an OR3, and a clock gate's check comes at its own clock
+pin (426.9 ps at SS), about 155 ps ahead of the registers it gates. The bank's budget for
+``rd_kind`` needs that path 23.4 ps faster, that is +16.9 ps of flat slack where the flat timing has
+-6.5 ps. Delaying the gate's clock, as the ECO round does for a gate whose enable still misses, is
+barred here: the registers behind the ``_29086_`` gates are clocked at up to 583.5 ps, so one delay
+buffer (about 25 ps) takes them past the 595 ps insertion limit.
+
+Fill trunk delay, from the routed flat timing of this run. The latest ``ins_`` arrival at each pair's
+banks at SS (clock launch at the insertion registers at the south end included):
+
+========== ================= ===============
+pair       y of pair centre  latest ``ins_``
+========== ================= ===============
+0          61.6 um           938.1 ps
+1          156.6 um          1,004.7 ps
+2          251.6 um          1,117.7 ps
+3          346.7 um          1,236.1 ps
+========== ================= ===============
+
+Over the three pair pitches (285.1 um) that is 298 ps, 104.5 ps per 100 um of trunk (70, 119 and 125
+ps per 100 um from pitch to pitch; release 1.2: about 130 ps per 100 um, read from the margins). The
+route stage places repeaters at most 80 um apart (``repair_design -max_wire_length 80``); with the
+bank's split budget the trunk keeps +27.0 ps at the north pair, so no repeater plan beyond that one is
+needed.
+
+DRT-1231 (review entry R56). In this run's route stage database and in the ECO round's edited
+database, the cells within one row and 0.6 um of the two flops are the same cells in the same places:
+``hold45161``, which abuts the side of ``header_leaf[2][6]_reg`` where its SE pin lies, was placed by
+the route stage's hold repair, not by the round. So the round's new cells are not what blocks the
+pins. Both pins had access points in the route stage's detailed route, and in the third ECO session,
+with their nets unrouted, they routed. The cause inside the router's pin access of an ECO route was not
+found.
