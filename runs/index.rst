@@ -337,6 +337,34 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0 (trial)
      - not run
      - not recorded
+   * - make signoff at ``661c83d`` (release 1.3)
+     - stash_bank
+     - sign-off: SIGNOFF PASS, 28 checks
+     - +13.8 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,482
+   * - make signoff at ``661c83d`` (release 1.3)
+     - helene_stm
+     - sign-off: SIGNOFF FAIL (``equiv``, ``rtl``, ``slack``, ``electrical``); partition budget
+       fails on ``rd_`` (-23.4)
+     - -6.5 (sign-off)
+     - -6.5
+     - +8.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 7,974
+   * - release 1.3, two ECO rounds on the routed database of ``661c83d`` (``92db78f``)
+     - helene_stm
+     - sign-off: SIGNOFF FAIL (``equiv``, ``rtl`` on the bank scan inputs; ``levels``, see the run record); partition budget passes; own checks pass but clock slew (79.3 at SS)
+     - +28.4 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 7,977
 
 Records
 -------

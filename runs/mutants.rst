@@ -67,6 +67,13 @@ caught 29 of 30 and 17 of 20. Its four survivors are of the kinds above: the way
 in ``bank_index``, ``collecting`` in ``stm_lookup`` twice, and the candidate recomputed in
 ``bank_slots``.
 
+The top's sign-off run on its layout at ``92db78f`` (release 1.3, full run, same draw) caught 29 of 30
+and 17 of 20, with the same four survivors: mutant 7, the way-1 liveness term of ``bank_index`` stuck
+live in ``u_bank4``; mutants 96 and 108, ``collecting`` in ``stm_lookup`` with its clear inverted and
+stuck; mutant 105, the candidate of ``bank_slots`` in ``u_bank1`` recomputed every cycle. The reasons
+are those above. The bank's ``--release`` run on the bank of release 1.3 caught 26 of 30 and 15 of 20,
+with the survivors of the bank draw below.
+
 Bank draw
 ---------
 

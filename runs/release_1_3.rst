@@ -328,3 +328,88 @@ the route stage's hold repair, not by the round. So the round's new cells are no
 pins. Both pins had access points in the route stage's detailed route, and in the third ECO session,
 with their nets unrouted, they routed. The cause inside the router's pin access of an ECO route was not
 found.
+
+Top at ``92db78f``: second ECO round
+------------------------------------
+
+``92db78f`` gives the top's ECO stage a second round on the first round's routed database, timed with
+parasitics extracted from it in a session of their own, and moves tree buffers whose input edge is over
+70 ps at SS half way to their driver. The ECO and finish stages then ran again in the working checkout
+on the routed database of ``make signoff`` at ``661c83d`` (8 threads, 104 min for both).
+
+A trial of the second round alone, on the first round's database of that run, also moved the tap
+``clk_tap_0_1`` (79.1 ps at its input) half way to its branch buffer: ``u_bank1``'s clock pins then came
+66 ps later (macro clock latency 451.7 ps against 385.9), and the finished trial read -27.0 ps of setup
+at SS, -32.0 ps of hold at FF and 619.0 ps of insertion. The trial was stopped there, and the rule
+keeps the trunk's own cells (``clk_*``) in place; in the same trial the six leaf buffers it moved came
+to 32.6 to 33.2 ps at their inputs and 39.2 ps or less at their registers.
+
+====================================================== ========================== ========================================================
+figure (flow, at SS unless stated)                     one round (``661c83d``)    two rounds (``92db78f``)
+====================================================== ========================== ========================================================
+round 1: leaf buffers moved                            none                       six (``clkbuf_leaf_*_clk_1_registers_out_regs``)
+round 1: slew and hold buffers                         26 and 193                 26 and 193
+round 1 routed: setup, hold FF                         -6.5 ps, +11.1 ps          -6.6 ps, +11.1 ps
+round 2: slew buffers, cells resized, hold buffers     none                       26, 7 and 3; 28 nets rerouted, routed in one session
+final: setup, hold FF                                  -6.5 ps, +11.1 ps          +28.4 ps, +12.0 ps
+pins over the flow's 100 ps slew target                169                        79
+clock to registers                                     511.4 to 583.5 ps          511.5 to 583.5 ps
+====================================================== ========================== ========================================================
+
+Sign-off and own checks on the layout at ``92db78f``:
+
+======================== ==============================================================================
+run                      result
+======================== ==============================================================================
+``helene_stm``           SIGNOFF FAIL, 26 checks passed (``signoff run signoff/helene_stm.toml -j 6
+                         --record``, 71 min). ``slack`` and ``electrical`` now pass: setup +28.4 ps at SS,
+                         hold +7.6 ps; port skew 23.8 ps at SS (50 ps allowed), register clock slew 34.8 ps
+                         at TT. Bench 16 of 16 items (400 cycles per access, no bubble, lookup 9 cycles,
+                         BIST 1,303 cycles); gate simulation 24 of 24; mutants 29 of 30 and 17 of 20, the
+                         four survivors of the kinds in the run record "Mutant check"; coverage 99.6% of
+                         lines and 99.3% of branches; DRC and LVS pass. Fails: ``equiv`` and ``rtl`` on
+                         the 15 bank scan inputs alone (R59), and ``levels``, because the bank's sign-off
+                         run in this build folder had been copied from ``make signoff`` at ``661c83d``,
+                         whose bank GDS has other date lines than this build's (database and netlist
+                         equal). For the same reason ``power`` counted no bank power (10.56 mW, the figure
+                         in ``runs/signoff.csv``).
+``stash_bank``           SIGNOFF PASS with ``--release``, 29 checks, on this build's bank (its inputs those
+                         of ``4d07a61``): setup +13.8 ps, hold +6.6 ps; mutants 26 of 30 and 15 of 20.
+top, partial             ``signoff run signoff/helene_stm.toml --only levels,power,ir`` once the bank's
+                         ``--release`` run had judged this build's bank GDS: ``levels`` passes; power
+                         145.3 mW (each bank at the 16.85 mW of its run); IR drop 0.53% on VDD, 0.59% on
+                         VSS (SIGNOFF PARTIAL, as any ``--only`` run). Load and idle windows: 146.32 and
+                         141.08 mW.
+======================== ==============================================================================
+
+The own checks on this layout and the bank's: four-state, port registers, SLVT share (0.35% of both
+levels, 1.47% of the top), flat timing (setup +19.2 ps at SS, hold +11.4 ps at FF and +34.9 ps at SS, in
+func and bist), scan map and scan shift, the views, and the partition budget pass; IR sum (0.844% on VDD, 0.936% on VSS, with the top figures of the partial run) and idle power (13.1%, 6.39 of 48.9 mW) pass too. The
+clock tree check passes on insertion (511.5 to 585.2 ps at SS) and skew (73.8 ps at SS, 64.2 ps at TT,
+58.5 ps at FF) and fails on clock slew at SS only: 79.3 ps at ``clk_tap_0_1/A`` (72.5 ps at TT, 69.8 ps
+at FF; 75 ps allowed). The partition budget's least margins, every bank instance in R0 and MY, func and
+bist:
+
+========== ========= ============================= =========== ============================
+group      direction setup SS                      hold SS     hold FF
+========== ========= ============================= =========== ============================
+``ins_``   input     +26.9 (``u_bank6/ins_addr``)  +38.6       +4.4 (``u_bank0/ins_data``)
+``req_``   input     +1.3 (``u_bank0/req_addr``)   +57.5       +12.7
+``sel_``   input     +121.9                        +46.2       +4.0 (``u_bank0``)
+``bist_``  input     +191.5                        +100.2      +49.9
+``scan_``  input     +79.7                         +41.5       +14.5
+``clk_en`` input     +310.7                        +83.1       +39.7
+``rst_n``  input     +104.7                        +79.8       +30.0
+``rd_``    output    +8.0 (``u_bank0/rd_hit``)     +84.4       +51.7
+``stat_``  output    +311.9                        +88.5       +54.8
+``sel_``   output    +324.5                        +48.9       +53.4
+``bist_``  output    +162.6                        +146.0      +90.8
+``scan_``  output    +287.5                        +30.5       +29.3
+========== ========= ============================= =========== ============================
+
+``req_`` has 14.0 ps less setup margin than on the one-round layout (+15.3 ps); the paths of
+``req_addr[23]`` were not read. The read rows' slices keep 29 pins over the flow's 100 ps slew
+target (up to 291.3 ps at ``g_read_row[1].u_read_join/g_return_slice[9].u_slice/_09_/C``), all under
+sign-off's 320 ps: their nets in read row 1 run 2 to 3 times their pin spread (186.5 um for 65.9 um
+behind a ``BUFx6f``), and a ``repair_design`` on the routed database of ``661c83d`` (a scratch session)
+left them as they were while it buffered 68 other nets.
