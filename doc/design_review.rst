@@ -13,27 +13,29 @@ release run 1.2, R46 and R47 from the partition split study and the mutant
 check, R48 to R53 from release run 1.2's partition budget, R54 and R55 from a
 review of the changed design that hunted faults across fill, lookup, select,
 write-back, overflow, reset, BIST and scan shift, R57 and R58 from the top's route
-stages of release 1.3. The last column says what has been run at this revision
-and what it gave. These runs count:
+stages of release 1.3, and R59 to R61 from ``make signoff`` at ``661c83d``. The last
+column says what has been run at this revision and what it gave. These runs count:
 
-* the top's bench (``signoff run --only design,bench`` on ``helene_stm`` at
-  ``644e751``), whose twelve runs all pass (16 of 16 items)
+* the top's sign-off run on its layout at ``92db78f`` (run record "Release run
+  1.3"), whose bench passes 16 of 16 items with the directed run's select case and
+  the short BIST cases, and which fails ``equiv`` and ``rtl`` (R59) and ``levels``,
+  since the bank run beside it had judged another stream of the same bank GDS; a
+  run of ``levels``, ``power`` and ``ir`` after the bank's own run on that GDS passes
+* the project's own checks on that layout and the bank's: all pass but the clock
+  tree check's clock slew (R61)
+* ``make signoff`` at ``661c83d`` (same record): the bank gives SIGNOFF PASS
+  against its split budget, and its run is the bank's sign-off of release 1.3
+  (the bank's inputs are unchanged since ``4d07a61``)
 * ``make model``, in which every correct configuration of the protocol models
   passes and every broken one fails on the expected property
 * the 23 tests of the reference model, which pass
-* release run 1.2 of both levels (run record "Release run 1.2"): both levels
-  give SIGNOFF PASS, and the own checks pass on its layouts but for the
-  partition budget
-* ``make signoff`` at ``4d07a61`` (run record "Release run 1.3"): the bank
-  gives SIGNOFF PASS against its split budget; the partition budget check
-  passes on the top's clock-tree database (estimates); the top's route stage
-  failed on global routes (R57)
+* release run 1.2 of both levels (run record "Release run 1.2"), for the rows
+  closed before release 1.3
 
-The mutant check on the top's draw catches 29 of 30 mutants (bar 26) and 17 of
-20 in the control logic (bar 14) with the directed run's select case, the bank's
-own draw 26 of 30 and 15 of 20, and the run record "Mutant check" gives the
-reasoning for each survivor. Rows whose fix came with release 1.3 are open
-until its top is routed and signed off.
+The mutant check in the top's sign-off run at ``92db78f`` catches 29 of 30 mutants
+(bar 26) and 17 of 20 in the control logic (bar 14), the bank's own draw 26 of 30
+and 15 of 20, and the run record "Mutant check" gives the reasoning for each
+survivor.
 
 The bench runs named below are ``workload`` (sustained traffic through a
 shared channel model whose tree model samples each bucket at read issue, with
@@ -726,10 +728,11 @@ pipeline).
        (``a8a7d8a``).
      - The partition budget check, flat timing, the bench's ``workload``
        (400 cycles per path access).
-     - Clock-tree database of ``make signoff`` at ``4d07a61`` (estimated
-       parasitics, none on clock nets): +288.1 ps of setup at SS and +19.8 ps
-       of hold at FF on ``ins_``, about 86 ps per 100 um of trunk (release
-       run 1.2: about 130 routed). Open until a routed top (R57).
+     - Top at ``92db78f`` (two ECO rounds; run record "Release run 1.3"),
+       partition budget check on its routed layout: ``ins_`` +26.9 ps of
+       setup at SS (``u_bank6/ins_addr[31]``), +4.4 ps of hold at FF
+       (``u_bank0/ins_data[218]``), in func and bist, R0 and MY. Routed trunk
+       104.5 ps per 100 um (``make signoff`` at ``661c83d``). Closed.
    * - R49
      - Release run 1.2: ``sel_`` inputs missed the budget by 68.7 ps at
        ``u_bank7/sel_path_leaf[13]`` (one register in the write-back unit for
@@ -742,9 +745,10 @@ pipeline).
        ``sel_read_tag`` from 25 ps before its reference. The hold is thus
        met by the bank's side of the budget, not by delay in the spine.
      - The partition budget check, bank sign-off timing.
-     - Bank sign-off at ``4d07a61``: PASS (setup +13.8 ps, hold +6.6 ps at
-       FF). Clock-tree database: ``sel_`` +249.7 ps of setup, +16.4 ps of
-       hold at FF. Open until a routed top.
+     - Top at ``92db78f``: ``sel_`` inputs +121.9 ps of setup at SS, +4.0 ps
+       of hold at FF (``u_bank0/sel_path_leaf[9]``), bank side of the budget
+       as stated; bank sign-off PASS (``make signoff`` at ``661c83d``).
+       Closed; the hold rests on the bank's early delay, not on the spine.
    * - R50
      - Release run 1.2: ``stat_freed`` missed its output budget at five banks
        (-81.4 ps at ``u_bank1``): it ran through the credit adders at the
@@ -757,9 +761,9 @@ pipeline).
        write-back handshake instead of six (the interface allows eight).
      - The partition budget check, the bench's ``workload`` and
        ``overflow``, the BIST cases of R54 with frees in flight.
-     - Bench at ``644e751``: passes, 400 cycles per access, no bubble.
-       Clock-tree database: ``stat_`` +285.7 ps. The path from the status
-       stages to ``credit_total`` is the worst at global route (R57).
+     - Bench in the top's sign-off run at ``92db78f``: passes, 400 cycles
+       per access, no bubble. Partition budget: ``stat_`` outputs +311.9 ps
+       of setup at SS, +54.8 ps of hold at FF. Closed.
    * - R51
      - Release run 1.2: ``rd_kind`` missed its output budget by 109.3 ps at
        ``u_bank1``, and the flow's final report had 74 pins inside the read
@@ -769,8 +773,15 @@ pipeline).
        output registers allow. The lookup keeps 9 cycles and the write-back
        read its fixed return.
      - The partition budget check, the bench's ``lookup`` (9 cycles).
-     - Clock-tree database: ``rd_`` +143.2 ps. The slices' slew was not
-       examined again, since no top of release 1.3 reached routing (open).
+     - Top at ``92db78f``: ``rd_`` outputs +8.0 ps of setup at SS
+       (``u_bank0/rd_hit``); with one ECO round ``rd_kind`` of ``u_bank6``
+       missed by 23.4 ps (``make signoff`` at ``661c83d``), closed by the
+       second round's sizing (R60). Lookup 9 cycles in the bench. The slices'
+       slew is still open: 29 pins inside read row 1's slices over the flow's
+       100 ps target at SS, up to 291.3 ps (below the sign-off limit of 320
+       ps). Their nets are routed at two to three times their pin spread in
+       the south half of the spine (186.5 um for 65.9 um behind a ``BUFx6f``),
+       and repair on the routed database did not buffer them. Open.
    * - R52
      - Release run 1.2: ``bist_en`` missed its budget by 7.7 ps at
        ``u_bank7``, behind the spine-wide fan-out of ``bist_active``.
@@ -779,8 +790,9 @@ pipeline).
        register, placed beside the pair. Same cycle as before.
      - The partition budget check in the ``bist`` mode, the bench's ``bist``
        (1,303 cycles) in RTL and gate simulation.
-     - Clock-tree database: ``bist_`` inputs +190.4 ps. Bench ``bist``
-       passes (1,303 cycles).
+     - Top at ``92db78f``: ``bist_`` inputs +191.5 ps of setup at SS, +49.9 ps
+       of hold at FF. Bench ``bist`` passes (1,303 cycles) in the top's
+       sign-off run. Closed.
    * - R53
      - The new registers (eight status stages, four BIST enable copies) would
        take the spine's seven ``clk`` chains past 1,100 flops, and all 40
@@ -790,12 +802,10 @@ pipeline).
        input (``scan_block_stages``): bank ``b``'s status stage into its
        chain 0, pair ``p``'s copy into chain 1 of bank ``2p``.
      - The scan map and the scan shift simulation through every chain.
-     - The scan stage at ``1e03ca0`` stitched every chain within 1,100
-       flops (the BIST counter of R54 had taken chain 35 to 1,101, so its
-       three flops joined bank chains too). Stitched into the south banks,
-       their wires missed the ``scan_`` input budget by 86.5 ps in a trial;
-       they now join ``u_bank7`` (not yet run). The scan map and the shift
-       simulation need a final layout and did not run.
+     - Scan map and scan shift on the top at ``92db78f``: 40 chains, 94 to
+       1,100 flops, the stages in bank chains 0 to 3 as stated, every chain
+       shifts. The partition check passes on ``scan_`` (+79.7 ps). But the
+       stages break the equivalence of the bank scan inputs (R59). Open.
    * - R54
      - Review of the changed design: with ``mbist_en`` high for one cycle, a
        bank whose clock was gated never saw ``bist_en`` and kept its blocks
@@ -829,9 +839,19 @@ pipeline).
        had not touched (DRT-1231, ``u_writeback.u_buffer`` flops), and
        routed only at its third session.
      - minor
-     - Not traced. The round keeps its retries.
+     - Not fixed; the round keeps its retries. Traced as far as this: in
+       ``make signoff`` at ``661c83d`` the first round stopped on
+       ``header_leaf[2][6]_reg/SE`` and ``data[3][233]_reg/D`` again, and
+       the cells within one row and 0.6 um of both flops are the same, in
+       the same places, in the route stage's database and in the round's
+       edited one; ``hold45161``, which abuts the SE pin's side, came from
+       the route stage's repair. So the round's new cells do not block the
+       pins, which had access points in the route stage's detailed route.
+       The second round, on the first round's database, routed in one
+       session.
      - The top's ECO stage.
-     - Not traced: no ECO stage of release 1.3 ran.
+     - Cause inside the router's pin access of an ECO route not found
+       (open).
    * - R57
      - ``make signoff`` at ``4d07a61``: with the insertion registers held in
        the middle of the spine, global placement drew the fill port's
@@ -846,14 +866,10 @@ pipeline).
        nothing draws the fill port's registers up the spine; the box that
        held them in the south band was taken out again (R58).
      - The top's route stage (its gate at global route), sign-off timing.
-     - Trial at the current commit: the registers stayed beside the pins,
-       but global routing again needed 34 extra iterations and detoured the
-       clock trunk (-1,142.5 ps before repair; the run was stopped during
-       repair). With the insertion registers back at the south end and the
-       rest kept, the clock-tree database routed globally after 5 extra
-       iterations (951,684 um against 1,184,066) and the partition budget
-       passed every group there but the BIST counter's scan stages (run
-       record "Release run 1.3"). Open.
+     - ``make signoff`` at ``661c83d``: the route stage routed globally after
+       4 extra iterations (943,045 um, no overflow) and in detail with 0
+       violations; the top at ``92db78f`` meets setup (+28.4 ps at SS by the
+       flow) and hold (+12.0 ps at FF) and passes sign-off's timing. Closed.
    * - R58
      - Route stage at ``a8a7d8a``: the box that held the fill port's
        registers and ``fill_ready`` in the south band (x 72 to 106 um, y 2.7
@@ -867,4 +883,60 @@ pipeline).
      - The box is gone (``661c83d``); the fill port's registers are placed
        freely, as in release 1.2. Boxes stay for single registers only.
      - The top's route stage (its gate at global route), sign-off timing.
-     - Open until the top's route stage at ``661c83d`` has run.
+     - Route stage at ``661c83d`` (in ``make signoff``): after repair and the
+       incremental global route +19.2 ps of setup at SS and no overflow;
+       detailed routing with 0 violations. Closed.
+   * - R59
+     - ``make signoff`` at ``661c83d``: sign-off's ``equiv`` and ``rtl``
+       find 15 of the 3,544 macro inputs different from the synthesized
+       netlist and the RTL, each a bank scan input behind a chain stage of
+       R53 (``u_bank0/scan_in[0]`` and ``[1]`` to ``u_bank7/scan_in[0]``
+       to ``[3]``). With ``scan_en`` at 0 the pin carries that stage's
+       functional value, where the RTL has the scan port stage, and a
+       hardened block's inputs are compared points; only top ports can be
+       declared as rewired by scan.
+     - serious
+     - None yet. Two ways change no compared point: a stage behind its
+       chain's ``scan_out_stage``, ahead of the port (the scan output pins
+       lie at the north edge, over 300 um from the south pairs' stages,
+       which the shift mode's 100 MHz allows but the 500 ps budget that
+       the common SDC also gives ``scan_out`` at 1 GHz in ``func`` and
+       ``bist`` does not, without an exception), or each stage's
+       connection to its bank's scan input written in the RTL as the flow
+       wires it. Either needs the top rebuilt from its scan stage or from
+       synthesis.
+     - Sign-off's ``equiv`` and ``rtl``; the scan map and scan shift.
+     - Top at ``92db78f``: both fail on these 15 pins alone (pending rows).
+       Open.
+   * - R60
+     - ``make signoff`` at ``661c83d``: the top's single ECO round
+       estimated +13.8 ps of setup at SS after sizing, and its routed
+       database read -6.5 ps at the clock gate of the write-back return
+       registers behind ``u_bank6/rd_kind``; its route laid one new hold
+       buffer's net over 141.5 um for 14.9 um (516 ps of slew at SS,
+       sign-off limit 320 ps).
+     - serious
+     - A second ECO round on the first round's routed database and its
+       own extracted parasitics (``92db78f``). Delaying that gate's clock
+       was barred: its registers are clocked at up to 583.5 ps, and one
+       delay buffer takes them past 595 ps.
+     - Sign-off's ``slack`` and ``electrical``, flat timing, the partition
+       budget check.
+     - Top at ``92db78f``: setup +28.4 ps at SS and hold +12.0 ps at FF by
+       the flow; sign-off's ``slack`` and ``electrical`` pass; flat timing
+       +19.2 ps setup at SS, +11.4 ps hold at FF; ``rd_`` +8.0 ps. Closed.
+   * - R61
+     - ``make signoff`` at ``661c83d``: the clock tree check found clock
+       edges of 105.8 ps at SS at the input of
+       ``clkbuf_leaf_20_clk_1_registers_out_regs``, 42 um from its driver,
+       and 79.1 ps at the input of ``clk_tap_0_1``, against the 75 ps of
+       the constraints' clock paths.
+     - moderate
+     - The ECO round moves each tree buffer with an input over 70 ps at SS
+       half way to its driver (``92db78f``). The trunk's taps stay: a trial
+       that moved ``clk_tap_0_1`` made ``u_bank1``'s clock 66 ps later.
+     - The project's clock tree check.
+     - Top at ``92db78f``: the six leaf buffers moved, and the worst clock
+       edge is now ``clk_tap_0_1/A`` at 79.3 ps at SS (69.8 ps at FF, 72.5 ps
+       at TT), the south branch of the trunk's south half, whose north
+       branch of the same length reads 62.1 ps. Open.

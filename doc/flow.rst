@@ -383,8 +383,8 @@ limit on a single pin), with repeaters at most 80 um apart and no ``BUFx2``, and
 slew and capacitance. A fanout limit of 24 was tried and dropped, because repair strung the read rows'
 256-load enables into chains of five buffers (280 ps), where the slew limit alone builds trees of two.
 Setup is repaired to a margin of 30 ps at the clock-tree stage and at global route, since the release
-run's worst paths lost 20 to 45 ps between the clock-tree stage's estimate and sign-off; the ECO round,
-on the routed wires, repairs to 20 ps (see ECO).
+run's worst paths lost 20 to 45 ps between the clock-tree stage's estimate and sign-off; the ECO rounds,
+on the routed wires, repair to 20 and then 25 ps (see ECO).
 
 Routing and finish
 ~~~~~~~~~~~~~~~~~~
@@ -487,13 +487,26 @@ spine). The cause was not traced; the trial's SPEF could not be read back for th
 The top's round (``flow/eco_round.tcl``, settings in ``flow/config/eco_helene_stm.tcl``, read by the
 ``eco`` stage alone) works on the routed wires, which are what sign-off extracts, so it repairs to the
 limits with no margin for wires still to be routed: slew and capacitance with no margin and no
-repeater spacing, setup to 20 ps and hold to 12 ps. Its session has each routed net's extracted
+repeater spacing, setup to 20 ps in the first round and 25 ps in the second, and hold to 12 ps. It runs
+in two rounds: the first starts from the route stage's database and SPEF, the second from the first
+round's routed database (kept as ``eco_1.odb``) and parasitics that a session of its own
+(``flow/eco_extract.tcl``) extracts from it, so that the second round times the first round's own new
+wires. In release run 1.3 a single round estimated +13.8 ps of setup at SS and read -6.5 ps once routed,
+and the route had laid one new hold buffer's net over 141.5 um for 14.9 um between its pins (516 ps of
+slew); the second round repaired both on their routed figures. A later round whose route stops in every
+attempt leaves the stage with its start's database. Its session has each routed net's extracted
 parasitics, but a net whose pins change (a new buffer, swapped pins) loses them and is timed as if it
 had no wire (EST-0027). Setup is therefore repaired by sizing and threshold-voltage swaps alone, and a
 swap of threshold voltage in place keeps the cell locked and its wires. In order, the round:
 
 * moves each register clock pin slower than 55 ps at SS to the nearest buffer driven by the same net
   as its own leaf buffer, where that is nearer (a sibling leaf of the same level);
+* moves each buffer of the tree builder's (``clkbuf_*``) whose input edge is slower than 70 ps at SS
+  half way along the line to its driver, so that the long branch becomes its own net behind it
+  (release run 1.3: ``clkbuf_leaf_20_clk_1_registers_out_regs``, 42 um from its driver, 105.8 ps
+  against the constraints' 75 ps, 32.6 ps once moved in a trial, with its registers' pins at 39.2 ps
+  or less). The trunk's own cells (``clk_*``: trunk, branches, taps, delay chains) set each pair's
+  latency and stay: a trial that moved the tap of pair 0 made ``u_bank1``'s clock 66 ps later;
 * repairs slew and capacitance, then setup by sizing;
 * gives each clock gate whose enable still misses setup one delay buffer (``BUFx4``) ahead of its clock
   pin, beside it, so that the check and the gate's registers come one buffer later;

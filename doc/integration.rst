@@ -234,6 +234,8 @@ orientations), "Scan map" and "BIST map", and the bump map above. Timing and
 power that rest on the typical-only fakeram SRAM model are estimates until a
 characterized model replaces it.
 
-At this revision the bank passes its sign-off (bank sign-off run 4) and the
-top does not (top sign-off run 1, whose run record lists the misses), so the
-top's views come from its best routed database.
+At this revision (release 1.3, not signed off) the bank passes its sign-off
+(``make signoff`` at ``661c83d``) and the top does not: its sign-off run on the
+layout at ``92db78f`` fails the equivalence of the 15 bank scan inputs that
+the chain stages above feed (run record "Release run 1.3"), so the top's
+views come from that layout. Release 1.2's views are the signed-off ones.

@@ -34,7 +34,17 @@ Release 1.3 closes the partition budget at its cause and is not yet signed off; 
   bank rebuilt against it gives ``SIGNOFF PASS`` (``make signoff`` at ``4d07a61``: setup +13.8 ps at
   SS, hold +6.6 ps at FF).
 
-The top of release 1.3 has not been routed yet (run record "Release run 1.3").
+* Flow: the top's ECO stage runs two rounds, the second on the first round's routed database with its
+  own extracted parasitics, and moves a tree buffer whose input edge is slow half way to its driver
+  (``92db78f``, review entries R60 and R61).
+
+Status (run record "Release run 1.3"). ``make signoff`` ran end to end at ``661c83d`` (exit 2): the bank
+gives ``SIGNOFF PASS``; its top missed setup by 6.5 ps and the partition budget on ``rd_`` by 23.4 ps.
+With the second ECO round the top at ``92db78f`` meets setup and hold, flat timing passes, and the
+partition budget check passes at every bank instance in both orientations, in func and bist. The top
+does not pass sign-off: ``equiv`` and ``rtl`` find the 15 bank scan inputs behind the chain stages
+different from the RTL (R59). The clock tree check's clock slew misses by 4.3 ps at SS at a trunk tap
+(R61). Release 1.2 stays the signed-off design.
 
 Changes from 1.1 to 1.2
 -----------------------
