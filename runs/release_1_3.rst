@@ -413,3 +413,15 @@ target (up to 291.3 ps at ``g_read_row[1].u_read_join/g_return_slice[9].u_slice/
 sign-off's 320 ps: their nets in read row 1 run 2 to 3 times their pin spread (186.5 um for 65.9 um
 behind a ``BUFx6f``), and a ``repair_design`` on the routed database of ``661c83d`` (a scratch session)
 left them as they were while it buffered 68 other nets.
+
+Open
+----
+
+* The top's ``equiv`` and ``rtl`` on the 15 bank scan inputs behind the chain stages (review entry R59):
+  the stages go behind their chains' scan output stages, with the ``func`` and ``bist`` timing of
+  ``scan_out`` settled first, or their connections are written in the RTL; either rebuilds the top.
+* The clock slew at ``clk_tap_0_1/A`` (79.3 ps at SS, R61), on the trunk's south branch of pair 0.
+* ``make signoff`` end to end at the commit that carries the second ECO round, and ``--release`` on the
+  top once it passes.
+* The read rows' slices (29 pins over the flow's slew target, R51) and DRT-1231 in the first ECO round
+  (R56).
