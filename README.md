@@ -107,8 +107,8 @@ Open (each with its figure in `signoff/pending` where it has one):
   hardened block's inputs. Either of two fixes changes no compared point: the stages stitched behind
   their chains' scan output stages, which the shift mode's 100 MHz allows but the 500 ps budget that
   the common SDC gives `scan_out` in `func` and `bist` does not without an exception, or the
-  connections written in the RTL as the flow makes them; each needs the top rebuilt. Until then the top gives SIGNOFF OPEN at
-  best, and neither level's `--release` run of release 1.3 was made.
+  connections written in the RTL as the flow makes them; each needs the top rebuilt. Until then the
+  top gives SIGNOFF OPEN at best, and its `--release` run was not made (the bank's passes).
 - Clock slew (R61): the own clock tree check reads 79.3 ps at SS at the input of the trunk's tap
   `clk_tap_0_1` (75 ps allowed; 72.5 ps at TT, 69.8 ps at FF). The ECO round moves the tree builder's
   buffers but not the trunk's, since moving this tap in a trial made `u_bank1`'s clock 66 ps later.
@@ -127,7 +127,7 @@ Open (each with its figure in `signoff/pending` where it has one):
   change.
 - Mutants: the bank_select term that the directed run's select case catches at slots 8 to 25 is out of
   its reach at slots 26 to 30 (`runs/mutants.rst`).
-- The issue asked for the insertion registers in the middle of the spine; they stay at the south end,
+- Release 1.3's plan held the insertion registers in the middle of the spine; they stay at the south end,
   where the fill trunk takes 104.5 ps per 100 um and keeps +26.9 ps at the north pair, since the middle
   made the top's global route fail (R48, R57).
 - The locked `cells` limits (46,000 for the bank, 28,000 for the top) stand at twice the
