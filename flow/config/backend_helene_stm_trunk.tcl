@@ -188,11 +188,23 @@ clock_tree_synthesis {*}$tree_args -clk_nets $tree_nets
 dict for {name index} $gate_pair {
   dict lappend pair_gates $index [$block findInst $name]
 }
+# The gates' roots leave the trunk through a twin of the buffer that drives their branch point, on the same
+# input and at the same place, so that the branch buffer drives the branch ends alone. Hung on the branch
+# net itself, pair 0's gates root was the third buffer input 47 um from clk_branch_south_1, whose net then
+# routed to 77.7 ps of slew at SS at those inputs, and pair 0's gated groups reached 596.6 ps of insertion
+# (release 1.3 at c2d6dd5); its northern twin, the same drawing, routed to 46.6 ps. The twin keeps the
+# number of stages, and one twin serves both pairs of a half.
+set gate_sources {}
 dict for {index gates} $pair_gates {
   set source [lindex $tap_nets $index]
   for {set step 0} {$step <= $gate_root_lead} {incr step} {
     set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
   }
+  set branch_point [[[$source getFirstOutput] getInst] getName]
+  if {![dict exists $gate_sources $branch_point]} {
+    dict set gate_sources $branch_point [twin $source ${branch_point}_gates]
+  }
+  set source [dict get $gate_sources $branch_point]
   set root [repeat $source clk_${index}_gates [list $x [lindex $taps $index]] $trunk_buffer]
   set ordered [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
