@@ -863,9 +863,22 @@ pipeline).
        pins, which had access points in the route stage's detailed route.
        The second round, on the first round's database, routed in one
        session.
+       In ``make signoff`` at ``139130d`` the first round stopped in three
+       sessions on three flops of the write-back buffer, one a session
+       (``data[9][38]_reg/D``, ``header_leaf[2][6]_reg/SE``,
+       ``data[0][175]_reg/D``), and routed in the fourth. On that round's
+       edited database against the route stage's, each stopped flop keeps
+       its place and size, no new, moved or resized cell lies within
+       2 um of it, and every wire within 0.4 um of its pin belongs to a
+       net that the round did not unroute; unrouting each stopped net
+       only moved the stop to another pin. The round's last attempt now
+       unroutes every signal net and routes it along its guides; on that
+       edited database, in a scratch session, such a route ended with
+       0 violations after 47,871 nets (6 threads, 40 min), and no
+       DRT-1231.
      - The top's ECO stage.
      - Cause inside the router's pin access of an ECO route not found
-       (open).
+       (open); the fallback of the last attempt is in the flow.
    * - R57
      - ``make signoff`` at ``4d07a61``: with the insertion registers held in
        the middle of the spine, global placement drew the fill port's

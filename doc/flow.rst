@@ -339,7 +339,11 @@ which face the spine at mid-height, and a root buffer for the spine's registers 
 tree the tree builder makes (``-clk_nets``). The output net of every clock gate is listed too, since the
 tree builder builds nothing behind a gate that it is not given. After the tree is built, each pair's
 gates move to a root of their own ahead of the tap, because a gate's registers sit a gate and a second
-tree below the others. The gates of a pair are sorted by height and split into clusters of six, each
+tree below the others. That root leaves the trunk through a twin of the branch buffer that it starts from
+(same input, same place; one twin serves both pairs of a half), so that the branch buffer drives the
+branch ends alone: hung on the branch's own net, pair 0's root made ``clk_branch_south_1`` drive three
+buffer inputs 47 um away, and that net routed to 77.7 ps of clock slew at SS at ``c2d6dd5``, where its
+northern counterpart read 46.6 ps. The gates of a pair are sorted by height and split into clusters of six, each
 behind a ``BUFx12f`` at the cluster's centre, since one root driving up to 28 gates along the spine gave
 200 ps slews at TT and 127 ps of gate delay. The SDC limits every clock pin to 75 ps
 (``set_max_transition -clock_path``), and the tree builder is characterized to 55 ps at SS, so that the
@@ -495,11 +499,13 @@ spine). The cause was not traced; the trial's SPEF could not be read back for th
 The top's round (``flow/eco_round.tcl``, settings in ``flow/config/eco_helene_stm.tcl``, read by the
 ``eco`` stage alone) works on the routed wires, which are what sign-off extracts, so it repairs to the
 limits with no margin for wires still to be routed: slew and capacitance with no margin and no
-repeater spacing, setup to 20 ps in the first round and 25 ps in the second, and hold to 12 ps. It runs
-in two rounds: the first starts from the route stage's database and SPEF, the second from the first
-round's routed database (kept as ``eco_1.odb``) and parasitics that a session of its own
-(``flow/eco_extract.tcl``) extracts from it, so that the second round times the first round's own new
-wires. In release run 1.3 a single round estimated +13.8 ps of setup at SS and read -6.5 ps once routed,
+repeater spacing, setup to 20 ps in the first round and 25 ps in later ones, and hold to 12 ps. It runs
+in three rounds: the first starts from the route stage's database and SPEF, each later one from the
+round before's routed database (kept as ``eco_1.odb``, ``eco_2.odb``) and parasitics that a session of
+its own (``flow/eco_extract.tcl``) extracts from it, so that it times the round before's own new wires.
+The third round came with the end-to-end run at ``139130d``: the second round's new ``BUFx10`` in read
+row 1's return slice 9 drove one gate input 74 um away over 53.7 fF of routed wire, 570.8 ps of slew at
+SS by sign-off against 320 ps. In release run 1.3 a single round estimated +13.8 ps of setup at SS and read -6.5 ps once routed,
 and the route had laid one new hold buffer's net over 141.5 um for 14.9 um between its pins (516 ps of
 slew); the second round repaired both on their routed figures. A later round whose route stops in every
 attempt leaves the stage with its start's database. Its session has each routed net's extracted
@@ -524,7 +530,9 @@ swap of threshold voltage in place keeps the cell locked and its wires. In order
 
 Each detailed route is then a session of its own (``flow/eco_route.tcl``) from that database: a route
 that stops on pins without access points (DRT-1231) lists them with their nets and ends, and the next
-session starts again from ``eco_edit.odb`` with those nets unrouted as well, up to five times. A route
+session starts again from ``eco_edit.odb`` with those nets unrouted as well, up to five times; the fifth
+attempt unroutes every signal net and routes it along its guides (a scratch route of that kind on the
+first round's edited database of ``139130d``: 0 violations, no stop, 40 minutes on 6 threads). A route
 stopped inside one session had left that session's router unable to recover: in release run 1.2's
 first ECO round the third attempt in one session began with 43,599 markers for 857 rerouted nets, and
 the full reroute after it stalled at 18,483. Every run of the round since stopped on the same two

@@ -427,8 +427,16 @@ set pin_list $level_dir/eco_route_pins.txt
 file delete -force $net_list $level_dir/eco.odb
 close [open $net_list w]
 set openroad [info nameofexecutable]
+# From attempt eco_route_full_attempt on, every signal net loses its wire and is routed again along its
+# guides (ECO_ROUTE_EVERY_NET). The stops are not caused by the edits: in the end-to-end run at 139130d,
+# round 1 stopped on three flops of the write-back buffer, one a session, each unchanged in place and
+# size, with no new, moved or resized cell beside it and only wires of unedited nets around its pin
+# (read on that round's eco_edit.odb against route.odb), and each stopped net that was unrouted moved the
+# stop to another pin. Why the router finds no access point there is not known.
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
   file delete -force $pin_list
+  set ::env(ECO_ROUTE_EVERY_NET) [expr {$attempt >= $eco_route_full_attempt}]
+  if {$::env(ECO_ROUTE_EVERY_NET)} { puts "ECO route attempt $attempt: every signal net routed again along its guides" }
   set stopped [catch {
     exec $openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco_route.tcl >@ stdout 2>@ stderr
   } message]

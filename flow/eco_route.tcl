@@ -1,5 +1,6 @@
 # ECO ROUTE: one attempt, in a session of its own (started by flow/eco_round.tcl)
-# From the edited database: the nets listed in eco_route_nets.txt lose their wires, the router runs, and
+# From the edited database: the nets listed in eco_route_nets.txt (or, with ECO_ROUTE_EVERY_NET set to 1,
+# every signal net) lose their wires, the router runs, and
 # the result is the eco stage's database. A stop on pins without an access point (DRT-1231) lists each
 # such pin with its net in eco_route_pins.txt and ends the session with an error.
 source flow/open.tcl
@@ -21,6 +22,15 @@ foreach name $names {
   incr count
 }
 puts "nets unrouted for earlier stops: $count of [llength $names]"
+if {[info exists ::env(ECO_ROUTE_EVERY_NET)] && $::env(ECO_ROUTE_EVERY_NET)} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "every signal net unrouted, to be routed along its guides: $count"
+}
 
 set drc_report $level_dir/reports/eco_drc.rpt
 file delete -force $drc_report

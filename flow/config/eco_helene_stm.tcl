@@ -11,7 +11,11 @@ set eco_electrical_margin_pct 0
 # 16.9 ps faster than its routed figure then (the partition budget check), so the second round, timed on
 # its start's own wires, repairs to 25 ps.
 set eco_setup_margin_ps {20 25}
-set eco_rounds 2
+# A round's own route can leave a net that only the next round sees: in the end-to-end run at 139130d the
+# second round's BUFx10 wire48396 in read row 1's return slice 9 drove 74 um to one AO221 input over a
+# routed wire of 53.7 fF, and sign-off read 570.8 ps of slew there against 320 ps (its only electrical
+# miss). A third round repairs it on that route's own parasitics, and later rounds take the last margin.
+set eco_rounds 3
 set eco_hold_margin_ps 12
 set eco_port_clock clk                   ;# inputs timed against its mean arrival get sign-off's FF reference
 set eco_port_min_delay_ps 0             ;# the SDC's early delay of those inputs
@@ -24,6 +28,7 @@ set eco_neighbour_reach_um 0
 # wire (EST-0027), and the path came out at -35.6 ps at SS.
 set eco_repair_design_args {}
 set eco_route_attempts 5
+set eco_route_full_attempt 5           ;# from this attempt on, every signal net is routed again (flow/eco_round.tcl)
 set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT, where edges are about 5% faster
 set eco_clock_buffer_slew_ps 70          ;# at SS, against the constraints' 75 ps for clock paths
 set eco_movable_clock_buffers {clkbuf_*}  ;# the tree builder's; the trunk's cells are named clk_*
