@@ -976,7 +976,14 @@ pipeline).
        up to ``clk_branch_south_2/A`` (77.7 ps at SS), since
        ``clk_branch_south_1`` now drives four buffer inputs; insertion
        reads 596.5 ps at SS at the write-back buffer's gated group
-       ``data[0]``, 1.5 ps over 595. Open.
+       ``data[0]``, 1.5 ps over 595. ``139130d`` hangs each half's gates
+       roots on a twin of its branch buffer, so that the branch buffer
+       drives the branch ends alone. ``make signoff`` at ``139130d``: the
+       clock tree check passes in every mode at SS, TT and FF, insertion
+       482.2 to 571.4 ps at SS, skew 89.2 ps, and the slowest clock edge
+       74.4 ps at SS at ``clk_branch_north_1/A`` (0.6 ps inside the
+       limit), where the trunk's middle buffer drives four buffer inputs
+       47 um away. RESULT_R61
    * - R62
      - Top at ``f5feac2``: sign-off reads -5.9 ps of hold at FF from
        ``fill_data`` to the fill port registers (35 endpoints), where the

@@ -113,6 +113,11 @@ proc slow_clock_sinks {limit_ps} {
   return $found
 }
 
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc output_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -314,6 +319,69 @@ foreach entry $slow_buffers {
   puts [format "clock buffer %s, input at %.1f ps at SS: %s" [$inst getName] $slew [move_toward_driver $inst]]
 }
 repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrical_margin_pct {*}$eco_repair_design_args
+
+# ROUTED LONG NETS
+# repair_design plans its repeaters on a Steiner estimate of each net, so a net that the router laid far
+# longer than that keeps the slew of its routed wire. In the end-to-end runs at 139130d and 6b6f67e the
+# second round's BUFx10 wire48396 stood 4 um from its driver in read row 1's return slice 9 and drove one
+# AO221 input 74 um away over 53.6 fF of routed wire: 570.1 ps of slew at SS, where sign-off allows 320,
+# and the third round's repair_design left it as it was. Every load pin whose routed slew is over
+# eco_routed_slew_ps therefore gets a buffer (eco_routed_buffer) half way between its net's driver pin and
+# the mean of that net's slow loads, which it then drives; the round's route lays both halves again.
+proc slow_routed_loads {limit_ps} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set report [utl::teeStringEnd]
+  set loads {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $report] {
+    if {$slew <= $limit_ps} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "routed slew: $name in the slew report is not one pin" }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "routed slew: $name has no net in the database" }
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [output_iterm $net] eq "NULL"} {
+      puts [format "routed slew: %s at %.1f ps, on a net without a driving cell pin or not a signal; left" $name $slew]
+      continue
+    }
+    dict lappend loads [$net getName] [list $iterm $name $slew]
+  }
+  return $loads
+}
+
+set split_nets 0
+dict for {net_name entries} [slow_routed_loads $eco_routed_slew_ps] {
+  set net [$block findNet $net_name]
+  set driver [output_iterm $net]
+  lassign [pin_center $driver] dx dy
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign [pin_center [lindex $entry 0]] lx ly
+    set sum_x [expr {$sum_x + $lx}]
+    set sum_y [expr {$sum_y + $ly}]
+  }
+  set count [llength $entries]
+  set x [expr {round(($dx + $sum_x / double($count)) / 2)}]
+  set y [expr {round(($dy + $sum_y / double($count)) / 2)}]
+  set name eco_split_${round}_[incr split_nets]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_routed_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $output
+  foreach entry $entries {
+    lassign $entry iterm pin slew
+    $iterm disconnect
+    $iterm connect $output
+    puts [format "routed slew: %s at %.1f ps at SS; now behind %s at %.2f %.2f um" $pin $slew $name \
+      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "routed long nets split: $split_nets"
 repair_timing -setup -setup_margin $setup_margin_ps {*}$eco_repair_timing_args
 
 # CLOCK GATES WHOSE ENABLE STILL MISSES

@@ -493,6 +493,65 @@ clock slew 77.7 ps at ``clk_branch_south_2/A`` (pending row). Not run on this la
 the load and idle power windows, IR sum, idle power, scan map and scan shift (the ECO changed no scan
 connection), and ``make signoff`` end to end.
 
+Top at ``139130d``: the gates' roots behind a twin, ``make signoff`` from an empty build
+-------------------------------------------------------------------------------------
+
+At ``c2d6dd5`` the branch buffer ``clk_branch_south_1`` drove its branch's two ends and pair 0's gates
+root, three buffer inputs 47 um away, and its routed net gave 77.7 ps of clock slew at SS at those
+inputs; the same drawing in the north half routed to 46.6 ps. The south half's bank pins came 20 to 25
+ps later than the north half's once routed (378 and 370 ps against 358 and 352 ps at SS), so the gated
+groups of pair 0 reached 596.6 ps. ``139130d`` hangs each half's gates roots on a twin of the branch
+buffer (same input, same place), so that the branch buffer drives the branch ends alone; the number of
+stages is unchanged (review entry R61).
+
+``make signoff`` ran at ``139130d`` in a fresh clone with an empty ``build/`` (bank stages on 6 threads,
+top on 8):
+
+====================== ========================================================================
+step                   result
+====================== ========================================================================
+bank, synthesis to     as at ``661c83d``: the flow's final report setup +15.3 ps at SS, hold +5.5 ps
+views                  at FF (route 1,085 s, ECO 442 s on this machine); sign-off ``SIGNOFF PASS
+                       stash_bank``, 27 passed; power windows 17.6 and 9.8 mW
+top, clock tree        bank pins 276.0 to 280.7 ps at SS (estimate), registers 420.7 to 469.0 ps;
+                       setup +25.8 ps at SS, hold +7.8 ps at FF (358 s)
+top, route             global route 0 overflow, setup +16.5 ps at SS, hold +4.2 ps at FF; detailed
+                       route 0 violations (2,825 s). Routed: bank pins 349.9 to 365.0 ps at SS (pair
+                       0 364.0 and 365.0, pair 3 349.9 and 350.7), setup -3.9 ps at SS, hold -12.1
+                       ps at FF
+top, ECO               round 1: the route stopped on three pins in three sessions (DRT-1231, R56) and
+                       routed in the fourth; routed setup -13.0 ps at SS, hold +3.8 ps at FF. Round
+                       2 routed in one session. Final database: setup +12.1 ps at SS, hold +11.7 ps
+                       at FF (3,027 s)
+own checks             clock tree passes at SS, TT and FF in func, bist and shift: insertion 482.2
+                       to 571.4 ps at SS (595 allowed), skew 89.2 ps (100 allowed), clock slew 74.4
+                       ps at ``clk_branch_north_1/A`` (75 allowed). Flat timing passes (setup +19.2
+                       ps at SS, hold +11.7 ps at FF); the partition budget passes at every bank in
+                       R0 and MY, func and bist (least setup ``rd_valid`` of ``u_bank0``, +2.0 ps);
+                       SLVT 1.55% of the top; port registers (1,072 bits), four-state, scan map and
+                       scan shift (40 top chains, 4 bank chains) pass
+top sign-off           ``electrical`` fails on one pin: 570.8 ps of slew at SS against 320 ps at
+                       ``g_read_row[1].u_read_join/g_return_slice[9].u_slice/_09_/C``. ``slack``
+                       passes (45 of 45), and so do placement, size, structure, grid, design,
+                       equiv, crossings, lvs, rtl, parasitics, corners, macros, power, coverage,
+                       bench (16 of 16), exceptions, clocks, constrained, ir, sdc, routing and
+                       gatesim (24 of 24). The run was stopped there, before ``drc`` and the
+                       mutants, so ``make signoff`` at ``139130d`` did not finish
+====================== ========================================================================
+
+The twin took the bank pins of the south half from 378 and 370 ps to 365 and 356 ps, and the insertion
+from 596.6 to 571.4 ps. The slowest clock edge is now ``clk_branch_north_1/A`` at 74.4 ps, 0.6 ps
+inside the limit: the trunk's middle buffer drives the two branch buffers and their two twins, 47 um up
+and down the spine.
+
+The electrical miss is a net of the second ECO round's own: its ``repair_design`` put ``BUFx10``
+``wire48396`` in read row 1's return slice 9, whose output runs 74 um to one ``AO221x1`` input over
+53.7 fF of routed wire, and no round came after that route. ``6b6f67e`` runs a third round, which repairs
+on the second round's routed parasitics, and makes the fifth route attempt of a round route every signal
+net along its guides (R56).
+
+RESULTS_6B6F67E
+
 Open
 ----
 

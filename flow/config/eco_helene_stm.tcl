@@ -14,8 +14,10 @@ set eco_setup_margin_ps {20 25}
 # A round's own route can leave a net that only the next round sees: in the end-to-end run at 139130d the
 # second round's BUFx10 wire48396 in read row 1's return slice 9 drove 74 um to one AO221 input over a
 # routed wire of 53.7 fF, and sign-off read 570.8 ps of slew there against 320 ps (its only electrical
-# miss). A third round repairs it on that route's own parasitics, and later rounds take the last margin.
+# miss). A third round takes that route's own parasitics, and later rounds take the last margin.
 set eco_rounds 3
+set eco_routed_slew_ps 250              ;# a load pin over this at SS on routed parasitics gets a buffer half way (flow/eco_round.tcl)
+set eco_routed_buffer BUFx6f_ASAP7_75t_L
 set eco_hold_margin_ps 12
 set eco_port_clock clk                   ;# inputs timed against its mean arrival get sign-off's FF reference
 set eco_port_min_delay_ps 0             ;# the SDC's early delay of those inputs
