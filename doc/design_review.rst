@@ -13,22 +13,26 @@ release run 1.2, R46 and R47 from the partition split study and the mutant
 check, R48 to R53 from release run 1.2's partition budget, R54 and R55 from a
 review of the changed design that hunted faults across fill, lookup, select,
 write-back, overflow, reset, BIST and scan shift, R57 and R58 from the top's route
-stages of release 1.3, R59 to R61 from ``make signoff`` at ``661c83d``, and R62 from the top at
-``f5feac2``. The last
+stages of release 1.3, R59 to R61 from ``make signoff`` at ``661c83d``, R62 from the top at
+``f5feac2``, and R63 from ``make signoff`` at ``139130d``. The last
 column says what has been run at this revision and what it gave. These runs count:
 
-* the top's sign-off run on its layout at ``f5feac2`` (run record "Release run
-  1.3"), whose bench passes 16 of 16 items with the directed run's select case and
-  the short BIST cases, and which passes ``equiv``, ``rtl`` and ``levels`` and
+* ``make signoff`` at ``139130d`` (run record "Release run 1.3"), from an empty
+  build: the bank gives SIGNOFF PASS (and ``--release`` at ``21223ec``), every
+  own check passes on both layouts, the clock tree check among them (R61), and
+  the top's sign-off passes 22 checks, ``slack``, ``equiv``, ``rtl``, bench (16
+  of 16 items with the directed run's select case and the short BIST cases)
+  and gate simulation among them, and fails ``electrical`` on one pin (R63);
+  the run was stopped there
+* the top's ECO and finish stages again at ``6b6f67e`` and ``21223ec`` in the
+  same build (R63, R56)
+* the top's sign-off run on its layout at ``c2d6dd5`` (same record), SIGNOFF
+  PASS, and at ``f5feac2``, which passes ``equiv``, ``rtl`` and ``levels`` and
   fails ``slack`` on hold at FF at the fill inputs alone (R62)
-* the project's own checks on that layout and the bank's: all pass but flat
-  timing's hold at FF (R62) and the clock tree check's insertion and clock slew
-  at SS (R61)
 * the top's sign-off run on its layout at ``92db78f`` (same record), for entries
   whose last column names that layout
 * ``make signoff`` at ``661c83d`` (same record): the bank gives SIGNOFF PASS
-  against its split budget, and its run is the bank's sign-off of release 1.3
-  (the bank's inputs are unchanged since ``4d07a61``)
+  against its split budget (the bank's inputs are unchanged since ``4d07a61``)
 * ``make model``, in which every correct configuration of the protocol models
   passes and every broken one fails on the expected property
 * the 23 tests of the reference model, which pass
@@ -983,7 +987,9 @@ pipeline).
        482.2 to 571.4 ps at SS, skew 89.2 ps, and the slowest clock edge
        74.4 ps at SS at ``clk_branch_north_1/A`` (0.6 ps inside the
        limit), where the trunk's middle buffer drives four buffer inputs
-       47 um away. RESULT_R61
+       47 um away. Closed for insertion, skew and clock slew at
+       ``139130d``; the 0.6 ps margin at ``clk_branch_north_1/A`` is
+       listed as open.
    * - R62
      - Top at ``f5feac2``: sign-off reads -5.9 ps of hold at FF from
        ``fill_data`` to the fill port registers (35 endpoints), where the
@@ -1001,3 +1007,24 @@ pipeline).
        Top at ``c2d6dd5``: sign-off's ``slack`` passes (hold +10.5 ps at
        FF) and the run gives SIGNOFF PASS; flat timing +10.5 ps at FF.
        Closed.
+   * - R63
+     - ``make signoff`` at ``139130d``: sign-off's ``electrical`` fails on
+       one pin, 570.8 ps of slew at SS against 320 ps at
+       ``g_read_row[1].u_read_join/g_return_slice[9].u_slice/_09_/C``. The
+       route stage's long-wire ``BUFx10`` ``wire48396`` stands 4 um from
+       its driver and drives that one input 74 um away over 53.7 fF of
+       routed wire; the slew was already 574.2 ps at the route stage, and
+       ``repair_design`` in both ECO rounds left it, since it plans its
+       repeaters on a Steiner estimate of the net.
+     - serious
+     - A third ECO round (``6b6f67e``) left it as well (570.1 ps). Each
+       round now gives every load pin over 250 ps at SS on the routed
+       parasitics a ``BUFx6f`` half way between its net's driver and its
+       slow loads (``21223ec``).
+     - Sign-off's ``electrical``; the ECO log lists each split net.
+     - ``21223ec``: the rounds split three, one and no nets; the slice
+       pin reads 42.4 ps and the slowest pin 225.8 ps at SS on the final
+       database (scratch timing session), but the third round, which
+       estimated +12.0 ps of setup at SS, left -41.8 ps once routed, on
+       buffers that the rounds' ``repair_design`` added on the write-back
+       head's select tree; no round times the last round's route. Open.

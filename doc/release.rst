@@ -42,13 +42,19 @@ Release 1.3 closes the partition budget at its cause and is not yet signed off; 
   ``scan_out_stage``, and each trunk tap leg has its own driver (``f5feac2``, review entries R59 and
   R61); the ECO round lowers the early input delays to sign-off's reference at FF (``c2d6dd5``, R62).
 
-Status (run record "Release run 1.3"). ``make signoff`` ran end to end at ``661c83d`` (exit 2): the bank
-gives ``SIGNOFF PASS``. The top, rebuilt from its scan stage at ``f5feac2``, passes ``equiv``, ``rtl``
-and ``levels``, meets setup (+7.8 ps at SS), and the partition budget check passes at every bank
-instance in both orientations, in func and bist. Hold at FF missed by 5.9 ps there at the fill inputs
-(R62); with the ECO round's correction the top at ``c2d6dd5`` gives ``SIGNOFF PASS`` (setup +7.0 ps,
-hold +10.5 ps). The project's clock tree check still misses insertion by 1.6 ps and clock slew by 2.7
-ps at SS (R61), ``--release`` was not run on the top, and ``make signoff`` has not run end to end, so
+* Flow: each half's clock gate roots leave the trunk through a twin of their branch buffer, so that the
+  branch buffer drives the branch ends alone (``139130d``, R61). The top's ECO stage runs three rounds,
+  and each round gives every routed net whose load slew is over 250 ps at SS a buffer half way, since
+  ``repair_design`` plans on a Steiner estimate and left a detoured net at 570 ps (``6b6f67e``,
+  ``21223ec``, R63); the fifth route attempt of a round routes every signal net along its guides (R56).
+
+Status (run record "Release run 1.3"). ``make signoff`` ran from an empty build at ``139130d``: the bank
+gives ``SIGNOFF PASS`` (and ``--release`` at ``21223ec``), and every own check passes on both layouts,
+the clock tree check among them (insertion 571.4 ps and skew 89.2 ps at SS, clock slew 74.4 ps). The
+top's sign-off passed 22 checks there, ``slack`` among them, and failed ``electrical`` on one detoured
+net (570.8 ps at SS, R63), so the run was stopped. The ECO rounds of ``21223ec`` split such nets, and
+the last round's route leaves setup at -41.8 ps at SS. The top at ``c2d6dd5`` gives ``SIGNOFF PASS`` but
+misses the clock tree check. No top layout passes both yet, ``--release`` has not run on the top, and
 release 1.2 stays the signed-off design.
 
 Changes from 1.1 to 1.2

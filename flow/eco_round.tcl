@@ -322,10 +322,10 @@ repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrica
 
 # ROUTED LONG NETS
 # repair_design plans its repeaters on a Steiner estimate of each net, so a net that the router laid far
-# longer than that keeps the slew of its routed wire. In the end-to-end runs at 139130d and 6b6f67e the
-# second round's BUFx10 wire48396 stood 4 um from its driver in read row 1's return slice 9 and drove one
-# AO221 input 74 um away over 53.6 fF of routed wire: 570.1 ps of slew at SS, where sign-off allows 320,
-# and the third round's repair_design left it as it was. Every load pin whose routed slew is over
+# longer than that keeps the slew of its routed wire. In the end-to-end run at 139130d the route stage's
+# BUFx10 wire48396 stood 4 um from its driver in read row 1's return slice 9 and drove one AO221 input
+# 74 um away over 53.6 fF of routed wire: 574.2 ps of slew at SS after routing, where sign-off allows 320,
+# and the repair_design of all three rounds (6b6f67e) left it as it was. Every load pin whose routed slew is over
 # eco_routed_slew_ps therefore gets a buffer (eco_routed_buffer) half way between its net's driver pin and
 # the mean of that net's slow loads, which it then drives; the round's route lays both halves again.
 proc slow_routed_loads {limit_ps} {

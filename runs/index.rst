@@ -383,6 +383,42 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 (sign-off)
      - 7,993
+   * - ``make signoff`` at ``139130d`` (release 1.3, empty ``build/``)
+     - stash_bank
+     - sign-off: SIGNOFF PASS, 27 passed (the same checkpoints as at ``661c83d``)
+     - +13.8 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,482
+   * - ``make signoff`` at ``139130d`` (release 1.3, empty ``build/``), gates roots behind a twin
+     - helene_stm
+     - final database; own checks all pass (clock tree: insertion 571.4, skew 89.2, clock slew 74.4 at SS); sign-off stopped after ``electrical`` failed on one pin (570.8 ps at SS) and 22 checks passed, ``slack`` among them
+     - +12.1 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - release 1.3, third ECO round (``6b6f67e``), ECO to finish again in the same build
+     - helene_stm
+     - final database; the slice pin still at 570.1 ps at SS (scratch STA session), so not signed off
+     - +12.1 (flow)
+     - 0
+     - +12.1 (flow)
+     - 0
+     - 0 (router)
+     - 8,129
+   * - release 1.3, routed long nets split in the ECO rounds (``21223ec``), ECO to finish again in the same build
+     - helene_stm
+     - final database; slowest pin 225.8 ps at SS (scratch STA session); sign-off run going when recorded
+     - -41.8 (flow)
+     - -107.8 (flow)
+     - +12.0 (flow)
+     - 0
+     - 0 (router)
+     - 8,132
 
 Records
 -------

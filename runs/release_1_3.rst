@@ -459,7 +459,7 @@ moved the slow edge one stage up the south branch: ``clk_branch_south_1`` now dr
 (the pair 0 and pair 1 gate roots and both branch ends).
 
 Top at ``c2d6dd5``: hold at the ports in the ECO round
------------------------------------------------------
+------------------------------------------------------
 
 ``c2d6dd5`` lowers the early delay of the 439 inputs timed against ``clk`` in each ECO round by the
 distance between the SDC's reference register with both corners loaded and sign-off's at FF (29.2 ps in
@@ -494,7 +494,7 @@ the load and idle power windows, IR sum, idle power, scan map and scan shift (th
 connection), and ``make signoff`` end to end.
 
 Top at ``139130d``: the gates' roots behind a twin, ``make signoff`` from an empty build
--------------------------------------------------------------------------------------
+----------------------------------------------------------------------------------------
 
 At ``c2d6dd5`` the branch buffer ``clk_branch_south_1`` drove its branch's two ends and pair 0's gates
 root, three buffer inputs 47 um away, and its routed net gave 77.7 ps of clock slew at SS at those
@@ -544,25 +544,68 @@ from 596.6 to 571.4 ps. The slowest clock edge is now ``clk_branch_north_1/A`` a
 inside the limit: the trunk's middle buffer drives the two branch buffers and their two twins, 47 um up
 and down the spine.
 
-The electrical miss is a net of the second ECO round's own: its ``repair_design`` put ``BUFx10``
-``wire48396`` in read row 1's return slice 9, whose output runs 74 um to one ``AO221x1`` input over
-53.7 fF of routed wire, and no round came after that route. ``6b6f67e`` runs a third round, which repairs
-on the second round's routed parasitics, and makes the fifth route attempt of a round route every signal
-net along its guides (R56).
+The electrical miss is the route stage's own net: its long-wire ``BUFx10`` ``wire48396`` stands 4 um from
+its driver in read row 1's return slice 9 and drives one ``AO221x1`` input 74 um away over 53.7 fF of
+routed wire (574.2 ps at SS already at the route stage). ``repair_design`` plans its repeaters on a
+Steiner estimate of the net, and neither ECO round touched it (review entry R63).
 
-RESULTS_6B6F67E
+ECO again at ``6b6f67e`` and ``21223ec``
+-----------------------------------------
+
+The top's ECO and finish stages ran again in the same build (8 threads), from the route stage's database
+of ``139130d``; nothing ahead of the ECO stage changed.
+
+=============================================== ===================== ===================== =====================
+figure                                          ``139130d``           ``6b6f67e``           ``21223ec``
+=============================================== ===================== ===================== =====================
+ECO rounds                                      2                     3                     3, with routed long
+                                                                                            nets split
+round 1 routed: setup SS, hold FF (flow)        -13.0, +3.8           -13.0, +3.8           +2.8, +3.8
+nets split for routed slew over 250 ps          none                  none                  3, 1 and 0 in rounds
+                                                                                            1 to 3
+final: setup SS, hold FF (flow)                 +12.1, +11.7          +12.1, +12.1          -41.8, +12.0
+slowest pin, slew at SS                         570.8 (sign-off)      570.1 (scratch STA)   225.8 (scratch STA)
+ECO stage                                       3,027 s               3,230 s               3,458 s
+=============================================== ===================== ===================== =====================
+
+Hold at FF in the rounds' own figures counts the early input delays lowered to sign-off's reference (R62).
+The third round of ``6b6f67e`` started from the same database as the second round's end and left the
+slice pin as it was (570.1 ps): its ``repair_design`` did not see the detour either. At ``21223ec`` each
+round splits such nets: the first round split the slice pin's net (574.2 ps), a return slice's 259.2 ps
+and a slice's 252.7 ps, and the second split ``wire49521``, a net of the first round's that had routed to
+690.0 ps. The slice pin reads 42.4 ps on the final database and the slowest pin 225.8 ps. But the third
+round estimated +12.0 ps of setup at SS before its route, and the routed database reads -41.8 ps (TNS
+-107.8 ps), from ``u_writeback.head[1]_reg`` to ``wb_data[59]_reg``: the path crosses three ``BUFx16f``
+that the rounds' ``repair_design`` added on the write-back head's select tree (``wire49181``,
+``wire49502``, ``wire49530``, 34 loads on the last), and ``_26486_`` behind it takes 119.8 ps. A
+round times the nets that it changes as if they had no wire (EST-0027), and no round times the last
+round's route, so that layout misses setup and is not signed off. Its sign-off run (``signoff run
+signoff/helene_stm.toml -j 9 --record``) and own checks were still running when this was written.
+
+``make ci`` passed 9 of 9 steps at ``139130d`` in a fresh clone with an empty ``HOME``. The bank's
+``--release`` run at ``21223ec`` on the build of ``139130d`` (its inputs unchanged): ``SIGNOFF PASS
+stash_bank``, 29 passed.
+
+
 
 Open
 ----
 
-* ``--release`` on the top at ``c2d6dd5``, which gives SIGNOFF PASS.
-* The clock tree check: insertion 596.5 ps at SS against 595 (the write-back buffer's gated group
-  ``data[0]`` in pair 0) and clock slew 77.7 ps at ``clk_branch_south_2/A`` (R61). The next step is a
-  driver of its own for the gate roots of pairs 0 and 1, so that ``clk_branch_south_1`` drives the two
-  branch ends alone, and one delay buffer less ahead of the latest gated group.
-* ``make signoff`` end to end at the final commit, and ``--release`` on the top once it passes.
-* The read rows' slices (R51): cause traced to the route stage's incremental global route after its
-  repair; the fix (a full global route with congestion iterations, then repair on those routes) is for
-  the route stage, which the bank shares.
-* DRT-1231 in the first ECO round (R56): the round's route lists the stopped pins' nets, takes their wires
-  and routes again, which ended it in every run; the router's reason is not known.
+* No layout of the top passes both sign-off and every own check. ``c2d6dd5`` gives SIGNOFF PASS and
+  misses the clock tree check (insertion 596.6 ps, clock slew 77.7 ps at SS); ``139130d`` passes every
+  own check, the clock tree check among them, and fails sign-off's ``electrical`` on one pin (R63);
+  ``21223ec`` repairs that pin and misses setup by 41.8 ps at SS after its last ECO round's route. The
+  next step is an ECO stage that runs rounds until the routed database meets sign-off's bars (setup and
+  hold slack, slew 320 ps, capacitance), not the flow's 100 ps slew target, which every round misses,
+  and that times the nets it changes from their global routes rather than with no wire.
+* ``--release`` on the top, and ``make signoff`` to its end at the final commit: the run at ``139130d``
+  passed every layout stage of both levels, the bank's sign-off and every own check, and was stopped in
+  the top's sign-off after ``electrical`` failed. The bank's ``--release`` passes (29 checks, at
+  ``21223ec``, same bank build).
+* The clock slew at ``clk_branch_north_1/A`` is 74.4 ps at SS, 0.6 ps inside the constraints' 75 ps: the
+  trunk's middle buffer drives both branch buffers and their twins, 47 um away on either side (R61).
+* The read rows' slices (R51): the nets over 250 ps are now split by the ECO rounds; pins between the
+  flow's 100 ps target and 250 ps remain (225.8 ps at most at ``21223ec``).
+* DRT-1231 in the first ECO round (R56): the stops fall on unchanged cells with unedited neighbours and
+  move from pin to pin as each stopped net is unrouted; the round's fifth attempt now routes every signal
+  net along its guides (clean in a scratch trial). The router's reason is not known.

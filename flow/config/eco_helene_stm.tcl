@@ -11,10 +11,8 @@ set eco_electrical_margin_pct 0
 # 16.9 ps faster than its routed figure then (the partition budget check), so the second round, timed on
 # its start's own wires, repairs to 25 ps.
 set eco_setup_margin_ps {20 25}
-# A round's own route can leave a net that only the next round sees: in the end-to-end run at 139130d the
-# second round's BUFx10 wire48396 in read row 1's return slice 9 drove 74 um to one AO221 input over a
-# routed wire of 53.7 fF, and sign-off read 570.8 ps of slew there against 320 ps (its only electrical
-# miss). A third round takes that route's own parasitics, and later rounds take the last margin.
+# A round's own route can leave a net that only the next round sees (at 21223ec the first round's new
+# wire49521 routed to 690 ps of slew, which the second round split). Later rounds take the last margin.
 set eco_rounds 3
 set eco_routed_slew_ps 250              ;# a load pin over this at SS on routed parasitics gets a buffer half way (flow/eco_round.tcl)
 set eco_routed_buffer BUFx6f_ASAP7_75t_L

@@ -6,40 +6,40 @@ the ORAM front end, and writes each path back leaf to root. It runs at 1.0 GHz w
 cycle on every data port, and is built in ASAP7 as eight hardened bank partitions (`stash_bank`, 32 slots
 each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`helene_stm`).
 
-![Routed top of release 1.3 at f5feac2: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
+![Routed top of release 1.3 at 21223ec: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
-**Signed off: release 1.2, built from `7233cf0` and earlier. Release 1.3 is built and checked but not
-signed off: the top at `c2d6dd5` gives SIGNOFF PASS, but the own clock tree check misses insertion and
-clock slew by under 3 ps, `--release` was not run on the top, and `make signoff` has not run end to end
-(below).** Release 1.3
+**Signed off: release 1.2, built from `7233cf0` and earlier. Release 1.3 is built and checked but not signed off: no layout of the top passes both sign-off and every own check yet (below).** Release 1.3
 (`runs/release_1_3.rst`) closes the partition budget at its cause: the status stages beside each pair,
 a BIST enable copy beside each pair, the bank's budget split per port name, the insertion registers at
-the south end, and a second ECO round on the top's routed database.
+the south end, and ECO rounds on the top's routed database.
 
-What the figures rest on. The bank's figures come from `make signoff` at `661c83d` (fresh clone, empty
-`build/`: `SIGNOFF PASS stash_bank`, 28 checks) and its `--release` run (29 checks); its inputs have not
-changed since. `f5feac2` moves the chain stages behind the bank's scan outputs and gives each trunk tap
-leg its own driver; the top ran again from its scan stage in the working checkout (8 threads, 1 h 51 min
-to its final database). On that layout:
+What the figures rest on. The bank's figures come from `make signoff` at `139130d` (fresh clone, empty
+`build/`: `SIGNOFF PASS stash_bank`, 27 passed, the same figures as at `661c83d`) and its `--release`
+run at `21223ec` (`SIGNOFF PASS`, 29 passed); its inputs have not changed since `4d07a61`. The top's
+come from its layout at `21223ec`: that `make signoff` at `139130d` built the top to its final database
+(`139130d` hangs the gates' roots of each half on a twin of its branch buffer, R61), and the top's ECO
+and finish stages then ran again in the same build at `6b6f67e` and `21223ec` (8 threads), which change
+only the ECO stage (R63, R56). On that layout:
 
-- the top's sign-off run (`signoff run signoff/helene_stm.toml -j 9 --record`, recorded in
-  `runs/signoff.csv`) gives SIGNOFF FAIL, 28 checks passed: `equiv`, `rtl` and `levels` pass, and
-  `slack` fails on hold at FF alone, -5.9 ps from `fill_data[174]` to its port register (35 endpoints).
-  Setup +7.8 ps at SS, power 145.3 mW, IR drop 0.52% on VDD and 0.59% on VSS;
-- the flow had read +12.0 ps there: with both corners loaded, the SDC's reference register for the
-  port budgets came 29.2 ps later at FF than sign-off's, one corner a session (R62). `c2d6dd5` lowers
-  the inputs' early delays in the ECO round by that distance, and the top's ECO and finish stages ran
-  again. On that layout the top's sign-off run (`-j 11 --record`, recorded in `runs/signoff.csv`) gives
-  SIGNOFF PASS, 29 checks: setup +7.0 ps at SS, hold +10.5 ps at FF, power 145.3 mW; flat timing (hold
-  +10.5 ps at FF) and the partition budget pass too. The table below keeps the figures of `f5feac2`
-  where this layout was not measured;
-- every own check passes but flat timing's hold at FF (-5.0 ps, the same paths) and the clock tree
-  check at SS: insertion 596.5 ps against 595 at the write-back buffer's gated group `data[0]`, and
-  clock slew 77.7 ps at `clk_branch_south_2/A` against 75 ps (R61). The partition budget check passes at
-  every bank instance in R0 and MY, in func and bist, setup at SS and hold at SS and FF.
+- at `139130d`, from the end-to-end run: every own check passes, the clock tree check among them
+  (insertion 482.2 to 571.4 ps at SS against 595, skew 89.2 ps against 100, clock slew 74.4 ps at
+  `clk_branch_north_1/A` against 75), flat timing (setup +19.2 ps at SS, hold +11.7 ps at FF) and the
+  partition budget at every bank in R0 and MY (least margin `rd_valid` of `u_bank0`, +2.0 ps). The
+  top's sign-off there passed `slack` (45 of 45), `equiv`, `rtl`, `lvs`, bench (16 of 16) and gate
+  simulation (24 of 24) among 22 checks and failed `electrical` on one pin, 570.8 ps of slew at SS
+  against 320 ps in read row 1's return slice 9, where the route stage's long-wire buffer drives one
+  input 74 um away over a detoured wire (R63); the run was stopped there, before `drc` and the mutants;
+- at `21223ec` the ECO rounds split every routed net whose load slew is over 250 ps (the slice pin
+  reads 42.4 ps, the slowest pin 225.8 ps), but the last round's route leaves setup at -41.8 ps at SS
+  in the flow's final report (`u_writeback.head[1]_reg` to `wb_data[59]_reg`, through buffers that the
+  rounds added), so that layout is not signed off; its sign-off run was still going when this was written;
+- `c2d6dd5` stays the last top layout with `SIGNOFF PASS` (setup +7.0 ps at SS, hold +10.5 ps at FF,
+  recorded in `runs/signoff.csv`), and it misses the clock tree check (insertion 596.6 ps, clock slew
+  77.7 ps at SS).
 
-`make signoff` has not run end to end at the current commit, and `--release` was not run on the top,
-which does not pass sign-off.
+`make signoff` has run from an empty `build/` at `139130d`, through every layout stage of both levels,
+the bank's sign-off and every own check (all passed); the top's sign-off there was stopped after its
+`electrical` check failed (R63), so no end-to-end run has finished at the current commit.
 
 Release 1.2 (`runs/release_1_2.rst`) gave `SIGNOFF PASS` on both levels, with `--release` too, and
 `make signoff` at `7233cf0` rebuilds it; release 1.1 (`fd39473`) signed off the bank.
@@ -47,8 +47,10 @@ Release 1.2 (`runs/release_1_2.rst`) gave `SIGNOFF PASS` on both levels, with `-
 ## Targets and results
 
 Figures are from release 1.3 (see above): "bank run" is the bank's `signoff run` in `make signoff` at
-`661c83d`, "top run" the top's `signoff run` on its layout at `f5feac2`, both recorded in
-`runs/signoff.csv`, and "own checks" the project's own checks on those layouts. Timing of SRAM paths
+`139130d` (the same figures as at `661c83d`), "top run" the top's `signoff run` on its layout at
+`c2d6dd5` (or `f5feac2` where the row says so), both recorded in `runs/signoff.csv`, and "own checks"
+the project's own checks on the layouts of `make signoff` at `139130d`, whose top fails sign-off's
+`electrical` on one pin (above). Timing of SRAM paths
 rests on the fakeram macros' typical-only view (derated 10%), and their power on the specification's 8
 and 1.5 mW per macro, so those figures are estimates.
 
@@ -58,15 +60,15 @@ and 1.5 mW per macro, so those figures are estimates.
 | uncontended lookup | 9 cycles | 9, also from gated-off banks | top run, bench lookup |
 | select loop | 8 cycles | 6 | RTL design, protocol model at 5 |
 | BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; each macro's fault sets only its own bit; passes in RTL and in gate simulation of the top's synthesized and final netlists | top run, bench bist and bist_fault; `runs/bist_map.rst` |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +13.8 ps; top +7.0 ps at `c2d6dd5`; flat across both levels +8.9 ps (`u_bank1/rd_kind` into a clock gate is the worst path across a bank boundary, +26.5 ps) | bank run, top run, own checks |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps FF; top +10.5 ps FF at `c2d6dd5` (-5.9 ps at `f5feac2`, R62); flat +10.5 ps FF, +34.1 ps SS at `c2d6dd5` | bank run, top run, own checks |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +13.8 ps; top +7.0 ps at `c2d6dd5`; flat across both levels +19.2 ps at `139130d` (worst across a bank boundary +33.2 ps, `u_bank0/rd_valid` into a clock gate); the top at `21223ec` misses by 41.8 ps in the flow's report | bank run, top run, own checks |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps FF; top +10.5 ps FF at `c2d6dd5` (-5.9 ps at `f5feac2`, R62); flat +11.7 ps FF, +36.6 ps SS at `139130d` | bank run, top run, own checks |
 | port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | every lookup and fill input registered at the edge (port check: 1,072 bits); port registers up to 30.7 ps from the mean at SS at the top (bar 50 ps; 25.5 ps TT), 6.2 ps in the bank | own checks, top run, bank run |
-| partition budget | one budget for both orientations | passes at all eight banks in R0 and MY, func and bist, setup at SS and hold at SS and FF; least margins: setup `rd_` +14.4 ps, `ins_` +24.5 ps; hold at FF `ins_` +3.9 ps, `sel_` +11.3 ps (`runs/partition_budget.rst`) | own checks |
-| SLVT share | at most 28% | 0.38% of both levels (bank 0.09%, top 1.60%) | own checks |
+| partition budget | one budget for both orientations | passes at all eight banks in R0 and MY, func and bist, setup at SS and hold at SS and FF, at `139130d`; least setup margin `rd_valid` +2.0 ps at `u_bank0` (`runs/partition_budget.rst`, written on that layout; `rd_` had +14.2 ps at `c2d6dd5`) | own checks |
+| SLVT share | at most 28% | 0.37% of both levels (bank 0.09%, top 1.55%) at `139130d` | own checks |
 | partition utilization | 52% | 51.4% (scan flops at their size) | floorplan check |
 | channels | at most 12 um | 6.48 um; spine 45.1 um (not a channel) | floorplan check of both levels (release 1.2; floorplans unchanged) |
-| insertion and skew through the hierarchy | 595 ps, 100 ps | 499.8 to 596.5 ps at SS (fails by 1.5 ps at the write-back buffer's gated group `data[0]`, R61); skew 96.7 ps at SS (83.9 ps TT, 79.7 ps FF); the trunk reaches the bank clock pins at 350.9 to 379.0 ps at SS against the plan's 230 | own checks, flow |
-| clock slew | 60 ps at TT on register clock pins | top 32.0 ps, bank 21.6 ps; the own check's 75 ps on every clock pin of both levels: 77.7 ps at SS at `clk_branch_south_2/A` (fails), 74.7 ps at TT | top run, own checks |
+| insertion and skew through the hierarchy | 595 ps, 100 ps | 482.2 to 571.4 ps at SS, skew 89.2 ps (76.5 ps TT, 69.1 ps FF) at `139130d`, passing; 596.6 ps at `c2d6dd5` (R61); the trunk reaches the bank clock pins at 350.1 to 363.9 ps at SS against the plan's 230 | own checks, flow |
+| clock slew | 60 ps at TT on register clock pins | top 32.0 ps, bank 21.6 ps (top run, `c2d6dd5`); the own check's 75 ps on every clock pin of both levels: 74.4 ps at SS at `clk_branch_north_1/A` at `139130d` (passes; 77.7 ps at `c2d6dd5`) | top run, own checks |
 | idle standard-cell power | at most 15% of full load | 13.1% (6.38 of 48.9 mW) | own checks |
 | static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.35%; top 0.52% and 0.59%; summed 0.83% and 0.94% | bank run, top run, own checks |
 | scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains, the status stages, BIST enable copies and BIST counter behind bank scan outputs; the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
@@ -96,32 +98,32 @@ Closed for release 1.2 (at `7233cf0`): both levels signed off, with `--release`;
 
 Closed for release 1.3 at the current commit: the RTL and flow changes (`runs/release_1_3.rst`,
 "Changes"); the review of the changed design (R48 to R58), whose serious finding R54 is fixed and
-tested; the bench (twelve runs, 16 of 16 items, in the top run at `f5feac2`); the bank rebuilt against
-its split budget and signed off (`make signoff` at `661c83d`); the partition budget, which passes at
-every bank instance in both orientations, in func and bist, setup at SS and hold at SS and FF (R48 to
-R52); the top's route with the insertion registers at the south end (R57, R58); the equivalence of the
-bank scan inputs, with the chain stages behind the bank scan outputs (R59); the scan map and scan
-shift, the views and their check.
+tested; the bench (twelve runs, 16 of 16 items, in the top runs at `f5feac2` and `139130d`); the bank
+rebuilt against its split budget and signed off (`make signoff` at `139130d`, and `--release` at
+`21223ec`); the partition budget, which passes at every bank instance in both orientations, in func
+and bist, setup at SS and hold at SS and FF (R48 to R52; at `c2d6dd5` and `139130d`); the clock tree
+check, insertion and clock slew, at `139130d` (R61); the top's route with the insertion registers at
+the south end (R57, R58); the equivalence of the bank scan inputs, with the chain stages behind the
+bank scan outputs (R59); the scan map and scan shift, the views and their check.
 
 Open (each with its figure in `signoff/pending` where it has one):
 
-- `--release` on the top at `c2d6dd5` (its plain run gives SIGNOFF PASS), and the load and idle power
-  windows, IR sum, idle power, scan map and scan shift on that layout (measured on `f5feac2`).
-- The clock tree check (R61): insertion 596.5 ps at SS against 595 at the write-back buffer's gated group
-  `data[0]`, and clock slew 77.7 ps at SS at `clk_branch_south_2/A` (75 ps allowed), where the tap legs'
-  twin drivers moved the slow edge one stage up the south branch.
-- `make signoff` end to end at the current commit: not run. The last end-to-end run (`661c83d`) exited
-  with 2. `--release` on the top waits for a passing run.
-- The read rows' slices (R51): pins in read row 1's slices over the flow's 100 ps slew target at SS, up
-  to 261.1 ps at `f5feac2` (below sign-off's 320 ps). The route stage's incremental global route after
-  its repair detours the new repeaters' nets round the south corridor, and the ECO's repair has no
-  parasitics source to buffer them; a full global route with congestion iterations removed the detours
-  in a trial at global route. The fix belongs to the route stage, which the bank shares.
+- No top layout passes both sign-off and every own check. `c2d6dd5` gives SIGNOFF PASS and misses the
+  clock tree check; `139130d` passes every own check and fails sign-off's `electrical` on one detoured
+  net (570.8 ps at SS, R63); `21223ec` splits such nets in the ECO rounds and its last round's route
+  leaves setup at -41.8 ps at SS. The ECO stage still has to run rounds until the routed database meets
+  sign-off's bars, and to time the nets it changes from their global routes.
+- `--release` on the top, and `make signoff` to its end at the final commit (the run at `139130d` was
+  stopped in the top's sign-off after `electrical` failed; every step before it passed).
+- The clock slew at `clk_branch_north_1/A`: 74.4 ps at SS against 75 ps, a margin of 0.6 ps (R61).
+- The read rows' slices (R51): nets over 250 ps at SS are now split in the ECO rounds; pins up to 225.8
+  ps remain over the flow's 100 ps target (below sign-off's 320 ps).
 - The bank still uses the single-session ECO round (`flow/eco.tcl`); its inputs were kept, so that its
   signed-off database stands, and it moves to `flow/eco_round.tcl` at its next rebuild.
-- The top's first ECO round stops on flop pins without access points (DRT-1231, R56); it takes the wires
-  of those pins' nets and routes again, which ended it in every run so far. The cause in the router was
-  not found.
+- The top's first ECO round stops on flop pins without access points (DRT-1231, R56): on unchanged
+  cells with unedited neighbours, moving from pin to pin as each stopped net is unrouted; the fourth
+  attempt routed in every run so far, and the fifth now routes every signal net along its guides. The
+  cause in the router was not found.
 - The bank's SDC comment on `rd_valid`, `rd_kind` and `stat_freed` still says that `stat_freed` feeds
   the credit logic in its cycle; correcting it rekeys every bank stage, so it waits for the next bank
   change.
