@@ -1027,4 +1027,9 @@ pipeline).
        database (scratch timing session), but the third round, which
        estimated +12.0 ps of setup at SS, left -41.8 ps once routed, on
        buffers that the rounds' ``repair_design`` added on the write-back
-       head's select tree; no round times the last round's route. Open.
+       head's select tree; no round timed the last round's route, since
+       the flow's 100 ps slew target started every round. A fourth round
+       in a scratch session routed that layout to +12.0 ps of setup at SS
+       and 225.8 ps of slew at most. The stage now runs rounds until a
+       round's start meets sign-off's bars, at most five; not yet run in
+       the flow. Open.

@@ -500,16 +500,20 @@ The top's round (``flow/eco_round.tcl``, settings in ``flow/config/eco_helene_st
 ``eco`` stage alone) works on the routed wires, which are what sign-off extracts, so it repairs to the
 limits with no margin for wires still to be routed: slew and capacitance with no margin and no
 repeater spacing, setup to 20 ps in the first round and 25 ps in later ones, and hold to 12 ps. It runs
-in three rounds: the first starts from the route stage's database and SPEF, each later one from the
+in rounds: the first starts from the route stage's database and SPEF, each later one from the
 round before's routed database (kept as ``eco_1.odb``, ``eco_2.odb``) and parasitics that a session of
 its own (``flow/eco_extract.tcl``) extracts from it, so that it times the round before's own new wires.
 Each round also gives every load pin whose routed slew is over 250 ps at SS a ``BUFx6f`` half way
 between its net's driver and its slow loads, since ``repair_design`` plans its repeaters on a Steiner
 estimate: in the end-to-end run at ``139130d`` the route stage's long-wire ``BUFx10`` in read row 1's
 return slice 9 drove one gate input 74 um away over 53.7 fF of routed wire, 570.8 ps of slew at SS by
-sign-off against 320 ps, and the rounds' ``repair_design`` left it. The last round's own route is not
-timed by any round: at ``21223ec`` the third round estimated +12.0 ps of setup at SS and its routed
-database read -41.8 ps (review entry R63). In release run 1.3 a single round estimated +13.8 ps of setup at SS and read -6.5 ps once routed,
+sign-off against 320 ps, and the rounds' ``repair_design`` left it. Rounds go on until a round's start
+meets sign-off's bars (setup and hold, capacitance and fanout, load pins over 250 ps, the clock edges
+below), at most five, and such a round ends the stage with its start's database. With three fixed rounds
+the last round's own route was timed by none: at ``21223ec`` the third round estimated +12.0 ps of setup
+at SS and its routed database read -41.8 ps; a fourth round, in a scratch session, routed to +12.0 ps
+(review entry R63). The flow's 100 ps slew target on data pins no longer starts a round, since the read
+rows' slices miss it in every round. In release run 1.3 a single round estimated +13.8 ps of setup at SS and read -6.5 ps once routed,
 and the route had laid one new hold buffer's net over 141.5 um for 14.9 um between its pins (516 ps of
 slew); the second round repaired both on their routed figures. A later round whose route stops in every
 attempt leaves the stage with its start's database. Its session has each routed net's extracted

@@ -43,8 +43,8 @@ Release 1.3 closes the partition budget at its cause and is not yet signed off; 
   R61); the ECO round lowers the early input delays to sign-off's reference at FF (``c2d6dd5``, R62).
 
 * Flow: each half's clock gate roots leave the trunk through a twin of their branch buffer, so that the
-  branch buffer drives the branch ends alone (``139130d``, R61). The top's ECO stage runs three rounds,
-  and each round gives every routed net whose load slew is over 250 ps at SS a buffer half way, since
+  branch buffer drives the branch ends alone (``139130d``, R61). The top's ECO stage runs rounds until a
+  round's start meets sign-off's bars (at most five), and each round gives every routed net whose load slew is over 250 ps at SS a buffer half way, since
   ``repair_design`` plans on a Steiner estimate and left a detoured net at 570 ps (``6b6f67e``,
   ``21223ec``, R63); the fifth route attempt of a round routes every signal net along its guides (R56).
 
@@ -53,7 +53,9 @@ gives ``SIGNOFF PASS`` (and ``--release`` at ``21223ec``), and every own check p
 the clock tree check among them (insertion 571.4 ps and skew 89.2 ps at SS, clock slew 74.4 ps). The
 top's sign-off passed 22 checks there, ``slack`` among them, and failed ``electrical`` on one detoured
 net (570.8 ps at SS, R63), so the run was stopped. The ECO rounds of ``21223ec`` split such nets, and
-the last round's route leaves setup at -41.8 ps at SS. The top at ``c2d6dd5`` gives ``SIGNOFF PASS`` but
+the last round's route leaves setup at -41.8 ps at SS; the ECO stage now runs rounds until a round's start
+meets sign-off's bars (a fourth round closed that layout in a scratch session), and the top has not
+been laid out with it yet. The top at ``c2d6dd5`` gives ``SIGNOFF PASS`` but
 misses the clock tree check. No top layout passes both yet, ``--release`` has not run on the top, and
 release 1.2 stays the signed-off design.
 

@@ -82,11 +82,39 @@ if {$port_offset > 0} {
 }
 set figures [report_stage $routed_name $report_clocks]
 
+# A round runs while its start misses sign-off's bars: setup or hold, capacitance or fanout, a load pin
+# over eco_routed_slew_ps (the split below; sign-off allows 320 ps), or a clock edge handled below. The
+# SDC's 100 ps slew target on data pins is a flow target that read rows' slices miss in every round, so it
+# no longer starts one: with it, every round ran, and the last round's own route was timed by none (at
+# 21223ec the third round estimated +12.0 ps of setup at SS and its route read -41.8 ps).
+proc slow_routed_loads {limit_ps} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set report [utl::teeStringEnd]
+  set loads {}
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $report] {
+    if {$slew <= $limit_ps} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "routed slew: $name in the slew report is not one pin" }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "routed slew: $name has no net in the database" }
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [output_iterm $net] eq "NULL"} {
+      puts [format "routed slew: %s at %.1f ps, on a net without a driving cell pin or not a signal; left" $name $slew]
+      continue
+    }
+    dict lappend loads [$net getName] [list $iterm $name $slew]
+  }
+  return $loads
+}
+
 set misses {}
 foreach key {setup_wns_ss_ps hold_wns_ff_ps hold_wns_ss_ps} {
   if {[dict get $figures $key] < 0} { lappend misses $key }
 }
-foreach key {slew_violations capacitance_violations fanout_violations} {
+foreach key {capacitance_violations fanout_violations} {
   if {[dict get $figures $key] > 0} { lappend misses $key }
 }
 
@@ -225,6 +253,7 @@ proc move_toward_driver {inst} {
     [expr {$nx / 1000.0}] [expr {$ny / 1000.0}] [[$driver getInst] getName]]
 }
 
+if {[dict size [slow_routed_loads $eco_routed_slew_ps]]} { lappend misses routed_slew }
 set slow_sinks [slow_clock_sinks $eco_clock_pin_slew_ps]
 if {[llength $slow_sinks]} { lappend misses clock_pin_slew }
 set slow_buffers [slow_clock_buffers $eco_clock_buffer_slew_ps]
@@ -328,28 +357,6 @@ repair_design -slew_margin $eco_electrical_margin_pct -cap_margin $eco_electrica
 # and the repair_design of all three rounds (6b6f67e) left it as it was. Every load pin whose routed slew is over
 # eco_routed_slew_ps therefore gets a buffer (eco_routed_buffer) half way between its net's driver pin and
 # the mean of that net's slow loads, which it then drives; the round's route lays both halves again.
-proc slow_routed_loads {limit_ps} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set report [utl::teeStringEnd]
-  set loads {}
-  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $report] {
-    if {$slew <= $limit_ps} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { error "routed slew: $name in the slew report is not one pin" }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "routed slew: $name has no net in the database" }
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [output_iterm $net] eq "NULL"} {
-      puts [format "routed slew: %s at %.1f ps, on a net without a driving cell pin or not a signal; left" $name $slew]
-      continue
-    }
-    dict lappend loads [$net getName] [list $iterm $name $slew]
-  }
-  return $loads
-}
 
 set split_nets 0
 dict for {net_name entries} [slow_routed_loads $eco_routed_slew_ps] {

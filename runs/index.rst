@@ -412,8 +412,8 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 8,129
    * - release 1.3, routed long nets split in the ECO rounds (``21223ec``), ECO to finish again in the same build
      - helene_stm
-     - final database; slowest pin 225.8 ps at SS (scratch STA session); sign-off run going when recorded
-     - -41.8 (flow)
+     - sign-off: ``slack`` fails (5 endpoints), ``electrical`` passes; own checks pass but flat timing; slowest pin 225.8 ps at SS
+     - -41.8 (sign-off)
      - -107.8 (flow)
      - +12.0 (flow)
      - 0

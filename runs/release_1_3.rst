@@ -580,7 +580,24 @@ that the rounds' ``repair_design`` added on the write-back head's select tree (`
 ``wire49502``, ``wire49530``, 34 loads on the last), and ``_26486_`` behind it takes 119.8 ps. A
 round times the nets that it changes as if they had no wire (EST-0027), and no round times the last
 round's route, so that layout misses setup and is not signed off. Its sign-off run (``signoff run
-signoff/helene_stm.toml -j 9 --record``) and own checks were still running when this was written.
+signoff/helene_stm.toml -j 9 --record`` in the same clone, whose pending list still had only the clock
+tree row) fails ``slack`` alone among the checks that had ended when this was written: setup -41.8 ps
+at SS in func and bist, 5 of 19,354 endpoints; ``electrical`` passes (19 of 19), and so do placement,
+size, structure, grid, crossings, design, equiv, parasitics, macros, rtl, bench (16 of 16), corners,
+lvs, coverage, power, exceptions, clocks, constrained, sdc, routing, ir and gatesim (24 of 24). SIGNOFF_VERDICT
+The own checks on it: clock tree, partition budget, scan map, views and the rest pass; flat timing
+fails on the same setup paths.
+
+A fourth round, in a scratch session on that final database (``ECO_ROUND=4`` in a folder of its own, 6
+threads, the committed scripts of ``21223ec``): it split no net, swapped the threshold voltage of 47
+cells and upsized one, and its route ended with 0 violations and no stop. Extracted and timed at SS and
+FF in a scratch session: setup +12.0 ps at SS, hold +12.0 ps at FF (the SDC's early delays, not lowered
+to sign-off's reference), the slowest pin 225.8 ps. The round ran because the flow's 100 ps slew target,
+which the read rows' slices miss in every round, counted as a miss, so every round ran and none timed
+the last round's route. The ECO stage now runs rounds until a round's start meets sign-off's bars
+(setup and hold, capacitance and fanout, load pins over 250 ps, the clock edges), at most five; on the
+scratch round's database a fifth round found nothing to repair and ended the stage. This has not run in
+the flow's own ECO stage yet.
 
 ``make ci`` passed 9 of 9 steps at ``139130d`` in a fresh clone with an empty ``HOME``. The bank's
 ``--release`` run at ``21223ec`` on the build of ``139130d`` (its inputs unchanged): ``SIGNOFF PASS
@@ -595,9 +612,9 @@ Open
   misses the clock tree check (insertion 596.6 ps, clock slew 77.7 ps at SS); ``139130d`` passes every
   own check, the clock tree check among them, and fails sign-off's ``electrical`` on one pin (R63);
   ``21223ec`` repairs that pin and misses setup by 41.8 ps at SS after its last ECO round's route. The
-  next step is an ECO stage that runs rounds until the routed database meets sign-off's bars (setup and
-  hold slack, slew 320 ps, capacitance), not the flow's 100 ps slew target, which every round misses,
-  and that times the nets it changes from their global routes rather than with no wire.
+  ECO stage now runs rounds until a round's start meets sign-off's bars (a fourth round closed that
+  layout in a scratch session); the top has not been laid out with it yet. A round still times the nets
+  that it changes as if they had no wire.
 * ``--release`` on the top, and ``make signoff`` to its end at the final commit: the run at ``139130d``
   passed every layout stage of both levels, the bank's sign-off and every own check, and was stopped in
   the top's sign-off after ``electrical`` failed. The bank's ``--release`` passes (29 checks, at

@@ -12,8 +12,11 @@ set eco_electrical_margin_pct 0
 # its start's own wires, repairs to 25 ps.
 set eco_setup_margin_ps {20 25}
 # A round's own route can leave a net that only the next round sees (at 21223ec the first round's new
-# wire49521 routed to 690 ps of slew, which the second round split). Later rounds take the last margin.
-set eco_rounds 3
+# wire49521 routed to 690 ps of slew, which the second round split, and the third round's route lost 53.8
+# ps of setup). Rounds go on until a round's start meets sign-off's bars, at most eco_rounds of them (a
+# fourth round on that layout, in a scratch session, routed to +12.0 ps of setup at SS and 225.8 ps of
+# slew at most); later rounds take the last margin.
+set eco_rounds 5
 set eco_routed_slew_ps 250              ;# a load pin over this at SS on routed parasitics gets a buffer half way (flow/eco_round.tcl)
 set eco_routed_buffer BUFx6f_ASAP7_75t_L
 set eco_hold_margin_ps 12
