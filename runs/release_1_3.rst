@@ -581,10 +581,20 @@ that the rounds' ``repair_design`` added on the write-back head's select tree (`
 round times the nets that it changes as if they had no wire (EST-0027), and no round times the last
 round's route, so that layout misses setup and is not signed off. Its sign-off run (``signoff run
 signoff/helene_stm.toml -j 9 --record`` in the same clone, whose pending list still had only the clock
-tree row) fails ``slack`` alone among the checks that had ended when this was written: setup -41.8 ps
+tree row) fails ``slack`` alone: setup -41.8 ps
 at SS in func and bist, 5 of 19,354 endpoints; ``electrical`` passes (19 of 19), and so do placement,
 size, structure, grid, crossings, design, equiv, parasitics, macros, rtl, bench (16 of 16), corners,
-lvs, coverage, power, exceptions, clocks, constrained, sdc, routing, ir and gatesim (24 of 24). SIGNOFF_VERDICT
+lvs, coverage, power, exceptions, clocks, constrained, sdc, routing, ir and gatesim (24 of 24). The run
+ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL helene_stm (not signed off): 27 passed; failed: slack; not applicable: lock, frozen,
+   antenna, rebuilt, faults, record
+
+``drc``, the mutants, ``levels`` and ``goals`` pass too; hold +6.6 ps at FF, power 145.4 mW. Its
+``--record`` figures were not taken into ``runs/signoff.csv``, which keeps the top rows of ``c2d6dd5``,
+the last top run with SIGNOFF PASS.
 The own checks on it: clock tree, partition budget, scan map, views and the rest pass; flat timing
 fails on the same setup paths.
 

@@ -32,7 +32,7 @@ only the ECO stage (R63, R56). On that layout:
 - at `21223ec` the ECO rounds split every routed net whose load slew is over 250 ps (the slice pin
   reads 42.4 ps, the slowest pin 225.8 ps), but the last round's route leaves setup at -41.8 ps at SS
   in the flow's final report (`u_writeback.head[1]_reg` to `wb_data[59]_reg`, through buffers that the
-  rounds added), so that layout is not signed off: its sign-off run fails `slack` (the same -41.8 ps)
+  rounds added), so that layout is not signed off: its sign-off run gives SIGNOFF FAIL, 27 passed, `slack` failed (the same -41.8 ps)
   and passes `electrical`, and the own checks pass but flat timing. A fourth ECO round on that database,
   in a scratch session, routed to +12.0 ps of setup at SS; the ECO stage now runs rounds until a round's
   start meets sign-off's bars, and has not laid out the top that way yet;
