@@ -1031,5 +1031,8 @@ pipeline).
        the flow's 100 ps slew target started every round. A fourth round
        in a scratch session routed that layout to +12.0 ps of setup at SS
        and 225.8 ps of slew at most. The stage now runs rounds until a
-       round's start meets sign-off's bars, at most five; not yet run in
-       the flow. Open.
+       round's start meets sign-off's bars, at most five. ``7818a39``:
+       five rounds, the fifth found nothing to repair; sign-off's
+       ``slack`` (setup +26.4 ps at SS, hold +5.3 ps at FF) and
+       ``electrical`` pass on that layout (``--only slack,electrical``).
+       Open until the whole sign-off run on it is read.

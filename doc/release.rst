@@ -54,8 +54,8 @@ the clock tree check among them (insertion 571.4 ps and skew 89.2 ps at SS, cloc
 top's sign-off passed 22 checks there, ``slack`` among them, and failed ``electrical`` on one detoured
 net (570.8 ps at SS, R63), so the run was stopped. The ECO rounds of ``21223ec`` split such nets, and
 the last round's route leaves setup at -41.8 ps at SS; the ECO stage now runs rounds until a round's start
-meets sign-off's bars (a fourth round closed that layout in a scratch session), and the top has not
-been laid out with it yet. The top at ``c2d6dd5`` gives ``SIGNOFF PASS`` but
+meets sign-off's bars, and on the layout of ``7818a39`` sign-off's ``slack`` and ``electrical`` pass
+(setup +26.4 ps, hold +5.3 ps); its whole sign-off run had not been read when this was written. The top at ``c2d6dd5`` gives ``SIGNOFF PASS`` but
 misses the clock tree check. No top layout passes both yet, ``--release`` has not run on the top, and
 release 1.2 stays the signed-off design.
 

@@ -419,6 +419,15 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 (router)
      - 8,132
+   * - release 1.3, ECO rounds until met (``7818a39``), ECO to finish again in a copy of the same build
+     - helene_stm
+     - sign-off ``--only slack,electrical``: both pass; whole run not read
+     - +26.4 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 8,132
 
 Records
 -------

@@ -606,8 +606,21 @@ to sign-off's reference), the slowest pin 225.8 ps. The round ran because the fl
 which the read rows' slices miss in every round, counted as a miss, so every round ran and none timed
 the last round's route. The ECO stage now runs rounds until a round's start meets sign-off's bars
 (setup and hold, capacitance and fanout, load pins over 250 ps, the clock edges), at most five; on the
-scratch round's database a fifth round found nothing to repair and ended the stage. This has not run in
-the flow's own ECO stage yet.
+scratch round's database a fifth round found nothing to repair and ended the stage.
+
+ECO at ``7818a39``: rounds until met
+------------------------------------
+
+The top's ECO and finish stages ran at ``7818a39`` (8 threads) in a copy of the same build, from the
+route stage's database of ``139130d``. Rounds 1 to 4 split three, one, no and no nets; the first round's
+route stopped three times on the same pins (R56) and routed in the fourth attempt; the fourth round
+sized 48 cells; the fifth round's start met every bar (setup +12.0 ps at SS, no load pin over 250 ps, no
+capacitance miss) and ended the stage (4,199 s). The flow's final report: setup +12.0 ps at SS, hold
++12.0 ps at FF. Sign-off on that layout, ``signoff run signoff/helene_stm.toml --only slack,electrical
+-j 7`` (own output folder): ``electrical`` passes (19 of 19) and ``slack`` passes its 45 timing items,
+setup +26.4 ps at SS and hold +5.3 ps at FF; it failed only the pending row ``helene_stm:slack``, under
+which nothing failed any more, and that row is removed. A whole sign-off run and the own checks on this
+layout were started at the end of the session; their results are not part of this record.
 
 ``make ci`` passed 9 of 9 steps at ``139130d`` in a fresh clone with an empty ``HOME``. The bank's
 ``--release`` run at ``21223ec`` on the build of ``139130d`` (its inputs unchanged): ``SIGNOFF PASS
@@ -621,10 +634,11 @@ Open
 * No layout of the top passes both sign-off and every own check. ``c2d6dd5`` gives SIGNOFF PASS and
   misses the clock tree check (insertion 596.6 ps, clock slew 77.7 ps at SS); ``139130d`` passes every
   own check, the clock tree check among them, and fails sign-off's ``electrical`` on one pin (R63);
-  ``21223ec`` repairs that pin and misses setup by 41.8 ps at SS after its last ECO round's route. The
-  ECO stage now runs rounds until a round's start meets sign-off's bars (a fourth round closed that
-  layout in a scratch session); the top has not been laid out with it yet. A round still times the nets
-  that it changes as if they had no wire.
+  ``21223ec`` repairs that pin and misses setup by 41.8 ps at SS after its last ECO round's route. At
+  ``7818a39`` the ECO stage runs rounds until met, and sign-off's ``slack`` and ``electrical`` pass on
+  its layout (setup +26.4 ps, hold +5.3 ps); the whole sign-off run, ``--release`` and the own checks on
+  that layout are still to be read. A round still times the nets that it changes as if they had no
+  wire.
 * ``--release`` on the top, and ``make signoff`` to its end at the final commit: the run at ``139130d``
   passed every layout stage of both levels, the bank's sign-off and every own check, and was stopped in
   the top's sign-off after ``electrical`` failed. The bank's ``--release`` passes (29 checks, at

@@ -34,8 +34,11 @@ only the ECO stage (R63, R56). On that layout:
   in the flow's final report (`u_writeback.head[1]_reg` to `wb_data[59]_reg`, through buffers that the
   rounds added), so that layout is not signed off: its sign-off run gives SIGNOFF FAIL, 27 passed, `slack` failed (the same -41.8 ps)
   and passes `electrical`, and the own checks pass but flat timing. A fourth ECO round on that database,
-  in a scratch session, routed to +12.0 ps of setup at SS; the ECO stage now runs rounds until a round's
-  start meets sign-off's bars, and has not laid out the top that way yet;
+  in a scratch session, routed to +12.0 ps of setup at SS;
+- at `7818a39` the ECO stage runs rounds until a round's start meets sign-off's bars (five rounds from
+  the route stage of `139130d`): sign-off's `slack` and `electrical` pass on that layout (`--only
+  slack,electrical`: setup +26.4 ps at SS, hold +5.3 ps at FF). Its whole sign-off run and the own
+  checks on it were not read by the end of the session, so it is not signed off yet;
 - `c2d6dd5` stays the last top layout with `SIGNOFF PASS` (setup +7.0 ps at SS, hold +10.5 ps at FF,
   recorded in `runs/signoff.csv`), and it misses the clock tree check (insertion 596.6 ps, clock slew
   77.7 ps at SS).
@@ -114,9 +117,9 @@ Open (each with its figure in `signoff/pending` where it has one):
 - No top layout passes both sign-off and every own check. `c2d6dd5` gives SIGNOFF PASS and misses the
   clock tree check; `139130d` passes every own check and fails sign-off's `electrical` on one detoured
   net (570.8 ps at SS, R63); `21223ec` splits such nets in the ECO rounds and its last round's route
-  leaves setup at -41.8 ps at SS. The ECO stage now runs rounds until a round's start meets sign-off's
-  bars (a fourth round closed that layout in a scratch session); the top is to be laid out again from
-  its ECO stage with it. A round still times the nets it changes as if they had no wire.
+  leaves setup at -41.8 ps at SS. At `7818a39` the ECO stage runs rounds until met, and sign-off's
+  `slack` and `electrical` pass on its layout; the whole sign-off run, `--release` and the own checks
+  on that layout remain to be read. A round still times the nets it changes as if they had no wire.
 - `--release` on the top, and `make signoff` to its end at the final commit (the run at `139130d` was
   stopped in the top's sign-off after `electrical` failed; every step before it passed).
 - The clock slew at `clk_branch_north_1/A`: 74.4 ps at SS against 75 ps, a margin of 0.6 ps (R61).
