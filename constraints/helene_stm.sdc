@@ -22,8 +22,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x*]
 
 # MODE
-# Scan shift is the only mode in which the scan enable is high; it also opens every clock gate.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The scan enable is held low outside scan shift and timed in it (below). While high, it also opens
+# every clock gate.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Memory BIST runs only in the BIST mode; elsewhere its enable is held low.
 if {$mode ne "bist"} {
@@ -71,6 +74,19 @@ set_input_delay {*}$fabric_clock -max 500 [get_ports {scan_in[39]}]
 set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric_clock -max 500 [get_ports {scan_out[39]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[39]}]
+
+# The scan enable takes the same budget in shift mode, against the clock of each chain it serves.
+# Launched by one clock and captured by the other it is the same level seen from the other chain's
+# tester clock, not a handshake crossing, so those pairs are bounded by one shift period, not one
+# core period.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+  set_input_delay {*}$fabric_clock -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_clock -min 0 -add_delay [get_ports scan_en]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
 
 # ASYNCHRONOUS INPUTS
 # The resets, and the BIST enable in the BIST mode, enter through two-flop synchronizers. Their arrival is

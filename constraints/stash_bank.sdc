@@ -18,8 +18,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x*]
 
 # MODE
-# Scan shift is the only mode in which the scan enable is high; it also opens the root clock gate.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The scan enable is held low outside scan shift and timed in it (below). While high, it also opens
+# the root clock gate.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # Timing views are written without a driving cell, because the view would add it to every arc.
@@ -61,3 +64,11 @@ set_input_delay {*}$spine_clock -min -25 [get_ports {sel_read_slot[*] sel_read_t
 set_output_delay {*}$spine_clock -max 767 [get_ports rd_kind]
 set_output_delay {*}$spine_clock -max 757 [get_ports rd_valid]
 set_output_delay {*}$spine_clock -max 746 [get_ports stat_freed]
+
+# SCAN ENABLE
+# In shift mode the outside's 500 ps and the spine's trunk may take half the shift period to the bank
+# pin.
+if {$mode eq "shift"} {
+  set_input_delay {*}$spine_clock -max 5000 [get_ports scan_en]
+  set_input_delay {*}$spine_clock -min 0 [get_ports scan_en]
+}

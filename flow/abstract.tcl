@@ -10,6 +10,9 @@ read_db $level_dir/place.odb
 set timing_view 1
 read_constraints $flow_sdc
 estimate_parasitics -placement
+
+# The view serves the shift mode too, so the scan enable's arcs are kept.
+unset_case_analysis [get_ports scan_en]
 set_clock_latency -source 0 [all_clocks]
 file mkdir $view_folder
 set view $view_folder/${top}_$corner.lib

@@ -38,6 +38,7 @@ read_sdc $flow_sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
+free_scan_enable
 set_clock_latency -source 0 [all_clocks]
 set corner [lindex $corners 0]
 write_timing_model -library_name ${top}_$corner -cell_name $top $view_dir/${top}_$corner.lib.partial

@@ -14,6 +14,7 @@ set timing_view 1
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
+free_scan_enable
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $level_dir/${top}_$corner.lib.partial
 file rename -force $level_dir/${top}_$corner.lib.partial $level_dir/${top}_$corner.lib

@@ -15,10 +15,16 @@ set tie_masters {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
 # mostly on the SRAM inputs, where one weak cell gives more delay for its area than a buffer.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The scan enable is held at 0 by the functional SDC. The flow frees it, so that shift paths (QN to SI)
-# are timed and get hold repair; sign-off holds it again in each mode.
+# The functional SDC holds the scan enable at 0. The flow frees it, so that shift paths (QN to SI) are
+# timed and get hold repair, and gives it the shift mode's early arrival against each clock, so that its
+# own paths get hold repair too. Its late arrival is judged in the shift mode only, at 10 ns.
 proc free_scan_enable {} {
-  if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
+  set port [get_ports -quiet scan_en]
+  if {![llength $port]} { return }
+  unset_case_analysis $port
+  foreach clock [all_clocks] {
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 -add_delay $port
+  }
 }
 
 # A session after the tree: port budgets count from the tree's mean arrival, so the SDC is read with
