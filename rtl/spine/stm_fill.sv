@@ -364,24 +364,31 @@ module stm_fill #(
   // PERSISTENT OCCUPANCY
   // Sampled five cycles after the write-back ends, so that the last frees of its slots are
   // counted: four cycles for a free to leave its bank, and one for the status stage beside the
-  // bank's pair. Blocks assigned while held or inside that window belong to the open path.
+  // bank's pair. Blocks assigned while held or inside that window belong to an open path.
+  // A held block assigned inside the window belongs to a path admitted after the write-back
+  // ended, which is still open at the next sample, so it is carried over this sample.
   logic [4:0] sample_delay;
   logic       sample;
+  logic       sample_window;
   logic       excluded_window;
   logic [8:0] excluded;
+  logic [8:0] carried;
   logic [8:0] persistent;
 
   assign sample = sample_delay[4];
-  assign excluded_window = held_now | wb_done | (sample_delay[3:0] != 4'd0);
+  assign sample_window = wb_done | (sample_delay[3:0] != 4'd0);
+  assign excluded_window = held_now | sample_window;
   assign persistent = TOTAL_SLOTS - credit_total - excluded;
 
   always_ff @(posedge clk) begin
     if (!rst_n | abort) begin
       sample_delay <= '0;
       excluded <= '0;
+      carried <= '0;
     end else begin
       sample_delay <= {sample_delay[3:0], wb_done};
-      excluded <= (sample ? 9'd0 : excluded) + {8'd0, assign_block & excluded_window};
+      excluded <= (sample ? carried : excluded) + {8'd0, assign_block & excluded_window};
+      carried <= (sample ? 9'd0 : carried) + {8'd0, assign_block & held_now & sample_window};
     end
   end
 
