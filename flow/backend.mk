@@ -4,17 +4,14 @@
 BACKEND_COMMON := $(OPEN) flow/config/backend_common.tcl
 stash_bank_BLOCKS :=
 helene_stm_BLOCKS := stash_bank
-# The ECO stage's scripts, the first of them run. The top routes its rounds in sessions of their own
-# (eco_round.tcl, eco_route.tcl, eco_extract.tcl). The bank keeps the single-session eco.tcl, with which its release 1.2
-# database was built, until it is next rebuilt: its stage key then stays that of the signed-off database.
-stash_bank_ECO := flow/eco.tcl
-helene_stm_ECO := flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/config/eco_helene_stm.tcl
+# The ECO stage's scripts, the first of them run. Each level routes its rounds in sessions of their own.
+level_eco = flow/eco_round.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/config/eco_$(1).tcl
 
 define backend_stages
 $(eval $(call stage_rule,$(1),scan,scan.odb,$(BUILD)/$(1)/place.odb $(BACKEND_COMMON) flow/scan.tcl flow/config/backend_$(1).tcl,$(openroad_version),$(call run_openroad,flow/scan.tcl)))
 $(eval $(call stage_rule,$(1),cts,cts.odb,$(BUILD)/$(1)/scan.odb $(BACKEND_COMMON) flow/cts.tcl flow/config/backend_$(1).tcl $(wildcard flow/config/backend_$(1)_trunk.tcl) $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/cts.tcl)))
 $(eval $(call stage_rule,$(1),route,route.odb,$(BUILD)/$(1)/cts.odb $(BACKEND_COMMON) flow/route.tcl flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/route.tcl)))
-$(eval $(call stage_rule,$(1),eco,eco.odb,$(BUILD)/$(1)/route.odb $(BACKEND_COMMON) $($(1)_ECO) flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,$(firstword $($(1)_ECO)))))
+$(eval $(call stage_rule,$(1),eco,eco.odb,$(BUILD)/$(1)/route.odb $(BACKEND_COMMON) $(call level_eco,$(1)) flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/eco_round.tcl)))
 $(eval $(call stage_rule,$(1),finish,final.odb,$(BUILD)/$(1)/eco.odb $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py flow/config/backend_$(1).tcl $($(1)_SDC),$(openroad_version),$(call run_openroad,flow/finish.tcl) && $(PYTHON_EXE) flow/stream_gds.py $(1) $($(1)_BLOCKS)))
 $(BUILD)/$(1)/route.spef: $(BUILD)/$(1)/route.odb ;
 $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;

@@ -66,7 +66,10 @@ proc port_hold_offset {clock corner} {
   return [list $offset [dict keys $times]]
 }
 
-lassign [port_hold_offset $eco_port_clock FF] port_offset clock_pins
+set port_offset 0
+if {$eco_port_clock ne ""} {
+  lassign [port_hold_offset $eco_port_clock FF] port_offset clock_pins
+}
 if {$port_offset > 0} {
   set lowered 0
   set reference [lindex [array get ::clock_arrival::chosen $eco_port_clock,*] 1]
