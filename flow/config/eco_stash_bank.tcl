@@ -9,7 +9,12 @@ set eco_setup_margin_ps {20 25}
 set eco_rounds 5
 set eco_routed_slew_ps 250
 set eco_routed_buffer BUFx6f_ASAP7_75t_L
-set eco_hold_margin_ps 12                ;# flat timing reads hold inside a block 4 to 6 ps worse
+# The route stage repairs hold to 12 ps where it can (the insertion leaf input keeps +5.4 ps at FF). In
+# the rounds, delay cells timed with no wire took that margin out of the insertion inputs' setup, which
+# the spine's 720 ps leave short: the first round's HB4xp67 before ins_addr_q[11] (128 ps at SS) routed
+# to -24.9 ps, and the second round's before data_write_data[243] to -39.7 ps. So the rounds repair hold
+# only where it misses.
+set eco_hold_margin_ps 0
 # The bank's inputs have early delays of their own (10 ps and -25 ps besides 0), which the port hold
 # offset would set to one value, so it is left out.
 set eco_port_clock {}
