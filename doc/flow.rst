@@ -217,7 +217,11 @@ and port budgets follow in that order, and every exception carries its reason.
 - ``clk`` is 1000 ps and ``hclk`` 2000 ps, and both are 10,000 ps in the shift mode. Uncertainty is 30 ps for
   setup and 8 ps for hold. Cells and nets carry 5% early and late derates, and the SRAMs 10%, since they
   have a typical view only.
-- ``scan_en`` is 0 by case analysis in the functional and BIST modes and 1 in the shift mode.
+- ``scan_en`` is 0 by case analysis in the functional and BIST modes. In the shift mode it is an input
+  with the scan ports' 500 ps against the clock of each chain that it serves (``clk`` for chains 0 to 38,
+  ``hclk`` for chain 39) and an early delay of 0, and a path that one clock launches and the other captures
+  through it is bounded by one shift period. The bank gives it 5,000 ps, half the shift period, for the
+  outside and the spine's trunk.
 - ``mbist_en`` is 0 by case analysis outside the BIST mode. In the BIST mode it is asynchronous, like
   ``rst_n`` and ``hresetn``: each is bounded by ``set_max_delay -ignore_clock_latency`` of one core period to
   its synchronizer and has no hold check.
@@ -304,8 +308,9 @@ top     ``hclk``  39
 ======= ========= ============== ==========
 
 The functional SDC holds ``scan_en`` at 0, which would leave every QN to SI path untimed. The back end
-releases it after each read of the SDC, so that shift paths get hold repair like any other path, and
-sign-off holds it again in each mode.
+frees it after each read of the SDC and gives it the shift mode's early arrival of 0 against each clock, so
+that hold repair covers the shift paths and the enable's own paths. Its late arrival is judged in the shift
+mode only. Sign-off holds it at 0 in the functional and BIST modes and times it in the shift mode.
 
 Bank clock tree
 ~~~~~~~~~~~~~~~
@@ -459,10 +464,11 @@ writes a database after ``extract_parasitics``. ``route`` writes ``route.odb`` f
 ``route.spef``, and ``eco`` times the routed database from that SPEF at SS and FF. Where setup, hold or
 an electrical limit misses, it runs one round.
 
-The bank runs the round of ``flow/eco.tcl``, in one session; the top, since release run 1.2, that of
-``flow/eco_round.tcl`` and ``flow/eco_route.tcl``, described after the bank's. (The bank keeps the
-single-session script, with which its release 1.2 database was built, until it is next rebuilt, so that
-its stage key stays that of the signed-off database.) The bank's round removes fill, repairs between ``global_route
+Both levels run the rounds of ``flow/eco_round.tcl`` and ``flow/eco_route.tcl``, described below, each
+with settings of its own (``flow/config/eco_LEVEL.tcl``); the top since release run 1.2 and the bank since
+release 1.4. The bank's rounds repair hold only where it misses, so that no delay cell lands on the insertion
+inputs, whose setup the spine's 720 ps leave short. Until release 1.3 the bank ran a single round in one session, ``flow/eco.tcl``,
+which stays in the tree outside make and built the bank at ``139130d``. That round removes fill, repairs between ``global_route
 -start_incremental`` and ``-end_incremental``, and legalizes the new and resized cells with the others
 locked, each new or resized cell with one free site on either side. Only the nets of cells that are new,
 resized or moved, and the nets whose pins changed, lose their wires. A cell that moved under wires that

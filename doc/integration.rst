@@ -165,11 +165,13 @@ end.
 
 * The block has no test-mode pin. ``scan_en`` selects shift and also drives
   the test enable of every clock gate, so every gate is open while it is high.
-  The SDC holds it at 0 in the ``func`` and ``bist`` modes and at 1 in the
+  The SDC holds it at 0 in the ``func`` and ``bist`` modes and times it in the
   ``shift`` mode.
 * Shift runs at 100 MHz on both clocks. ``scan_in`` and ``scan_out`` take the
   lookup ports' budget of 500 ps against their chain's clock (``hclk`` for
-  chain 39, ``clk`` for the others).
+  chain 39, ``clk`` for the others). In the ``shift`` mode ``scan_en`` takes
+  the same 500 ps against the clock of each chain that it serves, that is
+  against both clocks, with an early delay of 0.
 * The reset synchronizer flops are not on the chains, and the bank chains'
   stage registers have no reset, so they shift while a reset is applied.
 * Every scan flop inverts, so a chain of odd length inverts its data. The run

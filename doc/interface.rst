@@ -389,7 +389,9 @@ Test ports
      - 1
      - async
      -
-     - Level, asynchronous, synchronized to ``clk``. High runs memory BIST.
+     - Level, asynchronous, synchronized to ``clk``. High runs memory BIST. It
+       must stay high for at least two ``clk`` cycles, and a shorter pulse may
+       be missed.
    * - ``mbist_done``
      - out
      - 1
@@ -441,8 +443,10 @@ Fill
 
 * The first beat of a path is accepted only when at least 100 slots are free in
   total and at most one earlier path is open. A path is open from its last fill
-  beat until its write-back has ended. The one exception follows a path that
-  ends early, as stated below.
+  beat until its write-back has ended. A write-back has ended after the edge at
+  which its last beat is taken, so a request that waits for that end is
+  accepted at a later edge. The one exception follows a path that ends early,
+  as stated below.
 * A path ends at the beat with ``fill_last`` or at its 200th beat, whichever
   comes first. If ``fill_last`` comes with the first beat of a block, the next
   beat still belongs to that block and ends the path. If ``fill_last`` is not on
@@ -467,6 +471,9 @@ Fill
   path's last beat while the next path could not yet be admitted, and it falls
   when no bank has a free slot, which the admission rule prevents in a legal
   stream.
+* Once admission allows a waiting first beat, ``fill_ready`` rises at the next
+  edge. When the end of a write-back allows it, this is the second edge after
+  the one at which that write-back's last beat is taken.
 
 Lookup
 ------
@@ -475,7 +482,8 @@ Lookup
   handshake until the handshake of the answer's last beat.
 * The stash registers the request at the port and decides on it in the next
   cycle, so ``lookup_req_ready`` is never high in two cycles in a row. With
-  nothing else holding it low, a waiting request sees ready within two cycles.
+  nothing else holding it low, a waiting request sees ready within two cycles,
+  counted from the edge at which the condition that held it low ends.
 * A hit answers with two beats, ``hit`` high on both, ``last`` on the second,
   and the block's two beats as data. A miss answers with one beat, ``hit`` low,
   ``last`` high and zero data.
@@ -487,7 +495,9 @@ Lookup
   has no effect.
 * At most one remap hit is allowed per path access, that is between two evict
   lookups, counting the remap of the evict lookup itself. A second remap hit is
-  performed and answered as usual and sets error REMAP.
+  performed and answered as usual. Every remap hit after the first in one path
+  access sets error REMAP. A core reset or BIST starts a new path access for
+  this count, and a fabric reset does not.
 * With ``evict`` set, the lookup is performed and answered like any other, and
   it closes the oldest path that has been filled and not yet evicted. The
   write-back of that path starts once the first beat of the answer has been
@@ -499,12 +509,18 @@ Lookup
   the path to be closed has had its last fill beat accepted and the previous
   write-back has ended. For a remap lookup it is also low while a select loop
   is running (from the answer of an evict lookup until every level of that
-  write-back has been granted).
+  write-back has been granted). The loop is paced by the write-back port, so
+  the hold-off lasts about 205 cycles with ``wb_ready`` high, and longer while
+  it is low.
 * An uncontended lookup has its first answer beat valid at most 9 cycles after
   the request handshake, also when the banks' clocks were gated off. The
   testbench measured at most 9 cycles (figure ``lookup_cycles`` of the
-  ``lookup`` run), after idle gaps with gating allowed included. Contention with
-  a fill write in the same bank can add cycles.
+  ``lookup`` run), after idle gaps with gating allowed included. Under
+  contention a bank's answer can wait one cycle for every fill beat written to
+  its SRAM and every row read from it for write-back meanwhile, and one cycle
+  for an index write. The first answer beat is then valid at most
+  ``4 * SLOTS + 10`` cycles (138 at 32 slots) after the request handshake
+  (see the specification, section "Lookup latency").
 
 Write-back
 ----------
@@ -514,6 +530,10 @@ Write-back
 * The write-back emits 200 beats from leaf to root, ``wb_last`` on beat 199.
   Each bucket holds its real blocks first, two beats each, and dummies after
   (zero data, ``real`` low, zero address and leaf) up to eight beats.
+* ``wb_valid`` rises at most 32 cycles after the edge at which the first beat
+  of the evict answer is taken, plus one cycle for every fill beat that the bank
+  of a waiting read takes meanwhile. Only one path can fill meanwhile, so the
+  bound is 232 cycles.
 * Every block in the bucket of level ``l`` is a candidate that meets the prefix
   rule at ``l``, and no block is written twice. A bucket holds at most four
   blocks, and it holds fewer than four only if no candidate with depth at least
@@ -552,7 +572,7 @@ Occupancy, overflow and errors
    * - FILL_LENGTH
      - A path's ``fill_last`` is not on beat 199, or beat 199 comes without it.
    * - REMAP
-     - A second remap hit comes within one path access.
+     - Every remap hit after the first in one path access.
 
 Errors are flags only. The stash goes on with the traffic as specified above.
 
@@ -581,7 +601,10 @@ Evict and remap
    The front end sends one evict lookup for every path and at most one remap
    hit in every path access. It sends no remap lookup in a path whose first
    fill beat was accepted while ``lookup_overflow`` was high, and it sends
-   background evictions while the flag is high.
+   background evictions while the flag is high. With overflow disabled
+   (CTRL bit 0 low) the flag stays low, so the front end must schedule
+   background evictions itself and keep the persistent occupancy at most
+   ``8 * SLOTS - 100``. Above that no path is admitted again.
 
 Requests that meet
 ------------------
@@ -621,9 +644,11 @@ Requests that meet
      - Both performed, error REMAP set. Tested by ``directed`` and
        ``conflict``.
    * - Lookup with both ``remap`` and ``evict``
-     - The leaf is replaced before the candidates are fixed, so the block is a
-       candidate of the write-back that this lookup starts, under its new
-       leaf. Tested by ``workload``, ``stalls`` and the other runs of traffic.
+     - The leaf is replaced before the candidates are fixed, so a block that is
+       not held is a candidate of the write-back that this lookup starts, under
+       its new leaf. A held block stays held. It takes the new leaf and is
+       written back with its own path. Tested by ``workload``, ``stalls`` and
+       the other runs of traffic.
    * - Two lookups
      - One is served at a time. The second request is not accepted until the
        last beat of the first answer has been taken, so answers come in
@@ -671,7 +696,8 @@ Requests that meet
      - If the run had finished, the result is in the BIST register. If it had
        not, ``mbist_done`` falls and the BIST register keeps its old value. In
        both cases each bank rewrites its index, then ``fill_ready`` and
-       ``lookup_req_ready`` return with an empty stash. Tested by ``bist``,
+       ``lookup_req_ready`` return with an empty stash. STATUS occupancy reads 0
+       until the next write-back ends. Tested by ``bist``,
        after a finished run and in mid-run, and by ``bist_fault`` in mid-run
        after a macro has failed, where the next run must pass.
    * - ``mbist_en`` high for only a few cycles
@@ -713,13 +739,19 @@ Requests that meet
        controller needs it high must take that into account. Tested by
        ``resets`` and ``fabric_reset``.
    * - Register write and its effect at the core
-     - Order free. The new configuration reaches the core some cycles later
-       (plan at most 4 ``hclk`` plus 4 ``clk`` cycles). Until then the core
-       works with the previous values, and STATUS bit ``config_synced`` reads
-       0. Tested by ``resets``, ``fabric_reset`` and ``overflow``.
+     - Order free. The new configuration reaches the core at most 4 ``hclk``
+       plus 4 ``clk`` cycles after the write's data phase when no crossing is
+       in flight. A write that meets a crossing in flight waits for that
+       handshake and is then sent, so it can take 6 ``hclk`` plus 9 ``clk``
+       cycles (21 ns). Until then the core works with the previous values, and
+       STATUS bit ``config_synced`` reads 0. Tested by ``resets``,
+       ``fabric_reset`` and ``overflow``.
    * - Register read of STATUS or ERROR
-     - Order free. The values are a few cycles old (plan at most 4 ``hclk``
-       plus 4 ``clk`` cycles). Tested by ``stalls`` and read in every run.
+     - Order free. A STATUS or BIST value can be up to 9 ``hclk`` plus 6
+       ``clk`` cycles old (24 ns) at the read's address phase, and an ERROR
+       bit one ``hclk`` cycle more, because the core takes a new sample only
+       after the previous handshake has finished. Tested by ``stalls`` and read
+       in every run.
    * - Write of THRESHOLD above the bound
      - The clamped value is stored and read back. Tested by ``directed`` and
        ``overflow``.
@@ -769,7 +801,9 @@ column gives the value after ``hresetn``, with ``SLOTS`` at 32.
      - [0]
      - RW
      - 1
-     - Overflow enable.
+     - Overflow enable. While it is low ``lookup_overflow`` stays low, and the
+       front end must schedule background evictions itself (see "Obligations
+       of the front end").
    * -
      -
      - [1]
@@ -901,6 +935,13 @@ derived in the specification, section "Resets".
        the core then receives as its configuration. Traffic resumes only once
        both resets have ended.
 
+After ``rst_n`` alone, a waiting fill beat, or a lookup that nothing else
+holds back, is accepted at most 73 cycles after ``rst_n`` rises. After BIST the
+same bound counts from the fall of ``mbist_en``, if it was high for at least
+six cycles. The index rewrite of 64 rows takes most of that time, and the
+configuration that the fabric side sends again after a core reset arrives
+within it (see the specification, section "Resets").
+
 The bench applies ``rst_n`` alone for 16 cycles three times in mid-traffic and
 swept over the 16 cycles after a THRESHOLD write (run ``resets``), ``hresetn``
 alone for 8 ``hclk`` cycles twice in mid-traffic and swept over the 24 cycles
@@ -911,7 +952,7 @@ lookup are offered during the reset and from the first cycle after it, and an
 AHB read in the first ``hclk`` cycle after ``hresetn``. When both are applied
 the bench always releases ``rst_n`` first. The four-state simulation of the
 own checks starts from unknown registers and releases both resets together at
-their minimum lengths. No run bounds the time from a release to ready.
+their minimum lengths.
 
 Memory BIST and scan
 --------------------
@@ -968,8 +1009,9 @@ their synchronizers.
    * - ``clk``, ``hclk``
      - Clocks.
    * - ``scan_en``
-     - Timed in shift mode only. It is the clock gates' test enable and the
-       scan flops' select.
+     - It is the clock gates' test enable and the scan flops' select. It is
+       held low in the functional and BIST modes and timed in the shift mode
+       only, with the budget below.
    * - ``lookup_rsp_ready``, ``wb_ready``
      - At the edge of a handshake the output registers take the next beat, and
        otherwise they hold, so ready decides their load in its own cycle. It
@@ -980,5 +1022,7 @@ their synchronizers.
        address phase at the edge that ends it and writes ``ahb_hwdata`` at the
        end of the data phase. The outside takes 900 ps of the 2,000 ps cycle.
 
-``scan_in`` and ``scan_out`` take the lookup ports' 500 ps in every mode and
-``scan_en`` is timed in shift mode.
+``scan_in`` and ``scan_out`` take the lookup ports' 500 ps in every mode.
+``scan_en`` takes the same 500 ps in the shift mode, against the clock of each
+chain that it serves (``clk`` for chains 0 to 38, ``hclk`` for chain 39), with
+an early delay of 0.

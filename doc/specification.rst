@@ -77,7 +77,9 @@ Write-back
    Granted slots leave the eligible set. Their data rows are read in
    bucket order against the credits of a 16-beat write-back buffer (eight
    blocks) at the south end, so that reads wait for ``wb_ready`` and for fill
-   writes without losing a beat. Each bucket goes out as eight beats, granted
+   writes without losing a beat. A level is issued only while the two bucket
+   lists between the merge and the buffer have room, so the grants wait for
+   ``wb_ready`` as well. Each bucket goes out as eight beats, granted
    blocks first and dummies (zero data, ``real`` low) after. A slot is freed
    when its second row has been read.
 
@@ -313,10 +315,19 @@ must clear, with margin:
   required.
 
 The index rewrite (64 rows) and the configuration transfer come after the
-reset ends and are not part of its length. We planned about 80 core cycles
-from the end of the core reset to ``fill_ready``. The four-state simulation,
-with both resets released together, sees ``fill_ready`` 72 cycles after the
-reset.
+reset ends and are not part of its length. Counted from the first edge that
+samples ``rst_n`` high, the synchronizer takes 2 cycles, the reset pipeline to
+the banks 3 (two spine stages and the bank's port register), the rewrite 64 and
+the ready path 3 (``stat_ready``, ``banks_ready`` and the port's ready
+register). The first transfer is therefore taken at edge 72, or one edge later
+when the synchronizer misses the first edge, so the bound is 73 cycles. After
+BIST the BIST enable's copy beside the pair and the bank's ``bist_en`` register
+take the place of the reset pipeline, one cycle less. A BIST of fewer than six
+cycles still holds the stash for six, which adds up to five cycles. After a
+core reset the core's first status word reports the configuration as lost, and
+the fabric side sends it again. With ``hclk`` at 500 MHz that takes about 20
+core cycles, well within the rewrite. The four-state simulation, with both
+resets released together, sees ``fill_ready`` 72 cycles after the reset.
 
 Sizes and margins
 -----------------
@@ -446,8 +457,19 @@ leaves none to spare. The ``lookup`` run on commit ``36b5f4f`` measured 9
 cycles. The release run still found the chain 68.2 ps over the cycle at SS, so
 it now runs in two halves that meet at the beat registers in the middle of the
 spine (see Spine); the cycle count is unchanged, and the ``lookup`` run
-measured 9 cycles again. A lookup that meets a fill write in the same bank waits for the SRAM
-port, so the 9-cycle limit applies only without contention.
+measured 9 cycles again.
+
+A lookup that meets a fill write or a write-back read in the same bank waits
+for the SRAM port, so the 9-cycle limit applies only without contention. The
+wait is still bounded. While an answer waits, its bank can take new blocks only
+into slots that were free when the request reached it or were freed
+meanwhile. A freed slot held a block at that time, so these are at most
+``SLOTS`` slots, or ``2 * SLOTS`` fill beats. No write-back can start before
+the answer, so the bank reads at most its ``SLOTS`` candidates of the one that
+runs, two rows each. An insert
+write delays the index read by at most one cycle, because first beats come at
+least two cycles apart. The first answer beat is therefore valid at most
+``9 + 1 + 4 * SLOTS`` cycles after the request handshake, 138 at 32 slots.
 
 Select loop
 ~~~~~~~~~~~
@@ -479,8 +501,20 @@ most eight cycles, registered ports included:
 
 The plan was 5 cycles. The bank registers the eligibility of its slots before
 the search for the first four, so its offer latency is two cycles and the loop
-of the RTL takes 6, within the limit of 8. At 6 cycles the 25 levels take
-150 cycles, ahead of the 200 beats of the write-back.
+of the RTL takes 6, within the limit of 8. A level is issued only while the two
+bucket lists between the merge and the write-back buffer have room, so the loop
+is paced by the write-back buffer. With ``wb_ready`` high the last level is
+granted about 205 cycles after the evict answer, and while ``wb_ready`` is low
+the loop waits.
+
+The first beat of a write-back waits until the buffer's 16 places hold the
+first two buckets. Counted from the edge at which the first beat of the evict
+answer is taken, the write-back unit starts at edge 1, the first level goes out
+at edge 3 and is granted at edge 8, and the 16 reads of the first two buckets
+go out one per cycle at edges 11 to 26. The last returns to the buffer at edge
+31, and ``wb_valid`` rises at edge 32. A read waits one cycle whenever its bank
+takes a fill beat, and only the path after the one being written back can fill
+meanwhile, so ``wb_valid`` rises at most 232 cycles after the answer.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -533,6 +567,10 @@ of the cycle less 30 ps of uncertainty. Some ports have their own share:
    * - ``sel_read_slot``, ``sel_read_tag`` inputs
      - -25 early
      - the write-back unit's registers sit beside the middle pairs
+   * - ``scan_en`` input, shift mode
+     - 5,000 late
+     - the outside and the spine's trunk take half the shift period, and the
+       enable is held low in the other modes
    * - ``rd_kind``, ``rd_valid`` outputs
      - 767, 757 late
      - they select the read rows' slices and the lookup's answer in the
