@@ -20,6 +20,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 for {set bit 0} {$bit < 3} {incr bit} {
   lappend scan_block_stages [list "u_mbist.active_count\[$bit\]_reg" u_bank7 "scan_out\[[expr {$bit + 1}]\]"]
 }
+# The fill's two carried-block count bits take chains 1 and 2 of u_bank1, beside the fill at the south end,
+# since the spine's seven chains hold 7,699 flops without them.
+for {set bit 0} {$bit < 2} {incr bit} {
+  lappend scan_block_stages [list "u_fill.carried\[$bit\]_reg" u_bank1 "scan_out\[[expr {$bit + 1}]\]"]
+}
 set scan_max_length 1100
 set scan_strip_height 5.4
 set scan_bands width ;# scan_in pins on the south edge, scan_out pins on the north edge

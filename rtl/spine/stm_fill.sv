@@ -366,13 +366,14 @@ module stm_fill #(
   // counted: four cycles for a free to leave its bank, and one for the status stage beside the
   // bank's pair. Blocks assigned while held or inside that window belong to an open path.
   // A held block assigned inside the window belongs to a path admitted after the write-back
-  // ended, which is still open at the next sample, so it is carried over this sample.
+  // ended, which is still open at the next sample, so it is carried over this sample. First beats
+  // come at least two cycles apart, so at most two such blocks fit in the window.
   logic [4:0] sample_delay;
   logic       sample;
   logic       sample_window;
   logic       excluded_window;
   logic [8:0] excluded;
-  logic [8:0] carried;
+  logic [1:0] carried;
   logic [8:0] persistent;
 
   assign sample = sample_delay[4];
@@ -387,8 +388,8 @@ module stm_fill #(
       carried <= '0;
     end else begin
       sample_delay <= {sample_delay[3:0], wb_done};
-      excluded <= (sample ? carried : excluded) + {8'd0, assign_block & excluded_window};
-      carried <= (sample ? 9'd0 : carried) + {8'd0, assign_block & held_now & sample_window};
+      excluded <= (sample ? {7'd0, carried} : excluded) + {8'd0, assign_block & excluded_window};
+      carried <= (sample ? 2'd0 : carried) + {1'b0, assign_block & held_now & sample_window};
     end
   end
 
