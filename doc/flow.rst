@@ -294,8 +294,9 @@ equivalence and the RTL check compare the same points as in the RTL. Stitched ah
 input instead, a bank pin carried the stage's functional value, and both failed on the 15 bank scan inputs
 (review entry R59). At the top,
 each bank's status stage joins the bank's chain 0, each pair's BIST enable copy chain 1 of the pair's west
-bank, and the three bits of the BIST length counter chains 1 to 3 of bank 7 beside them, so the spine's seven
-``clk`` chains stay within 1,100 flops (with the counter among them, chain 35 held 1,101). The chain map is ``reports/scan_chains.txt`` (chain,
+bank, the three bits of the BIST length counter chains 1 to 3 of bank 7 beside them, and the fill's two
+carried-block count bits chains 1 and 2 of bank 1 at the south end, so the spine's seven ``clk`` chains stay
+within 1,100 flops (with the counter among them, chain 35 held 1,101, and with the count, chain 32). The chain map is ``reports/scan_chains.txt`` (chain,
 clock, length, polarity at ``scan_out``, first and last flop), and ``reports/scan_order.txt`` lists every
 flop with the polarity of its QN against the bit shifted in.
 

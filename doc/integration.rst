@@ -155,8 +155,9 @@ stays in one clock domain. Bank ``b`` chain ``c`` is top chain ``4b + c`` (0 to
 (39). Each bank chain passes one stage register in the spine at each end, so
 it is two flops longer at the top's ports than in the bank. Chain 0 of every
 bank also passes that bank's status register, chain 1 of every west bank
-(``u_bank0``, 2, 4 and 6) its pair's BIST enable register, and chains 1 to 3
-of ``u_bank7`` one bit each of the BIST length counter, one flop more each.
+(``u_bank0``, 2, 4 and 6) its pair's BIST enable register, chains 1 to 3
+of ``u_bank7`` one bit each of the BIST length counter, and chains 1 and 2 of
+``u_bank1`` one bit each of the fill's carried-block count, one flop more each.
 These come after the bank's last flop, ahead of the chain's stage register
 at ``scan_out``.
 The ``scan_in``

@@ -1082,17 +1082,18 @@ At the top each bank chain passes one stage register in the spine at its
 380 um of wire along the spine do not fit into one cycle at 1 GHz otherwise. A
 bank chain is therefore two flops longer at the top, 982 or 983 flops. The
 stages have no reset, so that they also shift while a reset is applied, and
-the flow keeps them out of the spine's own chains. Fifteen bank chains also
+the flow keeps them out of the spine's own chains. Seventeen bank chains also
 pass one spine register between the bank's last flop and the ``scan_out``
-stage (the eight status stages, the four BIST enable copies and the three bits
-of the BIST length counter), so those chains are one flop longer.
+stage (the eight status stages, the four BIST enable copies, the three bits
+of the BIST length counter and the two bits of the fill's carried-block
+count), so those chains are one flop longer.
 
 The spine has seven chains on ``clk`` and one on ``hclk``. Its 7,707 flops at
 synthesis, without the 64 stage registers, put the ``clk`` chains close to
 1,100 flops each (1,086 after stitching). With the registered ports of commit
 ``a570b5c``, and register copies kept apart by synthesis, the synthesized
-netlist gives the seven chains 7,697 flops (7,602 before), 1,099 or 1,100 each.
-That is the limit, and one more spine flop on ``clk`` needs another chain. The
+netlist gives the seven chains 7,699 flops, 1,099 or 1,100 each. That is the
+limit, so a further spine flop on ``clk`` joins a bank chain as above. The
 numbering is given in the interface document. The scan shift simulation passes on the bank and through
 all 40 chains of the top.
 
