@@ -672,7 +672,9 @@ Requests that meet
        200-beat path. The next beat starts a new path and needs admission. After
        an end on a second beat that beat can be taken before admission and
        waits in the stash (see "Fill"). Tested by ``directed``, also with the
-       next path's first beat right behind the end while two paths are open.
+       next path's first beat right behind the end while two paths are open,
+       and by ``occupancy`` (part of ``directed``), where that path's blocks
+       must stay out of the persistent occupancy while it fills.
    * - Fill that runs long (no ``fill_last`` on beat 199)
      - The path ends at beat 199. FILL_LENGTH is set. The next beat starts a
        new path and needs admission. Tested by ``directed``.

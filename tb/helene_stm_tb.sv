@@ -1315,6 +1315,103 @@ module helene_stm_tb;
     ahb.check(ERROR, 32'h7, 32'h0, "ERROR after clear");
   endtask
 
+  // PERSISTENT OCCUPANCY WITH TWO OPEN PATHS
+  // Path b ends early during the write-back of path a, and path c follows at once. With fill_last
+  // on beat 41 its first beat is taken before admission and waits in the stash, with fill_last on
+  // beat 40 it waits at the port. Either way c is admitted, held behind b, as a's write-back ends,
+  // so its first block reaches a bank before a's occupancy sample. b's write-back then ends while
+  // c still fills, and with THRESHOLD 0 the occupancy must read 0 and lookup_overflow stay low.
+  task automatic open_paths_case(int last_beat);
+    logic [23:0] leaf_a;
+    logic [23:0] leaf_b;
+    logic [23:0] leaf_c;
+    logic [31:0] status;
+    string variant;
+    longint beats;
+    int a;
+    int b;
+    int c;
+    int made;
+    int starts;
+    int lost;
+    int high;
+
+    // a and b share the root only, c shares levels 0 and 1 with a
+    variant = $sformatf("fill_last on beat %0d", last_beat);
+    leaf_a = {2'b00, last_beat[0], 21'h0D6B2E};
+    leaf_b = leaf_a ^ 24'h800000;
+    leaf_c = leaf_a ^ 24'h400000;
+    lost = tree.lost_on_overwrite;
+    made = 0;
+    for (int i = 0; i < 31; i++)
+      if (tree.create(chan.fresh_address(), leaf_a, 24 - i / 4, leaf_a))
+        made++;
+    if (made != 31)
+      sb.fail($sformatf("bench: occupancy case path a has %0d blocks of its own, not 31", made));
+    void'(add_path_blocks(leaf_b, 2, 20));
+    void'(add_path_blocks(leaf_c, 2, 1));
+
+    a = directed_path(leaf_a);
+    `WAIT_UNTIL(chan.paths[a].state == chan.OPEN, 3000, "fill of path a")
+    beats = chan.wb_beats;
+    evict_now();
+    `WAIT_UNTIL(chan.wb_beats >= beats + 64, 1000, "first beats of the write-back of path a")
+
+    // The write-back stalls while b streams, so that c's first beat comes right behind b's end.
+    chan.wb_stall_pct = 100;
+    b = chan.new_path(chan.DIRECTED, leaf_b, '0);
+    chan.paths[b].length = 42;
+    chan.paths[b].last_beat = last_beat;
+    c = chan.new_path(chan.DIRECTED, leaf_c, '0);
+    chan.paths[c].ordered = 1;
+    starts = chan.unannounced_starts;
+    `WAIT_UNTIL(chan.paths[b].state == chan.OPEN, 1000, "early end of path b")
+    cycles(4);
+    if (last_beat % 2 == 1 && chan.unannounced_starts != starts + 1)
+      sb.fail($sformatf("bench: first beat of path c not taken right behind the end of path b (%s)", variant));
+    if (chan.paths[a].state != chan.EVICTED)
+      sb.fail($sformatf("bench: write-back of path a ended before path b (%s)", variant));
+    chan.wb_stall_pct = 0;
+    `WAIT_UNTIL(chan.paths[a].state == chan.DONE, 1000, "write-back of path a")
+    evict_now();
+    `WAIT_UNTIL(chan.paths[b].state == chan.DONE, 1000, "write-back of path b")
+    if (chan.paths[c].state != chan.FILLING)
+      sb.fail($sformatf("bench: fill of path c ended before the write-back of path b (%s)", variant));
+
+    // The status word reaches STATUS some cycles after the flag, so the read waits 40 cycles.
+    high = 0;
+    for (int i = 1; i <= 40; i++) begin
+      @(posedge clk);
+      if (lookup_overflow !== 1'b0 && high == 0)
+        high = i;
+    end
+    if (high != 0)
+      sb.fail($sformatf("lookup_overflow high %0d cycles after the write-back of path b, THRESHOLD 0, path c still filling (%s)", high, variant));
+    ahb.read(STATUS, status);
+    if (status[8:0] !== 9'd0 || status[16] !== 1'b0)
+      sb.fail($sformatf("STATUS occupancy %0d, overflow %0d after the write-back of path b, expected 0 and 0 with path c still filling (%s)",
+                        status[8:0], status[16], variant));
+
+    evict_now();
+    `WAIT_UNTIL(chan.paths[c].state == chan.DONE, 3000, "write-back of path c")
+    expect_error(1, $sformatf("FILL_LENGTH (%s)", variant));
+
+    // b never read the root, so its write-back drops whatever a's write-back put there
+    tree.lost_on_overwrite = lost;
+  endtask
+
+  task automatic test_occupancy();
+    write_threshold(0);
+    settle_config();
+    sb.flag_check_enable = 1;
+    open_paths_case(41);
+    open_paths_case(40);
+    sb.flag_check_enable = 0;
+    write_threshold(clamp);
+    settle_config();
+    final_sweep();
+  endtask
+
   task automatic test_directed();
     logic [31:0] value;
     int id;
@@ -1339,6 +1436,7 @@ module helene_stm_tb;
     test_select_offers();
     core_reset(16, 0, '0);
     drain(3000);
+    test_occupancy();
 
     // two evicts for one path: the second waits for the next path
     evict_now();
@@ -1955,6 +2053,7 @@ module helene_stm_tb;
       "overflow": test_overflow();
       "stalls": test_stalls();
       "directed": test_directed();
+      "occupancy": test_occupancy();
       "bist_fault": bist_fault.run();
       default: sb.fail($sformatf("unknown test %s", test));
     endcase

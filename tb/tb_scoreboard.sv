@@ -244,9 +244,9 @@ module tb_scoreboard;
       fail($sformatf("block %h missed in a lookup but was not written back", a));
     must_leave.delete();
     candidates.delete();
-    persistent = helene_stm_tb.tree.stash_count() - helene_stm_tb.tree.held_count(path);
     helene_stm_tb.tree.release_held(path);
     helene_stm_tb.chan.wb_done(path);
+    persistent = closed_count();
     evicted.pop_front();
     wb_index = 0;
     write_backs++;
@@ -256,6 +256,22 @@ module tb_scoreboard;
     flag_check_cycle = helene_stm_tb.cycle + 9;
     if (persistent > 8 * slots - 100)
       occupancy_error_expected = 1;
+  endfunction
+
+  // PERSISTENT OCCUPANCY
+  // Counted by the state of each block's own path, not by its held mark: a path whose first beat
+  // waited for admission behind an early end is held by the later of two open paths, so its blocks
+  // are not held by the write-back that ends first, yet its fill still runs.
+  function automatic int closed_count();
+    int n;
+    n = 0;
+    foreach (helene_stm_tb.tree.blocks[addr]) begin
+      if (helene_stm_tb.tree.blocks[addr].state != helene_stm_tb.tree.FILLING && helene_stm_tb.tree.blocks[addr].state != helene_stm_tb.tree.STASHED)
+        continue;
+      if (helene_stm_tb.chan.paths[helene_stm_tb.tree.blocks[addr].path].state == helene_stm_tb.chan.DONE)
+        n++;
+    end
+    return n;
   endfunction
 
   // OVERFLOW FLAG SOME CYCLES AFTER EACH WRITE-BACK

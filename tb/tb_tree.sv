@@ -192,15 +192,6 @@ module tb_tree;
     return count_state(FILLING) + count_state(STASHED);
   endfunction
 
-  function automatic int held_count(int path);
-    int n;
-    n = 0;
-    foreach (blocks[addr])
-      if ((blocks[addr].state == FILLING || blocks[addr].state == STASHED) && blocks[addr].held_by == path)
-        n++;
-    return n;
-  endfunction
-
   function automatic void release_held(int path);
     foreach (blocks[addr])
       if (blocks[addr].held_by == path)
