@@ -28,15 +28,15 @@ stash_bank,bench_load_start_ns,3325
 stash_bank,bench_lookup_cycles,9
 stash_bank,bench_mbist_cycles,1303
 stash_bank,bench_wb_bubbles,0
-stash_bank,cell_area_um2,3482.2
+stash_bank,cell_area_um2,3480.39
 stash_bank,core_area_um2,8461.07
 stash_bank,die_area_um2,9277.55
 stash_bank,excepted_endpoints,0
 stash_bank,exceptions,1
-stash_bank,hold_slack_ns,0.006589
+stash_bank,hold_slack_ns,0.006884
 stash_bank,period_ns,1
-stash_bank,power_mw,16.8477
-stash_bank,setup_slack_ns,0.013831
+stash_bank,power_mw,16.8475
+stash_bank,setup_slack_ns,0.006956
 stash_bank,synth_cells,23006
-stash_bank,timed_endpoints,25500
-stash_bank,wire_length_um,207225
+stash_bank,timed_endpoints,29423
+stash_bank,wire_length_um,207181
