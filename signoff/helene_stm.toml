@@ -51,8 +51,7 @@ reason = "scan chains are stitched by the flow after placement; the RTL declares
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-modes = ["func", "bist"]
-reason = "outside reset pins, each synchronized by two flops in its own domain"
+reason = "outside reset pins, each synchronized by two flops in its own domain, in every mode"
 
 [[crossing]]
 scheme = "synchroniser"
