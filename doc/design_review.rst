@@ -14,8 +14,14 @@ check, R48 to R53 from release run 1.2's partition budget, R54 and R55 from a
 review of the changed design that hunted faults across fill, lookup, select,
 write-back, overflow, reset, BIST and scan shift, R57 and R58 from the top's route
 stages of release 1.3, R59 to R61 from ``make signoff`` at ``661c83d``, R62 from the top at
-``f5feac2``, and R63 from ``make signoff`` at ``139130d``. The last
+``f5feac2``, R63 from ``make signoff`` at ``139130d``, and R64 to R66 from release 1.4's fault
+reports and its ``make signoff`` at ``93fd32c``. The last
 column says what has been run at this revision and what it gave. These runs count:
+
+* ``make signoff`` at ``93fd32c`` (run record "Release run 1.4"), from an empty
+  build: both levels' sign-off passes but the top's ``crossings`` (closed at
+  ``c3550d0``), the top's ``--release`` run at ``c3550d0`` on that layout, and the
+  own checks, which pass but the clock slew and the partition budget
 
 * ``make signoff`` at ``139130d`` (run record "Release run 1.3"), from an empty
   build: the bank gives SIGNOFF PASS (and ``--release`` at ``21223ec``), every
@@ -1035,4 +1041,53 @@ pipeline).
        five rounds, the fifth found nothing to repair; sign-off's
        ``slack`` (setup +26.4 ps at SS, hold +5.3 ps at FF) and
        ``electrical`` pass on that layout (``--only slack,electrical``).
-       Open until the whole sign-off run on it is read.
+       That layout was not read further. Release 1.4's layout, built with
+       the same ECO stage, passes ``electrical`` and ``slack``. Closed.
+   * - R64
+     - A path admitted as a write-back ends, while another path is still
+       open, is held, and its first block can reach a bank before that
+       write-back's occupancy sample. The fill restarted its count of
+       excluded blocks from zero at every sample, so such a block was
+       dropped from the count although its path was still filling at the
+       next sample: STATUS read 1 or 2 and ``lookup_overflow`` rose with
+       THRESHOLD 0. Only a path that ends early allows the case.
+     - serious
+     - The held blocks assigned between a write-back's end and its sample
+       are carried over the sample (``a1c5913``, two bits at ``93fd32c``).
+     - Bench run ``occupancy``, also part of ``directed``.
+     - Fails six times on the fill of ``04f641b`` (STATUS 2 and 1,
+       ``lookup_overflow`` high), passes on the mended fill; bench 16 of
+       16 at ``ff76014``, and in the top's sign-off in ``make signoff`` at
+       ``93fd32c`` (gate simulation 24 of 24). Closed.
+   * - R65
+     - ``scan_en`` was held by case analysis in every mode at both levels
+       and had no input delay, so no path from it to a scan flop's select
+       or a clock gate's test enable was timed, and the hand-off SDCs gave
+       chip integration no arrival requirement for it.
+     - serious
+     - Held low in ``func`` and ``bist`` only. In ``shift`` the top times it
+       with 500 ps against ``clk`` and ``hclk`` (early delay 0), with the
+       cross-clock pairs bounded by one shift period, and the bank with
+       5,000 ps. The flow keeps its early arrival for hold repair, and the
+       timing views carry its arcs (``ec6949d``).
+     - Sign-off's ``slack``, ``constrained``, ``sdc`` and ``exceptions`` in
+       the shift mode, at both levels.
+     - Bank: SIGNOFF PASS with the shift mode's ``scan_en`` paths timed
+       (29,423 endpoints against 25,500). Top: ``slack``, ``constrained``,
+       ``sdc`` and ``exceptions`` pass (67,986 endpoints, 24,209 of them
+       under the cross-clock bounds); ``crossings`` then needed the reset
+       entry in the shift mode too (``c3550d0``). Closed.
+   * - R66
+     - With ``scan_en``'s hold paths in its repair the bank routed to
+       -15.7 ps of setup at SS, and the single ECO round of
+       ``flow/eco.tcl`` estimated +14.2 ps after its edits and routed to
+       -2.7 ps, which sign-off read too.
+     - serious
+     - The bank runs the top's ECO rounds until a round's start meets
+       sign-off's bars (``4a7defb``), repairing hold only where it misses,
+       since delay cells on the insertion inputs took their setup
+       (``37805f5``).
+     - Sign-off's ``slack``.
+     - The second round routed to +7.0 ps at SS, the third found nothing;
+       bank SIGNOFF PASS (setup +7.0 ps at SS, hold +6.9 ps at FF).
+       Closed.

@@ -11,11 +11,34 @@ and own checks ran as separate invocations. ``make signoff`` then ran end to end
 empty ``build/`` and gave every checkpoint of both levels as in release run 1.2, with the same sign-off
 figures and own-check results.
 
-Release 1.3, in progress
-------------------------
+Release 1.4
+-----------
 
-Release 1.3 closes the partition budget at its cause and is not yet signed off; until it is, release
-1.2 (built from ``7233cf0`` and earlier) is the signed-off design. The changes so far:
+Release 1.4 carries release 1.3's changes (below) and mends two faults. Both levels are laid out anew
+and signed off by the ``signoff`` command with ``--release`` (run record "Release run 1.4").
+
+* RTL: the fill carries over an occupancy sample the held blocks assigned between a write-back's end
+  and that sample, so blocks of a path admitted behind an early path end no longer count in the
+  persistent occupancy while the path fills (``a1c5913``, ``93fd32c``, review entry R64). The bench's
+  ``occupancy`` run, also part of ``directed``, fails on the fill before the mend.
+* SDC of both levels: ``scan_en`` is held low in the functional and BIST modes only, and timed in the
+  shift mode with the scan ports' 500 ps against ``clk`` and ``hclk`` at the top and 5,000 ps at the
+  bank (``ec6949d``, R65).
+* Flow: the bank runs the top's ECO rounds until a round's start meets sign-off's bars, and repairs hold
+  there only where it misses (``4a7defb``, ``37805f5``, R66).
+* Documents: the select loop's pace, the clock crossings' true ages, a bound for every wait at the
+  ports, and the rules on REMAP, write-back ends, ``mbist_en``'s width and overflow disabled.
+
+Status. Sign-off passes on both levels: bank setup +7.0 ps at SS and hold +6.9 ps at FF, top setup
++26.0 ps at SS and hold +12.1 ps at FF. Two own checks fail on the top's layout: the clock slew at one
+trunk buffer (133.0 ps at SS against 75) and the partition budget on ``ins_`` and ``req_`` setup
+(-6.9 and -7.8 ps at SS), while flat timing across both levels passes.
+
+Release 1.3
+-----------
+
+Release 1.3 closes the partition budget at its cause. It was built and checked but never signed off on
+one layout of the top. Its changes:
 
 * RTL (reason: release run 1.2's partition budget check): ``stat_freed`` is registered beside each pair
   ahead of the fill's credit adders, so a freed slot returns its credit one cycle later and the

@@ -428,6 +428,24 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 (router)
      - 8,132
+   * - ``make signoff`` at ``93fd32c`` (release 1.4, empty ``build/``)
+     - stash_bank
+     - sign-off: SIGNOFF PASS, 27 passed; ``--release`` at ``24d10ae`` SIGNOFF PASS, 29 passed
+     - +7.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,480
+   * - ``make signoff`` at ``93fd32c`` (release 1.4, empty ``build/``)
+     - helene_stm
+     - sign-off: 27 passed, ``crossings`` failed (reset entry in the shift mode, closed at ``c3550d0``); own checks pass but clock slew (133.0 at SS at a trunk buffer) and partition budget (``ins_`` -6.9, ``req_`` -7.8)
+     - +26.0 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,039
 
 Records
 -------
@@ -446,7 +464,9 @@ Records
 - ``release_1_2.rst``: what release run 1.1 showed, the changes that followed, their trial,
   release run 1.2, and the five runs of the top's rewritten ECO round.
 - ``release_1_3.rst``: the changes that close the partition budget at its cause, their trials at
-  placement and after the clock tree, the review of the changed design, and the runs so far.
+  placement and after the clock tree, the review of the changed design, and the runs.
+- ``release_1_4.rst``: the occupancy mend, ``scan_en`` in the shift mode, the bank's ECO rounds, and
+  ``make signoff`` of both levels with its sign-off and own checks.
 - ``top_rtl_names.rst``: register names through synthesis, and the rtl check on the synthesized top.
 - ``partition_split.rst``: a split of the partition budget per port name, judged on release 1.2's
   layouts, and why ``ins_leaf`` still misses.

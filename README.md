@@ -6,59 +6,48 @@ the ORAM front end, and writes each path back leaf to root. It runs at 1.0 GHz w
 cycle on every data port, and is built in ASAP7 as eight hardened bank partitions (`stash_bank`, 32 slots
 each, one 64x256 data SRAM and one 64x28 index SRAM) around a top-level spine (`helene_stm`).
 
-![Routed top of release 1.3 at 21223ec: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
+![Routed top of release 1.4 at 93fd32c: eight banks in four mirrored pairs along the 45 um spine, the clock trunk in dark red, supply grid hidden](runs/helene_stm_final.png)
 
-**Signed off: release 1.2, built from `7233cf0` and earlier. Release 1.3 is built and checked but not signed off: no layout of the top passes both sign-off and every own check yet (below).** Release 1.3
-(`runs/release_1_3.rst`) closes the partition budget at its cause: the status stages beside each pair,
-a BIST enable copy beside each pair, the bank's budget split per port name, the insertion registers at
-the south end, and ECO rounds on the top's routed database.
+**Release 1.4: both levels signed off by the `signoff` command at `c3550d0` (SIGNOFF PASS, with
+`--release`, on the layouts that `make signoff` built at `93fd32c`). Two of the project's own checks
+fail on the top's layout: the clock slew at one trunk buffer and the partition budget on two bank
+input groups (open list below).** Release 1.4 (`runs/release_1_4.rst`) mends the persistent occupancy
+after an early path end (review entry R64) and times `scan_en` in the shift mode at both levels (R65),
+and lays out both levels anew.
 
-What the figures rest on. The bank's figures come from `make signoff` at `139130d` (fresh clone, empty
-`build/`: `SIGNOFF PASS stash_bank`, 27 passed, the same figures as at `661c83d`) and its `--release`
-run at `21223ec` (`SIGNOFF PASS`, 29 passed); its inputs have not changed since `4d07a61`. The top's
-come from its layout at `21223ec`: that `make signoff` at `139130d` built the top to its final database
-(`139130d` hangs the gates' roots of each half on a twin of its branch buffer, R61), and the top's ECO
-and finish stages then ran again in the same build at `6b6f67e` and `21223ec` (8 threads), which change
-only the ECO stage (R63, R56). On that layout:
+What the figures rest on. `make signoff` ran in a fresh clone from an empty `build/`. It was started
+at `a1c5913` and restarted three times as its stages showed faults, each time from the stage whose
+inputs had changed: the bank's ECO stage at `4a7defb` and `37805f5` (R66), and the top from synthesis
+at `93fd32c`, after the scan stage stopped on a chain of 1,101 flops. Stage keys are content hashes, so
+the build is the one that `make signoff` gives at `93fd32c`; the later commits change documents,
+records, the testbench and the sign-off configuration, not a stage's input. In that run:
 
-- at `139130d`, from the end-to-end run: every own check passes, the clock tree check among them
-  (insertion 482.2 to 571.4 ps at SS against 595, skew 89.2 ps against 100, clock slew 74.4 ps at
-  `clk_branch_north_1/A` against 75), flat timing (setup +19.2 ps at SS, hold +11.7 ps at FF) and the
-  partition budget at every bank in R0 and MY (least margin `rd_valid` of `u_bank0`, +2.0 ps). The
-  top's sign-off there passed `slack` (45 of 45), `equiv`, `rtl`, `lvs`, bench (16 of 16) and gate
-  simulation (24 of 24) among 22 checks and failed `electrical` on one pin, 570.8 ps of slew at SS
-  against 320 ps in read row 1's return slice 9, where the route stage's long-wire buffer drives one
-  input 74 um away over a detoured wire (R63); the run was stopped there, before `drc` and the mutants;
-- at `21223ec` the ECO rounds split every routed net whose load slew is over 250 ps (the slice pin
-  reads 42.4 ps, the slowest pin 225.8 ps), but the last round's route leaves setup at -41.8 ps at SS
-  in the flow's final report (`u_writeback.head[1]_reg` to `wb_data[59]_reg`, through buffers that the
-  rounds added), so that layout is not signed off: its sign-off run gives SIGNOFF FAIL, 27 passed, `slack` failed (the same -41.8 ps)
-  and passes `electrical`, and the own checks pass but flat timing. A fourth ECO round on that database,
-  in a scratch session, routed to +12.0 ps of setup at SS;
-- at `7818a39` the ECO stage runs rounds until a round's start meets sign-off's bars (five rounds from
-  the route stage of `139130d`): sign-off's `slack` and `electrical` pass on that layout (`--only
-  slack,electrical`: setup +26.4 ps at SS, hold +5.3 ps at FF). Its whole sign-off run and the own
-  checks on it were not read by the end of the session, so it is not signed off yet;
-- `c2d6dd5` stays the last top layout with `SIGNOFF PASS` (setup +7.0 ps at SS, hold +10.5 ps at FF,
-  recorded in `runs/signoff.csv`), and it misses the clock tree check (insertion 596.6 ps, clock slew
-  77.7 ps at SS).
+- the bank gives SIGNOFF PASS, 27 passed (setup +7.0 ps at SS, hold +6.9 ps at FF, 16.85 mW), and its
+  `--release` run from this checkout SIGNOFF PASS, 29 passed, with the lock compared;
+- the top's sign-off passed 27 checks and failed `crossings`: with `scan_en` no longer held at 1 in the
+  shift mode, the reset synchronizers needed their `[[crossing]]` entry in that mode too. `c3550d0`
+  lists them in every mode (the synchronizers are the same), and the top's `--release` run from this
+  checkout on the same layout gives SIGNOFF PASS, 30 passed, with the lock compared (setup +26.0 ps
+  at SS, hold +12.1 ps at FF, 145.4 mW);
+- the own checks: four-state, port registers, SLVT share, flat timing, scan map, scan shift (40 top
+  chains and the bank's four) and the views pass; the clock tree check passes insertion and skew and
+  fails clock slew (133.0 ps at SS at the trunk's gate balance buffer `clk_delay_1_gate_76_0_0`,
+  against 75); the partition budget fails on `ins_` (-6.9 ps at `u_bank7/ins_addr[28]`) and `req_`
+  (-7.8 ps at `u_bank1/req_addr[24]`) setup at SS, while flat timing across both levels passes
+  (+6.9 ps at SS). IR sum (0.78% and 0.94%) and idle power (13.2%) pass. `make signoff` therefore
+  exits with an error.
 
-`make signoff` has run from an empty `build/` at `139130d`, through every layout stage of both levels,
-the bank's sign-off and every own check (all passed); the top's sign-off there was stopped after its
-`electrical` check failed (R63), so no end-to-end run has finished at the current commit.
-
-Release 1.2 (`runs/release_1_2.rst`) gave `SIGNOFF PASS` on both levels, with `--release` too, and
-`make signoff` at `7233cf0` rebuilds it; release 1.1 (`fd39473`) signed off the bank.
+Release 1.3 (`runs/release_1_3.rst`) was built and checked but never signed off on one layout;
+release 1.2 (`runs/release_1_2.rst`) gave `SIGNOFF PASS` on both levels, and `make signoff` at
+`7233cf0` rebuilds it. The bank's single-session ECO script `flow/eco.tcl`, which `make` no longer
+runs, built the bank of releases 1.2 and 1.3 (at `139130d`).
 
 ## Targets and results
 
-Figures are from release 1.3 (see above): "bank run" is the bank's `signoff run` in `make signoff` at
-`139130d` (the same figures as at `661c83d`), "top run" the top's `signoff run` on its layout at
-`c2d6dd5` (or `f5feac2` where the row says so), both recorded in `runs/signoff.csv`, and "own checks"
-the project's own checks on the layouts of `make signoff` at `139130d`, whose top fails sign-off's
-`electrical` on one pin (above). Timing of SRAM paths
-rests on the fakeram macros' typical-only view (derated 10%), and their power on the specification's 8
-and 1.5 mW per macro, so those figures are estimates.
+Figures are from release 1.4's `make signoff` at `93fd32c` (above): "bank run" and "top run" are the
+levels' `signoff run` in it, recorded in `runs/signoff.csv`, and "own checks" the project's own checks
+on its layouts. Timing of SRAM paths rests on the fakeram macros' typical-only view (derated 10%), and
+their power on the specification's 8 and 1.5 mW per macro, so those figures are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -66,23 +55,23 @@ and 1.5 mW per macro, so those figures are estimates.
 | uncontended lookup | 9 cycles | 9, also from gated-off banks | top run, bench lookup |
 | select loop | 8 cycles | 6 | RTL design, protocol model at 5 |
 | BIST | all 16 macros, 2,000 cycles | 1,303 from the pin; each macro's fault sets only its own bit; passes in RTL and in gate simulation of the top's synthesized and final netlists | top run, bench bist and bist_fault; `runs/bist_map.rst` |
-| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +13.8 ps; top +7.0 ps at `c2d6dd5`; flat across both levels +19.2 ps at `139130d` (worst across a bank boundary +33.2 ps, `u_bank0/rd_valid` into a clock gate); the top at `21223ec` misses by 41.8 ps in the flow's report | bank run, top run, own checks |
-| hold at SS and FF, 8 ps | slack >= 0 | bank +6.6 ps FF; top +10.5 ps FF at `c2d6dd5` (-5.9 ps at `f5feac2`, R62); flat +11.7 ps FF, +36.6 ps SS at `139130d` | bank run, top run, own checks |
-| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps | every lookup and fill input registered at the edge (port check: 1,072 bits); port registers up to 30.7 ps from the mean at SS at the top (bar 50 ps; 25.5 ps TT), 6.2 ps in the bank | own checks, top run, bank run |
-| partition budget | one budget for both orientations | passes at all eight banks in R0 and MY, func and bist, setup at SS and hold at SS and FF, at `139130d`; least setup margin `rd_valid` +2.0 ps at `u_bank0` (`runs/partition_budget.rst`, written on that layout; `rd_` had +14.2 ps at `c2d6dd5`) | own checks |
-| SLVT share | at most 28% | 0.37% of both levels (bank 0.09%, top 1.55%) at `139130d` | own checks |
+| setup at SS, 5% OCV, 30 ps | slack >= 0 | bank +7.0 ps; top +26.0 ps; flat across both levels +6.9 ps (worst across a bank boundary +73.9 ps, `ins_addr[29]_reg` into `u_bank7`) | bank run, top run, own checks |
+| hold at SS and FF, 8 ps | slack >= 0 | bank +6.9 ps FF; top +12.1 ps FF; flat +10.8 ps FF, +29.9 ps SS | bank run, top run, own checks |
+| port budgets | fill, wb 400 ps; lookup 500 ps; AHB 900 ps; `scan_en` 500 ps in shift | every lookup and fill input registered at the edge (port check: 1,072 bits); port skew figure 50.8 ps at the top and 8.2 ps in the bank, and sign-off's `clocks` check passes at both levels; `scan_en` timed in the shift mode at both levels | own checks, top run, bank run |
+| partition budget | one budget for both orientations | fails on two groups: `ins_` setup at SS -6.9 ps at `u_bank7/ins_addr[28]`, `req_` setup at SS -7.8 ps at `u_bank1/req_addr[24]`; every other group passes at all eight banks in R0 and MY, func and bist (`runs/partition_budget.rst`) | own checks |
+| SLVT share | at most 28% | 0.31% of both levels (bank 0.02%, top 1.53%) | own checks |
 | partition utilization | 52% | 51.4% (scan flops at their size) | floorplan check |
 | channels | at most 12 um | 6.48 um; spine 45.1 um (not a channel) | floorplan check of both levels (release 1.2; floorplans unchanged) |
-| insertion and skew through the hierarchy | 595 ps, 100 ps | 482.2 to 571.4 ps at SS, skew 89.2 ps (76.5 ps TT, 69.1 ps FF) at `139130d`, passing; 596.6 ps at `c2d6dd5` (R61); the trunk reaches the bank clock pins at 350.1 to 363.9 ps at SS against the plan's 230 | own checks, flow |
-| clock slew | 60 ps at TT on register clock pins | top 32.0 ps, bank 21.6 ps (top run, `c2d6dd5`); the own check's 75 ps on every clock pin of both levels: 74.4 ps at SS at `clk_branch_north_1/A` at `139130d` (passes; 77.7 ps at `c2d6dd5`) | top run, own checks |
-| idle standard-cell power | at most 15% of full load | 13.1% (6.38 of 48.9 mW) | own checks |
-| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.35%; top 0.52% and 0.59%; summed 0.83% and 0.94% | bank run, top run, own checks |
-| scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains, the status stages, BIST enable copies and BIST counter behind bank scan outputs; the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
-| mutants | 26 of 30, 14 of 20 | top's draw 29 of 30 and 17 of 20, with the directed run's select case; bank's draw 26 of 30 and 15 of 20 | top run, bank run |
+| insertion and skew through the hierarchy | 595 ps, 100 ps | 496.5 to 592.7 ps at SS, skew 96.1 ps (85.6 ps TT, 79.7 ps FF), passing | own checks |
+| clock slew | 60 ps at TT on register clock pins | top 34.4 ps, bank 21.3 ps (sign-off's `clocks`); the own check's 75 ps on every clock pin of both levels fails: 133.0 ps at SS (124.2 ps TT) at the trunk's gate balance buffer `clk_delay_1_gate_76_0_0/A` | top run, bank run, own checks |
+| idle standard-cell power | at most 15% of full load | 13.2% (6.44 of 48.9 mW) | own checks |
+| static IR drop | 3% per rail (0.75% bank, 2.25% top) | bank 0.32% and 0.35%; top 0.46% and 0.59%; summed 0.78% and 0.94% | bank run, top run, own checks |
+| scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains, the status stages, BIST enable copies, BIST counter and the fill's carried count behind bank scan outputs; the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
+| mutants | 26 of 30, 14 of 20 | top's draw 29 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20 | top run, bank run |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%; bank 98.9% and 97.8% | top run, bank run |
-| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,668 synthesized, 45,908 standard cells in the routed top (taps included, fill aside) | bank run, top run, own checks |
+| cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,909 synthesized, 46,033 standard cells placed in the routed top | bank run, top run |
 | outline | tall, near 1.6:1; die at most 105,500 um2 (top), 9,300 um2 (bank) | top 258.98 x 406.08 um (105,168 um2); bank 104.76 x 88.56 um (9,277.5 um2) | top run, bank run |
-| power | estimate | top 145.3 mW (134.8 mW of it in the banks, SRAM estimates included); bank 16.85 mW | top run, bank run |
+| power | estimate | top 145.4 mW (134.8 mW of it in the banks, SRAM estimates included); bank 16.85 mW | top run, bank run |
 
 `SLOTS` is 32: the bank came out at the requirement's 23,000 cells at 32 slots, and 32 is
 above the throughput bound of about 24.
@@ -95,52 +84,45 @@ entry R22), `36b5f4f` ends the lookup chain at the beat registers, which takes t
 cycles (closure run, R31), and `fe0695a` runs the lookup chain in two halves that meet at the beat
 registers in the middle of the spine, with each row joined in kept 16-bit slices (release run 1.0,
 R35; still 9 cycles), and `66c2a54` does the same for the write-back chain, which meets at the return
-registers (release run 1.1, R38; no cycle added). Coverage runs in CI.
+registers (release run 1.1, R38; no cycle added). Release 1.4's `a1c5913` and `93fd32c` mend the fill's
+persistent occupancy after an early path end (R64; no cycle added). Coverage runs in CI.
 
 ## What is closed and what is open
 
-Closed for release 1.2 (at `7233cf0`): both levels signed off, with `--release`; its records stay in
-`runs/release_1_2.rst`.
+Closed for release 1.4: the persistent occupancy after an early path end (R64), with its directed
+run; `scan_en` timed in the shift mode at both levels with its budget, in the interface, the
+integration notes and both SDCs (R65); the bank's ECO rounds (R66); both levels laid out anew and
+signed off by the `signoff` command with `--release` (bank at `24d10ae`, top at `c3550d0`); flat
+timing, insertion and skew, SLVT share, scan map and shift, four-state, port registers, IR sum, idle
+power and the views. The documents give the select loop's pace, the crossings' true ages and a bound
+for every wait at the ports.
 
-Closed for release 1.3 at the current commit: the RTL and flow changes (`runs/release_1_3.rst`,
-"Changes"); the review of the changed design (R48 to R58), whose serious finding R54 is fixed and
-tested; the bench (twelve runs, 16 of 16 items, in the top runs at `f5feac2` and `139130d`); the bank
-rebuilt against its split budget and signed off (`make signoff` at `139130d`, and `--release` at
-`21223ec`); the partition budget, which passes at every bank instance in both orientations, in func
-and bist, setup at SS and hold at SS and FF (R48 to R52; at `c2d6dd5` and `139130d`); the clock tree
-check, insertion and clock slew, at `139130d` (R61); the top's route with the insertion registers at
-the south end (R57, R58); the equivalence of the bank scan inputs, with the chain stages behind the
-bank scan outputs (R59); the scan map and scan shift, the views and their check.
+Open (the project's own checks; `signoff/pending` is empty, since sign-off passes):
 
-Open (each with its figure in `signoff/pending` where it has one):
-
-- No top layout passes both sign-off and every own check. `c2d6dd5` gives SIGNOFF PASS and misses the
-  clock tree check; `139130d` passes every own check and fails sign-off's `electrical` on one detoured
-  net (570.8 ps at SS, R63); `21223ec` splits such nets in the ECO rounds and its last round's route
-  leaves setup at -41.8 ps at SS. At `7818a39` the ECO stage runs rounds until met, and sign-off's
-  `slack` and `electrical` pass on its layout; the whole sign-off run, `--release` and the own checks
-  on that layout remain to be read. A round still times the nets it changes as if they had no wire.
-- `--release` on the top, and `make signoff` to its end at the final commit (the run at `139130d` was
-  stopped in the top's sign-off after `electrical` failed; every step before it passed).
-- The clock slew at `clk_branch_north_1/A`: 74.4 ps at SS against 75 ps, a margin of 0.6 ps (R61).
-- The read rows' slices (R51): nets over 250 ps at SS are now split in the ECO rounds; pins up to 225.8
-  ps remain over the flow's 100 ps target (below sign-off's 320 ps).
-- The bank still uses the single-session ECO round (`flow/eco.tcl`); its inputs were kept, so that its
-  signed-off database stands, and it moves to `flow/eco_round.tcl` at its next rebuild.
-- The top's first ECO round stops on flop pins without access points (DRT-1231, R56): on unchanged
-  cells with unedited neighbours, moving from pin to pin as each stopped net is unrouted; the fourth
-  attempt routed in every run so far, and the fifth now routes every signal net along its guides. The
-  cause in the router was not found.
-- The bank's SDC comment on `rd_valid`, `rd_kind` and `stat_freed` still says that `stat_freed` feeds
-  the credit logic in its cycle; correcting it rekeys every bank stage, so it waits for the next bank
-  change.
+- Clock slew of the own clock tree check: 133.0 ps at SS (124.2 ps at TT, 120.1 ps at FF) at the input
+  of the trunk's gate balance buffer `clk_delay_1_gate_76_0_0`, against 75 ps; the gate roots' twins
+  (`clk_1_gates_*`, `clk_2_gates_*`) read 71.5 to 86.2 ps at SS. The ECO rounds move only the tree
+  builder's buffers, since a moved trunk cell shifts a pair's latency, and the wire was already that
+  slow on the route stage's database. Sign-off's `clocks` check, on register clock pins at TT, passes
+  (34.4 ps).
+- Partition budget: `ins_` setup at SS -6.9 ps at `u_bank7/ins_addr[28]` and `req_` setup at SS -7.8 ps
+  at `u_bank1/req_addr[24]`, so the spine is late against the bank's split budget on those pins, though
+  flat timing across both levels passes (+6.9 ps at SS).
+- `make signoff` exits with an error on the two checks above; its top sign-off ran before `c3550d0` and
+  failed `crossings` only, which `c3550d0` closes (the `--release` run above).
+- The read rows' slices (R51): nets over 250 ps at SS are split in the ECO rounds; pins below that stay
+  over the flow's 100 ps target (sign-off's 320 ps passes).
+- The ECO route can stop on flop pins without access points (DRT-1231, R56): in this run the top's
+  first round stopped once on `u_writeback.u_buffer.data[10][16]_reg/D` and the second attempt routed.
+  The cause in the router was not found.
 - Mutants: the bank_select term that the directed run's select case catches at slots 8 to 25 is out of
   its reach at slots 26 to 30 (`runs/mutants.rst`).
-- Release 1.3's plan held the insertion registers in the middle of the spine; they stay at the south end,
-  where the fill trunk takes 104.5 ps per 100 um and keeps +26.9 ps at the north pair, since the middle
-  made the top's global route fail (R48, R57).
+- The insertion registers stay at the south end, not in the middle of the spine as release 1.3's plan
+  had it, since the middle made the top's global route fail (R48, R57).
 - The locked `cells` limits (46,000 for the bank, 28,000 for the top) stand at twice the
   specification's estimates; the names and values were kept.
+- The bank's SDC comment on `rd_valid`, `rd_kind` and `stat_freed` says that `stat_freed` feeds the
+  credit logic in its cycle; since release 1.3 it passes a status stage first.
 
 ## Using the repository
 
@@ -166,7 +148,7 @@ with its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD
 - `doc/interface.rst`: ports, registers and the outcome of every collision seen at the ports.
 - `doc/integration.rst`: what chip integration must provide and what it receives.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
-- `doc/release.rst`: the release notes of 1.2 and of release 1.3 so far, with what changed since 1.1 and 1.0.
+- `doc/release.rst`: the release notes of 1.2, 1.3 and 1.4, with what changed since 1.1 and 1.0.
 - `doc/protocol_models.rst`: the Murphi models and their counterexamples.
 - `doc/flow.rst`: the physical flow, stage by stage.
 - `tb/plan.rst`: the testbench runs.
