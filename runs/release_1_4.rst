@@ -171,6 +171,9 @@ bank's own paths behind them leave room. Neither miss was mended in this release
 layout of the top (a trunk cell's move changes a pair's latency, and the spine's insertion and request
 trunks were placed by this run), and none fitted.
 
+``make ci`` at ``603c03d``, in a fresh clone with an empty ``HOME``: 9 of 9 steps pass (a first run without
+pytest installed failed the reference model step only, which ``.ci/run`` installs).
+
 Open
 ----
 
