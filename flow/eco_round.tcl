@@ -201,8 +201,8 @@ proc rehang_clock_sink {iterm} {
 
 # CLOCK BUFFERS FAR FROM THEIR DRIVER
 # A buffer or inverter of a clock tree whose input edge at SS is slower than eco_clock_buffer_slew_ps hangs
-# at the end of a long branch of its driver's net. It moves half way along the line to its driver: the
-# branch's delay and slew fall with the square of its length, and its own net, driven by a buffer for that
+# at the end of a long branch of its driver's net. It moves toward its driver along the line between them
+# (place_toward_drivers below): the branch's delay and slew fall with the square of its length, and its own net, driven by a buffer for that
 # one branch alone, takes the length. Release run 1.3: clkbuf_leaf_20_clk_1_registers_out_regs, 42 um from
 # its driver, had 105.8 ps at SS against the constraints' 75 ps for clock paths. A larger driver was no
 # cure (97.5 ps behind a BUFx24 in its place). Only the tree builder's buffers move (eco_movable_clock_
@@ -256,19 +256,86 @@ proc get_name_of_inst {inst} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-proc move_toward_driver {inst} {
+# Each slow buffer tries aims along the line to its driver (eco_clock_move_fractions of the way, in
+# turn), legalised at once with every other cell locked, and keeps the first place that legalisation
+# puts within eco_clock_move_tolerance_um of its aim; a buffer that none of its aims takes goes back
+# where it was and is left. A kept buffer stays locked through the round's last legalisation. Make
+# signoff at 0cf0550: the first round aimed clkbuf_3_1__f__17543__clone_3 (72.9 ps at SS) half way to
+# its driver, legalisation put it 10.5 um from that aim and farther from the driver than before, and the
+# ECO route of its input net laid 165 um of wire on M2 to M7 with 141 vias where the route stage had laid
+# 75 um with 50: its loads then read up to 157.1 ps at SS.
+proc clock_buffer_driver {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [output_iterm [$iterm getNet]] }
   }
-  set driver [output_iterm $net]
-  if {$driver eq "NULL"} { return "no driver on [$net getName]" }
-  lassign [[$driver getInst] getLocation] u v
-  lassign [$inst getLocation] x y
-  set nx [expr {($x + $u) / 2}]
-  set ny [expr {($y + $v) / 2}]
-  $inst setLocation $nx $ny
-  return [format "from %.2f %.2f to %.2f %.2f, half way to %s" [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
-    [expr {$nx / 1000.0}] [expr {$ny / 1000.0}] [[$driver getInst] getName]]
+  return NULL
+}
+
+proc place_toward_drivers {entries} {
+  if {![llength $entries]} { return {} }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tolerance [expr {round($::eco_clock_move_tolerance_um * $units)}]
+  set pending {}
+  set kept {}
+  foreach entry $entries {
+    lassign $entry inst slew
+    set driver [clock_buffer_driver $inst]
+    if {$driver eq "NULL"} {
+      puts [format "clock buffer %s, input at %.1f ps at SS: no driver on its input net, left" [$inst getName] $slew]
+      continue
+    }
+    dict set pending [$inst getName] [list $inst $slew [$inst getLocation] [[$driver getInst] getLocation] [[$driver getInst] getName]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $pending [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  foreach fraction $::eco_clock_move_fractions {
+    if {![dict size $pending]} break
+    set aims {}
+    dict for {name entry} $pending {
+      lassign $entry inst slew from to
+      set aim [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+        [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+      $inst setLocation {*}$aim
+      dpl::set_padding_inst $inst 1 1
+      dict set aims $name $aim
+    }
+    if {[catch detailed_placement message]} {
+      puts "clock buffer aims $fraction of the way: legalisation failed ($message)"
+      dict for {name entry} $pending { [lindex $entry 0] setLocation {*}[lindex $entry 2] }
+      continue
+    }
+    dict for {name entry} $pending {
+      lassign $entry inst slew from to driver
+      lassign [dict get $aims $name] ax ay
+      lassign [$inst getLocation] x y
+      set off [expr {abs($x - $ax) + abs($y - $ay)}]
+      set text [format "clock buffer %s, input at %.1f ps at SS: aim %.2f %.2f, %s of the way to %s, legalised at %.2f %.2f, %.2f um off" \
+        $name $slew [expr {$ax / double($units)}] [expr {$ay / double($units)}] $fraction $driver \
+        [expr {$x / double($units)}] [expr {$y / double($units)}] [expr {$off / double($units)}]]
+      if {$off <= $tolerance} {
+        puts "$text: kept, moved from [format {%.2f %.2f} [expr {[lindex $from 0] / double($units)}] [expr {[lindex $from 1] / double($units)}]]"
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        lappend kept [$inst getName]
+        dict unset pending $name
+      } else {
+        puts "$text: tried again"
+      }
+    }
+  }
+  dict for {name entry} $pending {
+    lassign $entry inst slew from
+    $inst setLocation {*}$from
+    puts [format "clock buffer %s, input at %.1f ps at SS: no aim legalised within %.1f um, left where it was" \
+      $name $slew $::eco_clock_move_tolerance_um]
+  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return $kept
 }
 
 if {[dict size [slow_routed_loads $eco_routed_slew_ps]]} { lappend misses routed_slew }
@@ -362,9 +429,13 @@ foreach sink $slow_sinks {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   puts [format "clock pin %s at %.1f ps at SS: %s" $pin $slew [rehang_clock_sink $iterm]]
 }
-foreach entry $slow_buffers {
-  lassign $entry inst slew
-  puts [format "clock buffer %s, input at %.1f ps at SS: %s" [$inst getName] $slew [move_toward_driver $inst]]
+set moved_clock_buffers [place_toward_drivers $slow_buffers]
+# A round whose only miss is a clock buffer that no aim takes would edit nothing: the stage keeps its
+# start, and sign-off judges that buffer's edge against the limit itself.
+if {$misses eq {clock_buffer_slew} && ![llength $moved_clock_buffers]} {
+  puts "ECO round $round: no clock buffer could be moved and nothing else misses; the stage keeps $start_stage.odb"
+  file copy -force $level_dir/$start_stage.odb $level_dir/eco.odb
+  exit
 }
 if {[dict size $eco_wide_nets]} {
   set wide_rule [$block findNonDefaultRule $eco_wide_rule]
@@ -501,7 +572,7 @@ set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]]} {
+  if {$name in $moved_clock_buffers || ([dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [list [footprint [[$inst getMaster] getName]] {*}[$inst getLocation]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {

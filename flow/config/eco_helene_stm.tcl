@@ -36,6 +36,8 @@ set eco_route_full_attempt 5           ;# from this attempt on, every signal net
 set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT, where edges are about 5% faster
 set eco_clock_buffer_slew_ps 70          ;# at SS, against the constraints' 75 ps for clock paths
 set eco_movable_clock_buffers {clkbuf_*}  ;# the tree builder's; the trunk's cells are named clk_*
+set eco_clock_move_fractions {0.5 0.375 0.625 0.25}  ;# of the way to the driver, tried in turn (flow/eco_round.tcl)
+set eco_clock_move_tolerance_um 2.0    ;# a legalised place farther than this from its aim is not kept
 set eco_wide_rule eco_clock_2s            ;# twice the spacing, for a trunk net over eco_clock_buffer_slew_ps
 set eco_wide_rule_layers {M4 M5 M6 M7}   ;# the clock layers; pins are reached at the default rule
 # Setup by sizing and threshold-voltage swaps only. The second run of the round, with the route stage's

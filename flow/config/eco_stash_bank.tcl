@@ -26,6 +26,8 @@ set eco_route_full_attempt 5
 set eco_clock_pin_slew_ps 55             ;# at SS; sign-off's bar is 60 ps at TT
 set eco_clock_buffer_slew_ps 70          ;# at SS, against the constraints' 75 ps for clock paths
 set eco_movable_clock_buffers {clkbuf_*}
+set eco_clock_move_fractions {0.5 0.375 0.625 0.25}  ;# of the way to the driver, tried in turn (flow/eco_round.tcl)
+set eco_clock_move_tolerance_um 2.0    ;# a legalised place farther than this from its aim is not kept
 set eco_repair_timing_args {-sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 set eco_gate_delay_buffer BUFx4_ASAP7_75t_L
 set eco_hold_cell HB1xp67_ASAP7_75t_R   ;# ahead of a hold endpoint that repair_timing leaves under 0 (flow/eco_round.tcl)
