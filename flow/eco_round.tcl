@@ -278,6 +278,7 @@ proc place_toward_drivers {entries} {
   set tolerance [expr {round($::eco_clock_move_tolerance_um * $units)}]
   set pending {}
   set kept {}
+  set tried {}
   foreach entry $entries {
     lassign $entry inst slew
     set driver [clock_buffer_driver $inst]
@@ -302,6 +303,7 @@ proc place_toward_drivers {entries} {
         [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
       $inst setLocation {*}$aim
       dpl::set_padding_inst $inst 1 1
+      dict set tried $name $inst
       dict set aims $name $aim
     }
     if {[catch detailed_placement message]} {
@@ -334,6 +336,9 @@ proc place_toward_drivers {entries} {
     puts [format "clock buffer %s, input at %.1f ps at SS: no aim legalised within %.1f um, left where it was" \
       $name $slew $::eco_clock_move_tolerance_um]
   }
+  # The padding served these trials alone: the round's last legalisation places new cells against a
+  # locked cell without reading its padding, and check_placement would then fail on it.
+  dict for {name entry} $tried { dpl::set_padding_inst $entry 0 0 }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   return $kept
 }
