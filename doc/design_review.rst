@@ -1169,8 +1169,10 @@ pipeline).
        2,143 to 5,441 ohm in the flow's extraction. The registers' latest clock arrival rose from
        507.4 to 545.7 ps at SS and hold at FF fell from -3.8 to -25.8 ps.
      - serious
-     - None yet. The round logs each moved buffer's aim, and its legalised
-       place is first read in the next round.
+     - Each slow buffer tries aims at 1/2, 3/8, 5/8 and 1/4 of the way to
+       its driver, legalised at once with every other cell locked, and
+       keeps the first place within 2 um of its aim; a buffer that no aim
+       takes stays where it was (``7793b2e``, ``4ae9cc7``).
      - The ECO rounds' own figures; the own clock tree check.
      - ``make signoff`` at ``0cf0550``: seen in the ECO stage's log; its
        later rounds and sign-off are not recorded (run record "Release run

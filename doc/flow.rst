@@ -568,11 +568,16 @@ swap of threshold voltage in place keeps the cell locked and its wires. In order
 * moves each register clock pin slower than 55 ps at SS to the nearest buffer driven by the same net
   as its own leaf buffer, where that is nearer (a sibling leaf of the same level);
 * moves each buffer of the tree builder's (``clkbuf_*``) whose input edge is slower than 70 ps at SS
-  half way along the line to its driver, so that the long branch becomes its own net behind it
+  along the line to its driver, so that the long branch becomes its own net behind it
   (release run 1.3: ``clkbuf_leaf_20_clk_1_registers_out_regs``, 42 um from its driver, 105.8 ps
   against the constraints' 75 ps, 32.6 ps once moved in a trial, with its registers' pins at 39.2 ps
-  or less). The trunk's own cells (``clk_*``: trunk, branches, taps, delay chains) set each pair's
-  latency and stay: a trial that moved the tap of pair 0 made ``u_bank1``'s clock 66 ps later;
+  or less). Aims at 1/2, 3/8, 5/8 and 1/4 of the way are tried in turn, each legalised at once with
+  every other cell locked; a buffer keeps the first place within 2 um of its aim and stays locked
+  through the round, and one that no aim takes stays where it was (release run 1.7: two buffers that
+  legalisation put 8.2 and 10.5 um from their aims made their net's loads 157.1 ps slow once routed).
+  A round whose only miss is such a buffer keeps its start. The trunk's own cells (``clk_*``: trunk,
+  branches, taps, delay chains) set each pair's latency and stay: a trial that moved the tap of pair 0
+  made ``u_bank1``'s clock 66 ps later;
 * repairs slew and capacitance, then setup by sizing;
 * gives each clock gate whose enable still misses setup one delay buffer (``BUFx4``) ahead of its clock
   pin, beside it, so that the check and the gate's registers come one buffer later;

@@ -11,6 +11,20 @@ and own checks ran as separate invocations. ``make signoff`` then ran end to end
 empty ``build/`` and gave every checkpoint of both levels as in release run 1.2, with the same sign-off
 figures and own-check results.
 
+Release 1.8
+-----------
+
+Release 1.8 mends the ECO rounds' clock buffer moves (run record "Release run 1.8"). RTL, SDCs, budget
+views and every stage up to the route stage are release 1.7's.
+
+* ECO rounds: a slow buffer of the tree builder tries aims at 1/2, 3/8, 5/8 and 1/4 of the way to its
+  driver, legalised at once with every other cell locked, keeps the first place within 2 um of its aim,
+  and otherwise stays where it was (``7793b2e``, ``4ae9cc7``, R70).
+
+Status. Not signed off. ``make signoff`` at ``4ae9cc7`` on release run 1.7's build: bank SIGNOFF PASS
+(27 passed, as in release 1.7); the top's first ECO round left the clock as it was, and the record ends
+in the top's ECO stage.
+
 Release 1.7
 -----------
 

@@ -536,6 +536,8 @@ Records
   budget views' hold times, and ``make signoff`` of both levels with its two misses.
 - ``release_1_7.rst``: continuous integration and ``make signoff`` at ``0cf0550``, with the top's ECO
   setup bar and the budget views' hold allowance.
+- ``release_1_8.rst``: the clock buffer moves of the ECO rounds, and ``make signoff`` at ``4ae9cc7`` on
+  release run 1.7's build.
 - ``top_rtl_names.rst``: register names through synthesis, and the rtl check on the synthesized top.
 - ``partition_split.rst``: a split of the partition budget per port name, judged on release 1.2's
   layouts, and why ``ins_leaf`` still misses.

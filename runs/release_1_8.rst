@@ -1,0 +1,75 @@
+Release run 1.8
+===============
+
+Release 1.8 mends the ECO round's clock buffer moves that made the top's clock worse in release run 1.7
+(review entry R70), and runs ``make signoff`` at ``4ae9cc7`` on the build that release run 1.7's
+``make signoff`` at ``0cf0550`` began from an empty ``build/``. RTL, SDCs, the budget views and every
+stage up to the route stage are release 1.7's.
+
+The cause
+---------
+
+Release run 1.7's first ECO round at the top moved six buffers of the tree builder half way to their
+drivers and sent them through legalisation together with its new and resized cells. Four of them
+(behind ``clkbuf_0_clk_2_registers_out_regs``) landed within 1.3 um of their aims. The other two, the
+loads ``clkbuf_3_0__f__17543__clone_3`` and ``clkbuf_3_1__f__17543__clone_3`` of
+``clknet_0__17543__clone_3`` (72.7 and 72.9 ps at SS), landed 8.2 and 10.5 um from their aims, and
+``clkbuf_3_1__f__17543__clone_3`` ended farther from its driver than before (16.1 um against 11.1 um,
+Manhattan). Read on that run's databases, the round's new route of the net is 165 um of wire on M2 to M7
+with 141 vias, where the route stage had laid 75 um, 91% of it on M4 and M5, with 50 vias; the net's
+loads then read up to 157.1 ps at SS.
+
+The mend
+--------
+
+``7793b2e`` and ``4ae9cc7`` (``flow/eco_round.tcl``): before any other edit, each slow buffer tries aims
+at 1/2, 3/8, 5/8 and 1/4 of the way to its driver in turn; after each try legalisation runs with every
+other cell locked, and a buffer whose legalised place is within 2 um of its aim (Manhattan) keeps it and
+stays locked through the round's last legalisation. A buffer that no aim takes goes back to where it
+was. A round whose only miss is such a buffer keeps its start as the stage's database. The trials' padding is
+cleared afterwards: the first version left it on, the round's last legalisation placed new cells against
+three padded buffers, and ``check_placement`` stopped the round (DPL-0033) in a trial on the route stage
+of release run 1.7.
+
+The run
+-------
+
+``make signoff`` at ``4ae9cc7`` (6 threads for the bank, 8 for the top), begun at 14:41 in the clone of
+release run 1.7. The changed ECO script reran the bank's ECO stage (1,734 s), whose database came out the
+same as release 1.7's, so the bank's finish and views stages and every top stage up to the route stage
+were kept by their keys. For its first 95 minutes the run shared the cores with a trial of the same top
+ECO stage in a copy of that build, which was stopped at the start of its second round.
+
+Bank sign-off: ``SIGNOFF PASS stash_bank: 27 passed``.
+Bank: ``SIGNOFF PASS stash_bank: 27 passed``, setup +7.0 ps at SS, hold +6.9 ps at FF, 16.85 mW, as in
+release 1.7. The run's clone has no lock beside it, so its sign-off lists ``lock`` as not applicable;
+``signoff run --only lock`` from this checkout at ``4ae9cc7`` passes for both levels (2 of 2 items each).
+
+Top ECO rounds (flow figures, read on each round's routed database):
+
+===== ============== =============== ============== =============================================
+round start          setup SS        hold FF        edits
+===== ============== =============== ============== =============================================
+1     route stage    -11.4           -3.8           four clock buffers behind
+                                                    ``clkbuf_0_clk_2_registers_out_regs`` (78.5
+                                                    to 81.7 ps at SS) kept at 0.16 to 1.24 um from
+                                                    their aims half way to it; the two loads of
+                                                    ``clknet_0__17543__clone_3`` left, no aim
+                                                    within 6.98 um; 31 repair buffers, 32 cells
+                                                    resized, 150 hold buffers; route 0 violations
+                                                    after two stops on pins without access points
+2     round 1 routed -8.9            +9.9           ``clkbuf_3_2__f__17543__clone_3`` (70.1 ps)
+                                                    kept 1.35 um from its aim 3/8 of the way; the
+                                                    other two left; 11 repair buffers, 4 cells
+                                                    resized for slew and 8 for setup (+25.8 ps
+                                                    before routing, as the flow times new wires),
+                                                    3 hold buffers
+===== ============== =============== ============== =============================================
+
+After round 1 the clock is as it was: the registers' latest arrival at SS 507.4 ps (507.4 at the route
+stage), skew at FF 119.4 ps (122.6), and the two loads left in place read 72.8 and 73.2 ps at SS (72.7 and
+72.9). Round 1's worst setup path ends at ``sel_grant_mask[1]_reg/D`` through one of its own hold
+buffers (``hold48573``, ``HB4xp67``, 105.6 ps), hold at FF +9.9 ps.
+
+This record ends with round 2's detailed route under way; the top's later stages, its sign-off and the
+own checks of this run are not in it yet.

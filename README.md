@@ -112,7 +112,10 @@ Open (the first two stand in `signoff/pending`):
 - The ECO round's clock buffer moves (R70): in release 1.7's run the top's first round moved two clock
   buffers half way to their driver, legalisation put them 8.2 and 10.5 um from that aim, and the net's
   loads then read up to 157.1 ps at SS (72.9 ps before; its new route has twice the capacitance), with hold at FF from -3.8 to -25.8 ps in the
-  flow. No step of the round compares a moved buffer's legal place with its aim.
+  flow. Since `4ae9cc7` a move is kept only where legalisation puts the buffer within 2 um of its aim;
+  in release 1.8's run (`runs/release_1_8.rst`) the first round left those two buffers in place and the
+  clock as it was (latest register arrival 507.4 ps at SS), and its record holds the top's ECO stage
+  only up to its second round.
 - The read rows' slices (R51): nets over 250 ps at SS are split in the ECO rounds; pins below that stay
   over the flow's 100 ps target (sign-off's 320 ps passes).
 - The ECO route can stop on flop pins without access points (DRT-1231, R56): in release 1.5's run the
@@ -151,7 +154,7 @@ with its Python module, Python 3 with pytest, and the ASAP7 platform of OpenROAD
 - `doc/interface.rst`: ports, registers and the outcome of every collision seen at the ports.
 - `doc/integration.rst`: what chip integration must provide and what it receives.
 - `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
-- `doc/release.rst`: the release notes of 1.2 to 1.7, with what changed since 1.1 and 1.0.
+- `doc/release.rst`: the release notes of 1.2 to 1.8, with what changed since 1.1 and 1.0.
 - `doc/protocol_models.rst`: the Murphi models and their counterexamples.
 - `doc/flow.rst`: the physical flow, stage by stage.
 - `tb/plan.rst`: the testbench runs.
