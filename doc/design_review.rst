@@ -1174,6 +1174,13 @@ pipeline).
        keeps the first place within 2 um of its aim; a buffer that no aim
        takes stays where it was (``7793b2e``, ``4ae9cc7``).
      - The ECO rounds' own figures; the own clock tree check.
-     - ``make signoff`` at ``0cf0550``: seen in the ECO stage's log; its
-       later rounds and sign-off are not recorded (run record "Release run
-       1.7"). Open.
+     - ``make signoff`` at ``0cf0550``: seen in the ECO stage's log (run
+       record "Release run 1.7"). ``make signoff`` at ``4ae9cc7`` on that
+       run's build (run record "Release run 1.8"): eight moves kept within
+       1.78 um of their aims, three left; one kept move in round 2 made
+       four other loads of its net slower once routed (up to 82.9 ps at
+       SS), and round 3's moves of three of them left no clock buffer input
+       over 70 ps; the registers' latest arrival stayed at 507.4 ps at SS
+       and the ECO stage ended with setup +26.2 ps at SS and hold +10.7 ps
+       at FF in the flow. The top's sign-off of that run is not recorded
+       yet. Open.

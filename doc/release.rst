@@ -22,8 +22,9 @@ views and every stage up to the route stage are release 1.7's.
   and otherwise stays where it was (``7793b2e``, ``4ae9cc7``, R70).
 
 Status. Not signed off. ``make signoff`` at ``4ae9cc7`` on release run 1.7's build: bank SIGNOFF PASS
-(27 passed, as in release 1.7); the top's first ECO round left the clock as it was, and the record ends
-in the top's ECO stage.
+(27 passed, as in release 1.7); the top's ECO stage ended after three rounds with setup +26.2 ps at SS
+and hold +10.7 ps at FF in the flow and the clock as at the route stage; the top's sign-off is not
+recorded yet.
 
 Release 1.7
 -----------

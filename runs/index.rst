@@ -509,6 +509,24 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 0
      - 0 (flow)
      - not recorded
+   * - ``make signoff`` at ``4ae9cc7`` (release 1.8, on release 1.7's build)
+     - stash_bank
+     - sign-off: SIGNOFF PASS, 27 passed
+     - +7.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,480
+   * - ``make signoff`` at ``4ae9cc7`` (release 1.8, on release 1.7's build)
+     - helene_stm
+     - ECO stage, three rounds (0 violations after each round's route); finish
+     - +26.2 (flow, ECO stage)
+     - 0 (flow)
+     - +10.7 (flow, ECO stage)
+     - 0
+     - 0 (flow)
+     - not recorded
 
 Records
 -------

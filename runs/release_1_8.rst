@@ -63,13 +63,30 @@ round start          setup SS        hold FF        edits
                                                     other two left; 11 repair buffers, 4 cells
                                                     resized for slew and 8 for setup (+25.8 ps
                                                     before routing, as the flow times new wires),
-                                                    3 hold buffers
+                                                    3 hold buffers; route 0 violations after one
+                                                    stop
+3     round 2 routed +26.2           -0.6           three loads of ``clknet_0__17543__clone_3``
+                                                    (77.8 to 82.9 ps) kept 1.10 to 1.78 um from
+                                                    their aims, ``clkbuf_3_3__f__17543__clone_3``
+                                                    (72.6 ps) left; 2 repair buffers, 18 hold
+                                                    buffers; route 0 violations
+4     round 3 routed +26.2           +10.7          none: routed timing and electrical limits met
 ===== ============== =============== ============== =============================================
 
-After round 1 the clock is as it was: the registers' latest arrival at SS 507.4 ps (507.4 at the route
-stage), skew at FF 119.4 ps (122.6), and the two loads left in place read 72.8 and 73.2 ps at SS (72.7 and
-72.9). Round 1's worst setup path ends at ``sel_grant_mask[1]_reg/D`` through one of its own hold
-buffers (``hold48573``, ``HB4xp67``, 105.6 ps), hold at FF +9.9 ps.
+The ECO stage took 12,072 s. After round 1 the clock is as it was: the registers' latest arrival at SS
+507.4 ps (507.4 at the route stage), skew at FF 119.4 ps (122.6), and the two loads left in place read
+72.8 and 73.2 ps at SS (72.7 and 72.9). Round 1's worst setup path ends at ``sel_grant_mask[1]_reg/D``
+through one of its own hold buffers (``hold48573``, ``HB4xp67``, 105.6 ps).
 
-This record ends with round 2's detailed route under way; the top's later stages, its sign-off and the
-own checks of this run are not in it yet.
+Round 2's one move on ``clknet_0__17543__clone_3`` made four other loads of the net slower once routed
+(up to 82.9 ps at ``clkbuf_3_5__f__17543__clone_3``, over the constraints' 75 ps). Read on the run's
+databases, the net's wire was 74.8 um with 50 vias after round 1, the route stage's route kept, and 77.8
+um with 101 vias after round 2, of which 18.9 um on M2 and M3 (1.9 um before): the ECO route reaches the
+pins through the lower layers. Round 3 moved the three loads over 75 ps, and its routed database has no
+clock buffer input over 70 ps, setup +26.2 ps at SS and hold +10.7 ps at FF in the flow; the registers'
+latest arrival at SS is 507.4 ps and skew at FF 119.4 ps, as at the route stage.
+
+Finish: 206 s.
+
+This record ends with the top's hand-off views under way; the top's sign-off and the own checks of
+this run are not in it yet.

@@ -26,6 +26,14 @@ Release 1.7 (`runs/release_1_7.rst`) is `make signoff` from a fresh clone at `0c
 detailed routing) and its first ECO round, which made the clock worse (R70, below); the top's later
 ECO rounds, sign-off and own checks are not recorded there, so the figures below stay release 1.6's. `.ci/run` at `0cf0550` with an empty `HOME` passed 9 of 9 steps.
 
+Release 1.8 (`runs/release_1_8.rst`) is `make signoff` at `4ae9cc7`, which keeps a clock buffer's ECO
+move only where legalisation puts it within 2 um of its aim (R70), on release 1.7's build: stages up to
+the route stage were kept by their keys, the bank's ECO stage ran again with the same database, and the
+bank gives SIGNOFF PASS (27 passed). The top's ECO stage ended after three rounds with setup +26.2 ps
+at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (latest register arrival
+507.4 ps at SS). The top's sign-off and the own checks of that run are not recorded yet, and it is not a
+run from an empty `build/`.
+
 Release 1.5 (`runs/release_1_5.rst`) closed release 1.4's gate balance buffer slew and the budget's
 setup, and left the three misses that release 1.6 worked on. Release 1.4 (`runs/release_1_4.rst`) mended
 the persistent occupancy after an early path end (review entry R64) and timed `scan_en` in the shift
@@ -113,9 +121,10 @@ Open (the first two stand in `signoff/pending`):
   buffers half way to their driver, legalisation put them 8.2 and 10.5 um from that aim, and the net's
   loads then read up to 157.1 ps at SS (72.9 ps before; its new route has twice the capacitance), with hold at FF from -3.8 to -25.8 ps in the
   flow. Since `4ae9cc7` a move is kept only where legalisation puts the buffer within 2 um of its aim;
-  in release 1.8's run (`runs/release_1_8.rst`) the first round left those two buffers in place and the
-  clock as it was (latest register arrival 507.4 ps at SS), and its record holds the top's ECO stage
-  only up to its second round.
+  in release 1.8's run (`runs/release_1_8.rst`) the ECO stage left the clock as it was (latest register
+  arrival 507.4 ps at SS) and no clock buffer input over 70 ps, but one kept move made four other loads
+  of its net slower once routed (up to 82.9 ps, mended by the next round): the ECO route reaches the
+  pins of a rerouted clock net through M2 and M3 (18.9 um there, 1.9 um before).
 - The read rows' slices (R51): nets over 250 ps at SS are split in the ECO rounds; pins below that stay
   over the flow's 100 ps target (sign-off's 320 ps passes).
 - The ECO route can stop on flop pins without access points (DRT-1231, R56): in release 1.5's run the
