@@ -271,6 +271,15 @@ proc clock_buffer_driver {inst} {
   return NULL
 }
 
+# A buffer goes back to its place in the orientation it had there: legalisation flips a cell to the
+# orientation of the row it lands in, and a cell put back in its old row in another row's orientation
+# has its supply pins on the wrong rails (make signoff at 4ae9cc7: sign-off's grid check found
+# clkbuf_3_0__f__17543__clone_3 and clkbuf_3_1__f__17543__clone_3 cut off from VDD and VSS).
+proc put_back {inst slew from to driver orient} {
+  $inst setLocation {*}$from
+  $inst setOrient $orient
+}
+
 proc place_toward_drivers {entries} {
   if {![llength $entries]} { return {} }
   set block [ord::get_db_block]
@@ -286,7 +295,7 @@ proc place_toward_drivers {entries} {
       puts [format "clock buffer %s, input at %.1f ps at SS: no driver on its input net, left" [$inst getName] $slew]
       continue
     }
-    dict set pending [$inst getName] [list $inst $slew [$inst getLocation] [[$driver getInst] getLocation] [[$driver getInst] getName]]
+    dict set pending [$inst getName] [list $inst $slew [$inst getLocation] [[$driver getInst] getLocation] [[$driver getInst] getName] [$inst getOrient]]
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -308,7 +317,7 @@ proc place_toward_drivers {entries} {
     }
     if {[catch detailed_placement message]} {
       puts "clock buffer aims $fraction of the way: legalisation failed ($message)"
-      dict for {name entry} $pending { [lindex $entry 0] setLocation {*}[lindex $entry 2] }
+      dict for {name entry} $pending { put_back {*}$entry }
       continue
     }
     dict for {name entry} $pending {
@@ -331,8 +340,8 @@ proc place_toward_drivers {entries} {
     }
   }
   dict for {name entry} $pending {
-    lassign $entry inst slew from
-    $inst setLocation {*}$from
+    lassign $entry inst slew
+    put_back {*}$entry
     puts [format "clock buffer %s, input at %.1f ps at SS: no aim legalised within %.1f um, left where it was" \
       $name $slew $::eco_clock_move_tolerance_um]
   }
