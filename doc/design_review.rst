@@ -16,7 +16,7 @@ write-back, overflow, reset, BIST and scan shift, R57 and R58 from the top's rou
 stages of release 1.3, R59 to R61 from ``make signoff`` at ``661c83d``, R62 from the top at
 ``f5feac2``, R63 from ``make signoff`` at ``139130d``, R64 to R66 from release 1.4's fault
 reports and its ``make signoff`` at ``93fd32c``, R67 and R68 from release 1.4's layout, R69 from
-``make signoff`` at ``294e786``, and R70 from the top's ECO stage in ``make signoff`` at ``0cf0550``. The last
+``make signoff`` at ``294e786``, R70 from the top's ECO stage in ``make signoff`` at ``0cf0550``, and R71 from the top's sign-off in ``make signoff`` at ``4ae9cc7``. The last
 column says what has been run at this revision and what it gave. These runs count:
 
 * ``make signoff`` at ``294e786`` (run record "Release run 1.6"), from an empty
@@ -1182,5 +1182,22 @@ pipeline).
        SS), and round 3's moves of three of them left no clock buffer input
        over 70 ps; the registers' latest arrival stayed at 507.4 ps at SS
        and the ECO stage ended with setup +26.2 ps at SS and hold +10.7 ps
-       at FF in the flow. The top's sign-off of that run is not recorded
+       at FF in the flow. Its sign-off fails ``grid`` on two of the
+       buffers that the round put back (R71). Open.
+   * - R71
+     - The top's sign-off in ``make signoff`` at ``4ae9cc7`` fails
+       ``grid``: ``clkbuf_3_0__f__17543__clone_3`` and
+       ``clkbuf_3_1__f__17543__clone_3`` are cut off from VDD and VSS.
+       The ECO round tried to move both toward their driver (R70's mend),
+       legalisation flipped them to the orientation of the rows they were
+       tried in, and the round put them back in their old places without
+       their old orientations (R0 in an MX row, MX in an R0 row, read on
+       ``route.odb`` and ``eco.odb``); ``check_placement`` passed the
+       round.
+     - serious
+     - A refused buffer goes back in its old orientation as well
+       (``df3ae7c``).
+     - Sign-off's ``grid`` check.
+     - ``make signoff`` at ``4ae9cc7`` (run record "Release run 1.8"):
+       ``grid`` 5 of 7 items. No run has laid out the top with ``df3ae7c``
        yet. Open.

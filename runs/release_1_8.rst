@@ -88,5 +88,20 @@ latest arrival at SS is 507.4 ps and skew at FF 119.4 ps, as at the route stage.
 
 Finish: 206 s.
 
-This record ends with the top's hand-off views under way; the top's sign-off and the own checks of
-this run are not in it yet.
+Hand-off views: the bank's 388 s, the top's 788 s.
+
+Top sign-off
+------------
+
+The top's sign-off fails ``grid`` (5 of 7 items): ``clkbuf_3_0__f__17543__clone_3`` and
+``clkbuf_3_1__f__17543__clone_3`` have their VDD and VSS pins cut off. These are the two buffers that
+round 1 (and round 2) tried to move and put back. Read on the run's databases, ``route.odb`` has them
+in MX in an MX row and in R0 in an R0 row, and ``eco.odb`` in the same places in R0 and MX:
+legalisation flips a cell to the orientation of the row that it lands in, and the round put the buffers
+back in their places but not in their orientations, so their supply pins lie on the wrong rails.
+``check_placement`` did not report it. ``clkbuf_3_3__f__17543__clone_3``, put back by round 3, was
+last tried in its own row and kept its orientation. ``df3ae7c`` puts a refused buffer back in its old
+orientation as well (review entry R71); no run has laid out the top with it yet.
+
+This record ends with the top's sign-off under way; its other checks and the own checks of this run
+are not in it yet.
