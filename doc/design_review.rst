@@ -1197,7 +1197,8 @@ pipeline).
      - serious
      - A refused buffer goes back in its old orientation as well
        (``df3ae7c``).
-     - Sign-off's ``grid`` check.
+     - Sign-off's ``grid`` and ``lvs`` checks.
      - ``make signoff`` at ``4ae9cc7`` (run record "Release run 1.8"):
-       ``grid`` 5 of 7 items. No run has laid out the top with ``df3ae7c``
+       ``grid`` 5 of 7 items, ``lvs`` 5 of 7 (two shorts of VDD to VSS,
+       two opens). No run has laid out the top with ``df3ae7c``
        yet. Open.

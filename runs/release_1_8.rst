@@ -100,7 +100,8 @@ in MX in an MX row and in R0 in an R0 row, and ``eco.odb`` in the same places in
 legalisation flips a cell to the orientation of the row that it lands in, and the round put the buffers
 back in their places but not in their orientations, so their supply pins lie on the wrong rails.
 ``check_placement`` did not report it. ``clkbuf_3_3__f__17543__clone_3``, put back by round 3, was
-last tried in its own row and kept its orientation. ``df3ae7c`` puts a refused buffer back in its old
+last tried in its own row and kept its orientation. ``lvs`` fails on the same two cells (5 of 7 items):
+two shorts of VDD to VSS, and VDD and VSS open at ``clkbuf_3_0__f__17543__clone_3``. ``df3ae7c`` puts a refused buffer back in its old
 orientation as well (review entry R71); no run has laid out the top with it yet.
 
 This record ends with the top's sign-off under way; its other checks and the own checks of this run

@@ -31,7 +31,7 @@ move only where legalisation puts it within 2 um of its aim (R70), on release 1.
 the route stage were kept by their keys, the bank's ECO stage ran again with the same database, and the
 bank gives SIGNOFF PASS (27 passed). The top's ECO stage ended after three rounds with setup +26.2 ps
 at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (latest register arrival
-507.4 ps at SS). Its top sign-off fails `grid`: two clock buffers that the ECO round tried to move and
+507.4 ps at SS). Its top sign-off fails `grid` and `lvs`: two clock buffers that the ECO round tried to move and
 put back lost their orientation and their supply pins (R71, mended at `df3ae7c`, which no run has laid
 out yet). The top's other sign-off checks and the own checks of that run are not recorded yet, and it
 is not a run from an empty `build/`.
@@ -127,7 +127,7 @@ Open (the first two, and the grid check below, stand in `signoff/pending`):
   arrival 507.4 ps at SS) and no clock buffer input over 70 ps, but one kept move made four other loads
   of its net slower once routed (up to 82.9 ps, mended by the next round): the ECO route reaches the
   pins of a rerouted clock net through M2 and M3 (18.9 um there, 1.9 um before).
-- The top's sign-off `grid` check (R71, in `signoff/pending`): in release 1.8's run
+- The top's sign-off `grid` and `lvs` checks (R71, in `signoff/pending`): in release 1.8's run
   `clkbuf_3_0__f__17543__clone_3` and `clkbuf_3_1__f__17543__clone_3` are cut off from VDD and VSS;
   the ECO round put them back in their places after trial moves but in the orientation of the rows
   they were tried in. `df3ae7c` restores the orientation; the top has not been laid out with it.
