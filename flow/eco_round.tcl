@@ -275,9 +275,11 @@ proc clock_buffer_driver {inst} {
 # orientation of the row it lands in, and a cell put back in its old row in another row's orientation
 # has its supply pins on the wrong rails (make signoff at 4ae9cc7: sign-off's grid check found
 # clkbuf_3_0__f__17543__clone_3 and clkbuf_3_1__f__17543__clone_3 cut off from VDD and VSS).
+# The orientation is set first: setOrient turns the cell about its origin and moves its location, so a
+# place set before it is lost, and the round then takes the buffer for an edited cell.
 proc put_back {inst slew from to driver orient} {
-  $inst setLocation {*}$from
   $inst setOrient $orient
+  $inst setLocation {*}$from
 }
 
 proc place_toward_drivers {entries} {
