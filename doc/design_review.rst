@@ -1141,9 +1141,11 @@ pipeline).
        ps, which the budget's fixed reference does not; the flow's 12 ps
        hold margin does not cover the difference. ``b0bc5d6`` asks 10 ps
        more hold in the budget views; a trial ECO round on that build gave
-       +3.0 ps at every ``req_`` pin. ``make signoff`` at ``0cf0550``, which
-       holds it, is recorded only up to the top's ECO stage (R70).
-       Open.
+       +3.0 ps at every ``req_`` pin. ``make signoff`` at ``4ae9cc7``,
+       which holds it (run record "Release run 1.8"): the partition budget
+       passes at all 38,112 pin margins, on a layout whose sign-off fails
+       ``grid``, ``lvs`` and ``routing`` (R71). Open until a layout passes
+       both.
    * - R69
      - Flat timing of both levels read setup at SS -1.9 ps on
        ``u_writeback.offer_mask[17]_reg`` to ``sel_grant_mask[11]_reg``, a
@@ -1157,8 +1159,10 @@ pipeline).
      - The own flat timing check.
      - ``make signoff`` at ``294e786``: -1.9 ps at SS in func and bist;
        hold +11.3 ps at FF. A trial ECO round with ``b0bc5d6`` on that build:
-       +6.9 ps at SS. ``make signoff`` at ``0cf0550``, which holds it, is
-       recorded only up to the top's ECO stage (R70). Open.
+       +6.9 ps at SS. ``make signoff`` at ``4ae9cc7``, which holds it (run
+       record "Release run 1.8"): flat timing passes, setup +7.0 ps at SS,
+       hold +10.7 ps at FF, on a layout whose sign-off fails ``grid``,
+       ``lvs`` and ``routing`` (R71). Open until a layout passes both.
    * - R70
      - The top's first ECO round in ``make signoff`` at ``0cf0550`` moved
        two loads of ``clknet_0__17543__clone_3`` half way to their driver,
@@ -1196,9 +1200,12 @@ pipeline).
        round.
      - serious
      - A refused buffer goes back in its old orientation as well
-       (``df3ae7c``).
-     - Sign-off's ``grid`` and ``lvs`` checks.
+       (``df3ae7c``, ``0df2041``).
+     - Sign-off's ``grid``, ``lvs`` and ``routing`` checks.
      - ``make signoff`` at ``4ae9cc7`` (run record "Release run 1.8"):
        ``grid`` 5 of 7 items, ``lvs`` 5 of 7 (two shorts of VDD to VSS,
-       two opens). No run has laid out the top with ``df3ae7c``
-       yet. Open.
+       two opens), ``routing`` 5 of 6 (one short). ``df3ae7c`` set the
+       orientation after the place, which moved the place: a trial of
+       round 1 legalised both buffers up to 6.4 um away. ``0df2041`` sets
+       it first; in the same trial both come back in their places and
+       orientations. No run has laid out the top with it yet. Open.

@@ -19,14 +19,15 @@ views and every stage up to the route stage are release 1.7's.
 
 * ECO rounds: a slow buffer of the tree builder tries aims at 1/2, 3/8, 5/8 and 1/4 of the way to its
   driver, legalised at once with every other cell locked, keeps the first place within 2 um of its aim,
-  and otherwise stays where it was, in its old orientation (``7793b2e``, ``4ae9cc7``, ``df3ae7c``, R70,
+  and otherwise stays where it was, in its old orientation (``7793b2e``, ``4ae9cc7``, ``df3ae7c``, ``0df2041``, R70,
   R71).
 
 Status. Not signed off. ``make signoff`` at ``4ae9cc7`` on release run 1.7's build: bank SIGNOFF PASS
 (27 passed, as in release 1.7); the top's ECO stage ended after three rounds with setup +26.2 ps at SS
 and hold +10.7 ps at FF in the flow and the clock as at the route stage; the top's sign-off fails
-``grid`` and ``lvs`` on two clock buffers that the round put back in the wrong orientation (R71), which
-``df3ae7c`` mends; no run has laid out the top with it yet.
+``grid``, ``lvs`` and ``routing`` on two clock buffers that the round put back in the wrong orientation
+(R71), which ``0df2041`` mends; no run has laid out the top with it yet. Flat timing and the partition
+budget pass on that layout.
 
 Release 1.7
 -----------

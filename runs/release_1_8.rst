@@ -102,7 +102,31 @@ back in their places but not in their orientations, so their supply pins lie on 
 ``check_placement`` did not report it. ``clkbuf_3_3__f__17543__clone_3``, put back by round 3, was
 last tried in its own row and kept its orientation. ``lvs`` fails on the same two cells (5 of 7 items):
 two shorts of VDD to VSS, and VDD and VSS open at ``clkbuf_3_0__f__17543__clone_3``. ``df3ae7c`` puts a refused buffer back in its old
-orientation as well (review entry R71); no run has laid out the top with it yet.
+orientation as well (review entry R71). It set the orientation after the place, and ``setOrient``
+turns a cell about its origin and moves its location: in a trial of round 1 on the route stage with
+``df3ae7c`` the round took both buffers for edited cells and legalised them up to 6.4 um away.
+``0df2041`` sets the orientation first; in the same trial both buffers come back in their old places
+and orientations in the round's edited database (the trial was stopped there). No run has laid out the
+top with it yet.
 
-This record ends with the top's sign-off under way; its other checks and the own checks of this run
-are not in it yet.
+``routing`` fails on one short of VDD to VSS on M1 at ``clkbuf_3_0__f__17543__clone_3`` (5 of 6
+items). Passed on this layout: ``placement``, ``size``, ``structure``, ``design``, ``rtl``,
+``crossings``, ``equiv``, ``macros``, ``coverage``, ``parasitics``, ``electrical`` (19 of 19),
+``slack`` (45 of 45), ``corners``, ``bench`` (16 of 16) and ``power``.
+
+Own checks on this layout (``make signoff``'s own-checks-layout step):
+
+* flat timing passes in func and bist: setup +7.0 ps at SS (worst across a bank boundary +32.1 ps),
+  hold +10.7 ps at FF and +28.7 ps at SS; release 1.6's -1.9 ps inside the top (R69) is gone;
+* the partition budget passes at all 38,112 bank pin margins (release 1.6: ``req_`` hold -0.4 ps, R68);
+* the clock tree check passes: latency 446.1 to 507.4 ps at SS, skew 61.3 ps (45.7 ps at FF, 50.3 ps
+  at TT); the slowest clock pin is ``clkbuf_3_0__f__17543__clone_3/A`` at 65.3 ps at SS, one of the two
+  cells with their supplies cut off;
+* port registers (1,072 bits), four-state, SLVT share, scan map, scan shift of the bank and the views'
+  agreement pass.
+
+Both own-check misses of release 1.6 therefore pass on this layout, and their rows leave
+``signoff/pending``; the layout itself fails ``grid``, ``lvs`` and ``routing`` on the two buffers, so
+the figures are not those of a signed-off design. This record ends with the top's sign-off still
+running (``drc``, ``ir``, ``clocks`` and the rest not yet reported) and the own checks after sign-off
+not run.

@@ -31,10 +31,13 @@ move only where legalisation puts it within 2 um of its aim (R70), on release 1.
 the route stage were kept by their keys, the bank's ECO stage ran again with the same database, and the
 bank gives SIGNOFF PASS (27 passed). The top's ECO stage ended after three rounds with setup +26.2 ps
 at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (latest register arrival
-507.4 ps at SS). Its top sign-off fails `grid` and `lvs`: two clock buffers that the ECO round tried to move and
-put back lost their orientation and their supply pins (R71, mended at `df3ae7c`, which no run has laid
-out yet). The top's other sign-off checks and the own checks of that run are not recorded yet, and it
-is not a run from an empty `build/`.
+507.4 ps at SS). Its top sign-off fails `grid`, `lvs` and `routing`: two clock buffers that the ECO
+round tried to move and put back lost their orientation and their supply pins (R71, mended at
+`0df2041`, which no run has laid out yet); `slack` (45 of 45), `electrical`, `bench` and 12 other
+checks pass, and the rest had not reported when the record was written. On that layout the own checks
+that release 1.6 missed pass: flat timing (setup +7.0 ps at SS, hold +10.7 ps at FF) and the
+partition budget (38,112 pin margins); so does the clock tree check (507.4 ps, skew 61.3 ps at SS).
+It is not a run from an empty `build/`, and the table below stays release 1.6's.
 
 Release 1.5 (`runs/release_1_5.rst`) closed release 1.4's gate balance buffer slew and the budget's
 setup, and left the three misses that release 1.6 worked on. Release 1.4 (`runs/release_1_4.rst`) mended
@@ -100,22 +103,22 @@ pending row was removed), SLVT share, four-state, port registers, scan map and s
 (R65). The documents give the select loop's pace, the crossings' true ages, the status word's age after
 `hresetn` and a bound for every wait at the ports.
 
-Open (the first two, and the grid check below, stand in `signoff/pending`):
+Open (the top's grid, LVS and routing checks stand in `signoff/pending`):
 
-- Flat timing: setup at SS -1.9 ps in func and bist on `u_writeback.offer_mask[17]_reg` to
+- Flat timing (passes on release 1.8's layout, which fails `grid`, `lvs` and `routing`): setup at SS -1.9 ps in func and bist on `u_writeback.offer_mask[17]_reg` to
   `sel_grant_mask[11]_reg`, inside the top (R69). The top's sign-off reads +0.3 ps: in flat timing the
   tap `clk_tap_2_1`, which drives two banks' clock pins, is 1.8 ps faster than with the banks' views.
   The ECO rounds stop at a flow setup of 0 ps at SS, so none kept a margin for that.
-- Partition budget: `req_` hold at FF -0.4 ps at `u_bank6/req_leaf[2]`, one pin of 38,112 (R68). The
+- Partition budget (passes on release 1.8's layout, as above): `req_` hold at FF -0.4 ps at `u_bank6/req_leaf[2]`, one pin of 38,112 (R68). The
   budget views raise the bank inputs' hold times to the budget, but the top's check at the bank pin
   takes back 31.4 ps of clock reconvergence pessimism on the shared trunk and read +19.5 ps, which the
   flow's 12 ps hold margin does not cover against the budget's fixed reference.
 - For both, `b0bc5d6` asks 10 ps more hold in the budget views and makes the top's ECO rounds count
   setup as met from +5 ps at SS. One trial ECO round with it on this run's build passed flat timing
   (setup +6.9 ps), the partition budget (`req_` hold +3.0 ps) and sign-off's `slack` (setup +25.1 ps);
-  the rest of sign-off and the other own checks were not run on that trial layout, and no `make signoff`
-  with `b0bc5d6` has reached the top's sign-off: release 1.7's record ends in the top's ECO stage
-  (`runs/release_1_6.rst`, `runs/release_1_7.rst`).
+  the rest of sign-off and the other own checks were not run on that trial layout. `make signoff` at
+  `4ae9cc7`, which holds it, passes both on its layout (`runs/release_1_8.rst`), and that layout fails
+  sign-off's `grid`, `lvs` and `routing` (R71).
 - The top's sign-off in the run failed `slack` on the pending row of the hold miss that the run closed;
   the row is removed.
 - `make signoff` therefore exits with an error.
@@ -127,10 +130,11 @@ Open (the first two, and the grid check below, stand in `signoff/pending`):
   arrival 507.4 ps at SS) and no clock buffer input over 70 ps, but one kept move made four other loads
   of its net slower once routed (up to 82.9 ps, mended by the next round): the ECO route reaches the
   pins of a rerouted clock net through M2 and M3 (18.9 um there, 1.9 um before).
-- The top's sign-off `grid` and `lvs` checks (R71, in `signoff/pending`): in release 1.8's run
+- The top's sign-off `grid`, `lvs` and `routing` checks (R71, in `signoff/pending`): in release 1.8's run
   `clkbuf_3_0__f__17543__clone_3` and `clkbuf_3_1__f__17543__clone_3` are cut off from VDD and VSS;
   the ECO round put them back in their places after trial moves but in the orientation of the rows
-  they were tried in. `df3ae7c` restores the orientation; the top has not been laid out with it.
+  they were tried in. `0df2041` puts them back in their places and orientations (seen in a trial of
+  the round's edits); the top has not been laid out with it.
 - The read rows' slices (R51): nets over 250 ps at SS are split in the ECO rounds; pins below that stay
   over the flow's 100 ps target (sign-off's 320 ps passes).
 - The ECO route can stop on flop pins without access points (DRT-1231, R56): in release 1.5's run the
