@@ -112,7 +112,8 @@ top with it yet.
 ``routing`` fails on one short of VDD to VSS on M1 at ``clkbuf_3_0__f__17543__clone_3`` (5 of 6
 items). Passed on this layout: ``placement``, ``size``, ``structure``, ``design``, ``rtl``,
 ``crossings``, ``equiv``, ``macros``, ``coverage``, ``parasitics``, ``electrical`` (19 of 19),
-``slack`` (45 of 45), ``corners``, ``bench`` (16 of 16) and ``power``.
+``slack`` (45 of 45), ``corners``, ``bench`` (16 of 16), ``power``, ``gatesim`` (24 of 24),
+``exceptions``, ``clocks`` (24 of 24), ``constrained``, ``sdc`` and ``mutants``.
 
 Own checks on this layout (``make signoff``'s own-checks-layout step):
 
@@ -122,11 +123,11 @@ Own checks on this layout (``make signoff``'s own-checks-layout step):
 * the clock tree check passes: latency 446.1 to 507.4 ps at SS, skew 61.3 ps (45.7 ps at FF, 50.3 ps
   at TT); the slowest clock pin is ``clkbuf_3_0__f__17543__clone_3/A`` at 65.3 ps at SS, one of the two
   cells with their supplies cut off;
-* port registers (1,072 bits), four-state, SLVT share, scan map, scan shift of the bank and the views'
-  agreement pass.
+* port registers (1,072 bits), four-state, SLVT share (0.32% of both levels), scan map, scan shift
+  (the bank's 4 chains and the top's 40) and the views' agreement pass.
 
 Both own-check misses of release 1.6 therefore pass on this layout, and their rows leave
 ``signoff/pending``; the layout itself fails ``grid``, ``lvs`` and ``routing`` on the two buffers, so
 the figures are not those of a signed-off design. This record ends with the top's sign-off still
-running (``drc``, ``ir``, ``clocks`` and the rest not yet reported) and the own checks after sign-off
+running (``drc``, ``ir`` and the rest not yet reported) and the own checks after sign-off
 not run.
