@@ -34,7 +34,7 @@ at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (l
 507.4 ps at SS). Its top sign-off fails `grid`, `lvs` and `routing`: two clock buffers that the ECO
 round tried to move and put back lost their orientation and their supply pins (R71, mended at
 `0df2041`, which no run has laid out yet); `slack` (45 of 45), `electrical`, `bench`, `gatesim`,
-`clocks` and 15 other checks pass, and the rest had not reported when the record was written. On that layout the own checks
+`clocks` and 16 other checks pass, and the rest had not reported when the record was written. On that layout the own checks
 that release 1.6 missed pass: flat timing (setup +7.0 ps at SS, hold +10.7 ps at FF) and the
 partition budget (38,112 pin margins); so does the clock tree check (507.4 ps, skew 61.3 ps at SS).
 It is not a run from an empty `build/`, and the table below stays release 1.6's.
