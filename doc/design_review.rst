@@ -1144,7 +1144,7 @@ pipeline).
        +3.0 ps at every ``req_`` pin. ``make signoff`` at ``4ae9cc7``,
        which holds it (run record "Release run 1.8"): the partition budget
        passes at all 38,112 pin margins, on a layout whose sign-off fails
-       ``grid``, ``lvs`` and ``routing`` (R71). Open until a layout passes
+       ``grid``, ``lvs``, ``routing`` and ``ir`` (R71). Open until a layout passes
        both.
    * - R69
      - Flat timing of both levels read setup at SS -1.9 ps on
@@ -1162,7 +1162,8 @@ pipeline).
        +6.9 ps at SS. ``make signoff`` at ``4ae9cc7``, which holds it (run
        record "Release run 1.8"): flat timing passes, setup +7.0 ps at SS,
        hold +10.7 ps at FF, on a layout whose sign-off fails ``grid``,
-       ``lvs`` and ``routing`` (R71). Open until a layout passes both.
+       ``lvs``, ``routing`` and ``ir`` (R71). Open until a layout passes
+       both.
    * - R70
      - The top's first ECO round in ``make signoff`` at ``0cf0550`` moved
        two loads of ``clknet_0__17543__clone_3`` half way to their driver,
@@ -1201,10 +1202,12 @@ pipeline).
      - serious
      - A refused buffer goes back in its old orientation as well
        (``df3ae7c``, ``0df2041``).
-     - Sign-off's ``grid``, ``lvs`` and ``routing`` checks.
+     - Sign-off's ``grid``, ``lvs``, ``routing`` and ``ir`` checks.
      - ``make signoff`` at ``4ae9cc7`` (run record "Release run 1.8"):
        ``grid`` 5 of 7 items, ``lvs`` 5 of 7 (two shorts of VDD to VSS,
-       two opens), ``routing`` 5 of 6 (one short). ``df3ae7c`` set the
+       two opens), ``routing`` 5 of 6 (one short), ``ir`` in an error
+       (the rails not in one piece); SIGNOFF FAIL with 24 passed and every
+       other check passing. ``df3ae7c`` set the
        orientation after the place, which moved the place: a trial of
        round 1 legalised both buffers up to 6.4 um away. ``0df2041`` sets
        it first; in the same trial both come back in their places and

@@ -25,7 +25,7 @@ views and every stage up to the route stage are release 1.7's.
 Status. Not signed off. ``make signoff`` at ``4ae9cc7`` on release run 1.7's build: bank SIGNOFF PASS
 (27 passed, as in release 1.7); the top's ECO stage ended after three rounds with setup +26.2 ps at SS
 and hold +10.7 ps at FF in the flow and the clock as at the route stage; the top's sign-off fails
-``grid``, ``lvs`` and ``routing`` on two clock buffers that the round put back in the wrong orientation
+``grid``, ``lvs``, ``routing`` and ``ir`` on two clock buffers that the round put back in the wrong orientation
 (R71), which ``0df2041`` mends; no run has laid out the top with it yet. Flat timing and the partition
 budget pass on that layout.
 

@@ -113,7 +113,20 @@ top with it yet.
 items). Passed on this layout: ``placement``, ``size``, ``structure``, ``design``, ``rtl``,
 ``crossings``, ``equiv``, ``macros``, ``coverage``, ``parasitics``, ``electrical`` (19 of 19),
 ``slack`` (45 of 45), ``corners``, ``bench`` (16 of 16), ``power``, ``gatesim`` (24 of 24),
-``exceptions``, ``clocks`` (24 of 24), ``constrained``, ``sdc`` and ``mutants``.
+``exceptions``, ``clocks`` (24 of 24), ``constrained``, ``sdc``, ``mutants``, ``drc`` (3 of 3, 4,720
+s), ``levels`` and ``goals``. ``ir`` ends in an error on both rails: VDD and VSS are not in one piece,
+as ``grid`` found. The run's verdict:
+
+::
+
+   SIGNOFF FAIL helene_stm (not signed off): 24 passed; failed: grid, routing, ir, lvs; not
+   applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +26.2 ps at SS and hold +10.3 ps at FF by sign-off, 145.32 mW, 22,909 synthesized
+cells, 7,978.4 um2 of standard cells, 874,120 um of wire. The four failed checks all come from the two
+buffers; every other check passes. ``runs/signoff.csv``, ``runs/partition_budget.rst`` and
+``runs/scan_map.rst`` as the run wrote them in its clone are not committed, since the layout is not
+signed off; the committed ones stay release 1.6's.
 
 Own checks on this layout (``make signoff``'s own-checks-layout step):
 
@@ -128,6 +141,5 @@ Own checks on this layout (``make signoff``'s own-checks-layout step):
 
 Both own-check misses of release 1.6 therefore pass on this layout, and their rows leave
 ``signoff/pending``; the layout itself fails ``grid``, ``lvs`` and ``routing`` on the two buffers, so
-the figures are not those of a signed-off design. This record ends with the top's sign-off still
-running (``drc``, ``ir`` and the rest not yet reported) and the own checks after sign-off
-not run.
+the figures are not those of a signed-off design. This record ends with the top's power windows and the own checks after sign-off (BIST map, IR sum,
+idle power) still running.

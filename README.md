@@ -31,10 +31,11 @@ move only where legalisation puts it within 2 um of its aim (R70), on release 1.
 the route stage were kept by their keys, the bank's ECO stage ran again with the same database, and the
 bank gives SIGNOFF PASS (27 passed). The top's ECO stage ended after three rounds with setup +26.2 ps
 at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (latest register arrival
-507.4 ps at SS). Its top sign-off fails `grid`, `lvs` and `routing`: two clock buffers that the ECO
-round tried to move and put back lost their orientation and their supply pins (R71, mended at
-`0df2041`, which no run has laid out yet); `slack` (45 of 45), `electrical`, `bench`, `gatesim`,
-`clocks` and 16 other checks pass, and the rest had not reported when the record was written. On that layout the own checks
+507.4 ps at SS). Its top sign-off gives SIGNOFF FAIL on `grid`, `lvs`, `routing` and `ir` (24 passed):
+two clock buffers that the ECO round tried to move and put back lost their orientation and their
+supply pins (R71, mended at `0df2041`, which no run has laid out yet); every other check passes,
+`slack` (setup +26.2 ps at SS, hold +10.3 ps at FF), `electrical`, `drc`, `bench` and `gatesim` among
+them. On that layout the own checks
 that release 1.6 missed pass: flat timing (setup +7.0 ps at SS, hold +10.7 ps at FF) and the
 partition budget (38,112 pin margins); so does the clock tree check (507.4 ps, skew 61.3 ps at SS).
 It is not a run from an empty `build/`, and the table below stays release 1.6's.
@@ -103,9 +104,9 @@ pending row was removed), SLVT share, four-state, port registers, scan map and s
 (R65). The documents give the select loop's pace, the crossings' true ages, the status word's age after
 `hresetn` and a bound for every wait at the ports.
 
-Open (the top's grid, LVS and routing checks stand in `signoff/pending`):
+Open (the top's grid, LVS, routing and IR checks stand in `signoff/pending`):
 
-- Flat timing (passes on release 1.8's layout, which fails `grid`, `lvs` and `routing`): setup at SS -1.9 ps in func and bist on `u_writeback.offer_mask[17]_reg` to
+- Flat timing (passes on release 1.8's layout, which fails `grid`, `lvs`, `routing` and `ir`): setup at SS -1.9 ps in func and bist on `u_writeback.offer_mask[17]_reg` to
   `sel_grant_mask[11]_reg`, inside the top (R69). The top's sign-off reads +0.3 ps: in flat timing the
   tap `clk_tap_2_1`, which drives two banks' clock pins, is 1.8 ps faster than with the banks' views.
   The ECO rounds stop at a flow setup of 0 ps at SS, so none kept a margin for that.
@@ -118,7 +119,7 @@ Open (the top's grid, LVS and routing checks stand in `signoff/pending`):
   (setup +6.9 ps), the partition budget (`req_` hold +3.0 ps) and sign-off's `slack` (setup +25.1 ps);
   the rest of sign-off and the other own checks were not run on that trial layout. `make signoff` at
   `4ae9cc7`, which holds it, passes both on its layout (`runs/release_1_8.rst`), and that layout fails
-  sign-off's `grid`, `lvs` and `routing` (R71).
+  sign-off's `grid`, `lvs`, `routing` and `ir` (R71).
 - The top's sign-off in the run failed `slack` on the pending row of the hold miss that the run closed;
   the row is removed.
 - `make signoff` therefore exits with an error.
@@ -130,7 +131,7 @@ Open (the top's grid, LVS and routing checks stand in `signoff/pending`):
   arrival 507.4 ps at SS) and no clock buffer input over 70 ps, but one kept move made four other loads
   of its net slower once routed (up to 82.9 ps, mended by the next round): the ECO route reaches the
   pins of a rerouted clock net through M2 and M3 (18.9 um there, 1.9 um before).
-- The top's sign-off `grid`, `lvs` and `routing` checks (R71, in `signoff/pending`): in release 1.8's run
+- The top's sign-off `grid`, `lvs`, `routing` and `ir` checks (R71, in `signoff/pending`): in release 1.8's run
   `clkbuf_3_0__f__17543__clone_3` and `clkbuf_3_1__f__17543__clone_3` are cut off from VDD and VSS;
   the ECO round put them back in their places after trial moves but in the orientation of the rows
   they were tried in. `0df2041` puts them back in their places and orientations (seen in a trial of
