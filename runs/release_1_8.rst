@@ -141,5 +141,11 @@ Own checks on this layout (``make signoff``'s own-checks-layout step):
 
 Both own-check misses of release 1.6 therefore pass on this layout, and their rows leave
 ``signoff/pending``; the layout itself fails ``grid``, ``lvs`` and ``routing`` on the two buffers, so
-the figures are not those of a signed-off design. This record ends with the top's power windows and the own checks after sign-off (BIST map, IR sum,
-idle power) still running.
+the figures are not those of a signed-off design. The top's power windows: 146.32 mW at full load and 141.11 mW idle (SRAM power from the specification's
+figures, so estimates). The own checks after sign-off: idle power passes (6.42 of 48.9 mW of standard
+cells, 13.1%, at most 15%); the IR sum fails, since the top's sign-off could not measure the drop on
+rails that are not in one piece. ``make signoff`` exited with an error at 20:30, after 5 h 49 min.
+
+Result: the bank is signed off again (SIGNOFF PASS); the top is not (SIGNOFF FAIL on ``grid``,
+``routing``, ``ir`` and ``lvs``, and the IR sum fails with them), all from the two buffers of R71.
+``0df2041`` mends their cause, and the top's ECO stage has to run again with it.

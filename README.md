@@ -35,7 +35,7 @@ at SS and hold +10.7 ps at FF in the flow and the clock as at the route stage (l
 two clock buffers that the ECO round tried to move and put back lost their orientation and their
 supply pins (R71, mended at `0df2041`, which no run has laid out yet); every other check passes,
 `slack` (setup +26.2 ps at SS, hold +10.3 ps at FF), `electrical`, `drc`, `bench` and `gatesim` among
-them. On that layout the own checks
+them. The own IR sum fails with `ir`; idle power passes (13.1%). On that layout the own checks
 that release 1.6 missed pass: flat timing (setup +7.0 ps at SS, hold +10.7 ps at FF) and the
 partition budget (38,112 pin margins); so does the clock tree check (507.4 ps, skew 61.3 ps at SS).
 It is not a run from an empty `build/`, and the table below stays release 1.6's.
@@ -104,7 +104,8 @@ pending row was removed), SLVT share, four-state, port registers, scan map and s
 (R65). The documents give the select loop's pace, the crossings' true ages, the status word's age after
 `hresetn` and a bound for every wait at the ports.
 
-Open (the top's grid, LVS, routing and IR checks stand in `signoff/pending`):
+Open (the top's grid, LVS, routing and IR checks stand in `signoff/pending`; the own IR sum fails with
+them, as it reads sign-off's IR result):
 
 - Flat timing (passes on release 1.8's layout, which fails `grid`, `lvs`, `routing` and `ir`): setup at SS -1.9 ps in func and bist on `u_writeback.offer_mask[17]_reg` to
   `sel_grant_mask[11]_reg`, inside the top (R69). The top's sign-off reads +0.3 ps: in flat timing the
