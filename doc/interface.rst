@@ -962,7 +962,12 @@ random overlap in run ``resets`` and after a BIST run in run ``bist``. Each
 time a fill beat and a
 lookup are offered during the reset and from the first cycle after it, and an
 AHB read in the first ``hclk`` cycle after ``hresetn``. When both are applied
-the bench always releases ``rst_n`` first. The four-state simulation of the
+the bench always releases ``rst_n`` first. In run ``resets`` ``rst_n`` also comes
+twice in a row, the second time while the banks rewrite their index after the
+first. After the power-on reset and after every ``rst_n`` alone, the bench
+requires ``fill_ready`` to rise so that the first transfer would be taken at
+the 72nd or 73rd edge after the first edge that samples ``rst_n`` high, the
+count of the specification's section "Resets". The four-state simulation of the
 own checks starts from unknown registers and releases both resets together at
 their minimum lengths.
 

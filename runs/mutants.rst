@@ -163,3 +163,25 @@ For these four we read the mutated netlist's logic for each mutant, the bank and
 and the interface, and ran the release mutation bench's ``lookup`` run with and without mutant 10 (one
 core, under a second each). Mutants 3, 4 and 29 were not simulated again, since the release run had
 passed all twelve runs with each of them.
+
+Lost reset of the index rewrite row
+-----------------------------------
+
+This mutant is outside both draws: the reset and flush clear of ``init_set`` in ``bank_index``, the
+row counter of the index rewrite, removed from a copy of the RTL (``init_set <= '0;`` left as an
+empty statement). A rewrite ends with the counter wrapped to row 0, so the mutant shows only when a
+core reset or the end of BIST reaches a bank while its rewrite runs: the rewrite goes on from the row
+it had reached and ends early. The rows it skips were written to zero by the rewrite that the reset
+cut short, so what shows at the ports is ``fill_ready``, which rises early.
+
+The bench requires ``fill_ready`` to be first high at edge 72 or 73 after the power-on reset and
+after every ``rst_n`` alone (the testbench plan, "Bench model"), and the ``resets`` run applies
+``rst_n`` a second time 4, 24, 44 and 58 cycles after a release. Each run prints how many resets it
+judged; the ``resets`` run judges 24, and ``bist_fault`` none, since its first BIST starts before
+the edge. With the mutant in all eight banks, sign-off's bench check (``--only design,bench``) fails
+the ``resets`` run at all four second resets, with ``fill_ready`` first high at edges 67, 47, 27
+and 15, and passes the other eleven runs. Without the mutant all twelve runs pass, and the mutation
+check on the top's draw (``--only lock,design,bench,mutants,coverage``) catches 29 of 30 and 17 of
+20 with the four survivors named above for release 1.3's top draw (mutants 7, 96, 105 and 108). The
+bench without this check, built with the same Verilator options, passed the ``resets`` run with the
+mutant.

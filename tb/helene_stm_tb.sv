@@ -219,6 +219,7 @@ module helene_stm_tb;
     overflow_seen_high = 0;
     overflow_falls = 0;
     overflow_last = 0;
+    ready_edges_checked = 0;
     cycle = 0;
     clamp = 0;
     reg_ctrl = 32'h3;
@@ -262,6 +263,7 @@ module helene_stm_tb;
   logic [31:0] id_value;
 
   function automatic void finish_run();
+    $display("fill_ready edge judged after %0d core resets", ready_edges_checked);
     if (sb.errors == 0)
       $display("BENCH PASS");
     else
@@ -299,8 +301,41 @@ module helene_stm_tb;
     #(0.3 * period_ns);
     hresetn = 1;
     rst_n = 1;
+    fork
+      check_ready_edge("the power-on reset");
+    join_none
     repeat (4) @(posedge hclk);
     startup();
+  endtask
+
+  // READY EDGE AFTER A CORE RESET
+  // The interface bounds the wait for the first fill transfer after rst_n at 73 cycles, with the
+  // rewrite of every index row before it. The specification's section "Resets" counts it from the
+  // first edge that samples rst_n high (edge 0): synchronizer 2, reset pipeline to the banks 3,
+  // rewrite of the 64 rows 64, ready path 3, so the transfer is taken at edge 72, or at edge 73 when
+  // the synchronizer misses the first edge. fill_ready is sampled at every edge from edge 0 and must
+  // first be high at edge 72 or 73. A new reset or mbist_en before then ends the check with nothing
+  // to judge, since the bound then counts from their own ends. Called just after the release, while
+  // the clock is low.
+  int ready_edges_checked;
+  task automatic check_ready_edge(string what);
+    int edge_number;
+    edge_number = 0;
+    @(posedge clk);
+    while (fill_ready !== 1'b1) begin
+      if (edge_number == 73) begin
+        sb.fail($sformatf("after %s: fill_ready still low at edge 73", what));
+        return;
+      end
+      @(posedge clk);
+      if (rst_n !== 1'b1 || mbist_en !== 1'b0)
+        return;
+      edge_number++;
+    end
+    ready_edges_checked++;
+    if (edge_number < 72)
+      sb.fail($sformatf("after %s: fill_ready first high at edge %0d, expected edge 72 or 73", what,
+                        edge_number));
   endtask
 
   task automatic startup();
@@ -334,7 +369,8 @@ module helene_stm_tb;
 
   // rst_n alone for length cycles; fill, lookup and register access are offered from the first cycle after.
   // The fill is the engine's next path, or a directed path on leaf that leaves blocks in the stash.
-  task automatic core_reset(int length, bit directed, logic [23:0] leaf);
+  // core_reset_release returns at the release; core_reset then reads every register.
+  task automatic core_reset_release(int length, bit directed, logic [23:0] leaf);
     @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 0;
@@ -361,6 +397,13 @@ module helene_stm_tb;
     flag_low = 0;
     reset_low = 0;
     rst_n = 1;
+    fork
+      check_ready_edge($sformatf("rst_n for %0d cycles", length));
+    join_none
+  endtask
+
+  task automatic core_reset(int length, bit directed, logic [23:0] leaf);
+    core_reset_release(length, directed, leaf);
     read_registers(0);
   endtask
 
@@ -918,6 +961,7 @@ module helene_stm_tb;
 
   task automatic test_resets();
     logic [23:0] leaf;
+    int rewrite_gaps[4] = '{4, 24, 44, 58};
     chan.leaf_mode = 1;
     void'(chan.populate(400, 10));
     chan.combined_pct = 50;
@@ -935,6 +979,23 @@ module helene_stm_tb;
       core_reset(16, 0, '0);
       settle_config();
       run_paths(2, 6000);
+    end
+
+    // rst_n again while the banks rewrite their index rows after the previous one, at four points of
+    // the rewrite; the rewrite starts again at row 0, so fill_ready comes at the same edge as before
+    foreach (rewrite_gaps[i]) begin
+      int judged;
+      core_reset_release(16, 0, '0);
+      cycles(rewrite_gaps[i]);
+      judged = ready_edges_checked;
+      core_reset_release(16, 0, '0);
+      cycles(80);
+      if (ready_edges_checked != judged + 1)
+        sb.fail($sformatf("bench: fill_ready edge not judged after rst_n %0d cycles into the rewrite",
+                          rewrite_gaps[i]));
+      read_registers(0);
+      settle_config();
+      run_paths(1, 6000);
     end
 
     // both resets, overlapping at random
