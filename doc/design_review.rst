@@ -55,7 +55,9 @@ column says what has been run at this revision and what it gave. These runs coun
 The mutant check in the top's sign-off run at ``92db78f`` catches 29 of 30 mutants
 (bar 26) and 17 of 20 in the control logic (bar 14), the bank's own draw 26 of 30
 and 15 of 20, and the run record "Mutant check" gives the reasoning for each
-survivor.
+survivor. At ``4422585`` the bench also checks the first ``fill_ready`` edge
+after a core reset, and the mutation checks alone (``--only mutants``) give the
+top 29 of 30 and 17 of 20 and the bank 27 of 30 and 15 of 20.
 
 The bench runs named below are ``workload`` (sustained traffic through a
 shared channel model whose tree model samples each bucket at read issue, with

@@ -128,8 +128,11 @@ ports can catch them:
   masks, tag) change only with a new request, and the spine sends one only after the last answer
   beat of the previous lookup has been taken, when every bank has answered.
 
-The four survivors of the draw over all modules leave every output at the top's ports as it is in legal
-traffic. The mutant runs start every register at one, and all eight banks carry the same mutant.
+Of the draw over all modules, mutants 3, 4 and 29 survive and leave every output at the top's ports
+as it is in legal traffic; mutant 10 survived until the check of the first ``fill_ready`` edge after a
+core reset. The mutant runs start every register at one, and all eight banks carry the same mutant.
+The bank's mutation check at ``4422585`` (``--only mutants``) catches 27 of 30 and 15 of 20, with
+mutants 3, 4 and 29 and the five control survivors above (90, 92, 94, 101 and 105).
 
 - ``bank_index`` ``stage_valid`` without the bank's reset (mutant 3). Only ``flush`` clears it, and
   during reset it still loads ``ins_valid_q & ins_first_q``. The spine clears its ``ins_valid``
@@ -144,14 +147,15 @@ traffic. The mutant runs start every register at one, and all eight banks carry 
   bank's clock enable high, which is the behaviour with clock gating disallowed in CONFIG, and the
   ``lookup`` run passes in that setting. Only idle power changes, and no bench run checks power, as
   for mutant 94.
-- ``stm_clock_gate`` of the bank with its clock inverted at the gate (mutant 10). Every bank register
-  and both SRAMs switch half a cycle after the spine's edge, so the spine sees each bank response one
-  cycle sooner, with the same content and order. All eight banks carry the mutant, so they stay
-  aligned on the write-back chain. The release bench's ``lookup`` run gives ``lookup_cycles 8`` with
-  the mutant and 9 without, and both pass, since the interface bounds the uncontended lookup at 9
-  cycles and fixes no exact latency. A case requiring exactly 9 cycles would test a figure that the
-  interface does not promise, so we keep the survivor. The same fault in one bank alone would likely
-  collide on the write-back chain, but the mutation run cannot mutate one instance.
+- ``stm_clock_gate`` of the bank with its clock inverted at the gate (mutant 10), now caught. Every
+  bank register and both SRAMs switch half a cycle after the spine's edge, so the spine sees each bank
+  response one cycle sooner, with the same content and order, and all eight banks stay aligned on the
+  write-back chain. The ``lookup`` run gives ``lookup_cycles 8`` with the mutant and 9 without, and
+  both pass, since the interface bounds the uncontended lookup at 9 cycles and fixes no exact
+  latency. The index rewrite after a reset also ends a cycle sooner, and the bench's check of the
+  first ``fill_ready`` edge after a core reset (below) fails it: in the bank's mutation check at
+  ``4422585`` the ``bist_traffic`` run sees ``fill_ready`` first high at edge 71 after the power-on
+  reset.
 - ``bank_slots`` ``granted_flop`` of slot 20 without reset and flush (mutant 29). Its two readers AND
   it with the slot's candidate flag (``bank_select``) and with its valid and complete flags
   (``bank_lookup``). Reset and flush clear those, and they are set again only by an insert into the
@@ -159,20 +163,21 @@ traffic. The mutant runs start every register at one, and all eight banks carry 
   before either reader can see it. The tool's bounded proof did not finish, because the stale flag
   can wait any number of cycles in an empty slot.
 
-For these four we read the mutated netlist's logic for each mutant, the bank and spine RTL around it
-and the interface, and ran the release mutation bench's ``lookup`` run with and without mutant 10 (one
-core, under a second each). Mutants 3, 4 and 29 were not simulated again, since the release run had
-passed all twelve runs with each of them.
+For these four mutants we read the mutated netlist's logic for each mutant, the bank and spine RTL
+around it and the interface, and ran the release mutation bench's ``lookup`` run with and without
+mutant 10 (one core, under a second each). Mutants 3, 4 and 29 were not simulated again, since the
+release run had passed all twelve runs with each of them.
 
 Lost reset of the index rewrite row
 -----------------------------------
 
 This mutant is outside both draws: the reset and flush clear of ``init_set`` in ``bank_index``, the
 row counter of the index rewrite, removed from a copy of the RTL (``init_set <= '0;`` left as an
-empty statement). A rewrite ends with the counter wrapped to row 0, so the mutant shows only when a
-core reset or the end of BIST reaches a bank while its rewrite runs: the rewrite goes on from the row
-it had reached and ends early. The rows it skips were written to zero by the rewrite that the reset
-cut short, so what shows at the ports is ``fill_ready``, which rises early.
+empty statement). A rewrite ends with the counter wrapped to row 0, so after the first rewrite the
+mutant shows only when a core reset or the end of BIST reaches a bank while its rewrite runs: the
+rewrite goes on from the row it had reached and ends early. The rows it skips were written to zero by
+the rewrite that the reset cut short, so what shows at the ports is ``fill_ready``, which rises early.
+Before the first rewrite, a counter that powers up at a row other than 0 shows the same way.
 
 The bench requires ``fill_ready`` to be first high at edge 72 or 73 after the power-on reset and
 after every ``rst_n`` alone (the testbench plan, "Bench model"), and the ``resets`` run applies

@@ -73,7 +73,7 @@ their power on the specification's 8 and 1.5 mW per macro, so those figures are 
 | idle standard-cell power | at most 15% of full load | 13.2% (6.43 of 48.9 mW) | own checks |
 | static IR drop | 3% per rail (0.75% bank, 2.25% top) | summed 0.86% (VDD) and 0.94% (VSS); top 0.59% | bank run, top run, own checks |
 | scan chains | at most 1,100 flops | bank 980 and 981; top 94 to 1,100 flops in 40 chains, the status stages, BIST enable copies, BIST counter and the fill's carried count behind bank scan outputs; the shift simulation passes through all 40 top chains and the bank's four | `runs/scan_map.rst`, own checks |
-| mutants | 26 of 30, 14 of 20 | top's draw 29 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20 | top run, bank run |
+| mutants | 26 of 30, 14 of 20 | top's draw 29 of 30 and 17 of 20; bank's draw 26 of 30 and 15 of 20. At `4422585`, which checks the first `fill_ready` edge after a core reset, `--only mutants` gives the top 29 of 30 and 17 of 20 and the bank 27 of 30 and 15 of 20 (`runs/mutants.rst`) | top run, bank run, `--only` runs |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%; bank 98.9% and 97.8% | top run, bank run |
 | cells | bank about 23,000, spine about 14,000 (estimates) | bank 23,006 synthesized; spine 22,909 synthesized, 45,468 standard cells placed in the routed top | bank run, top run |
 | outline | tall, near 1.6:1; die at most 105,500 um2 (top), 9,300 um2 (bank) | top 258.98 x 406.08 um (105,168 um2); bank 104.76 x 88.56 um (9,277.5 um2) | top run, bank run |
