@@ -1204,12 +1204,14 @@ pipeline).
      - serious
      - A refused buffer goes back in its old orientation as well
        (``df3ae7c``, ``0df2041``).
-     - Sign-off's ``grid``, ``lvs``, ``routing`` and ``ir`` checks.
+     - Sign-off's ``grid``, ``lvs``, ``routing`` and ``ir`` checks; the
+       own IR sum.
      - ``make signoff`` at ``4ae9cc7`` (run record "Release run 1.8"):
        ``grid`` 5 of 7 items, ``lvs`` 5 of 7 (two shorts of VDD to VSS,
        two opens), ``routing`` 5 of 6 (one short), ``ir`` in an error
        (the rails not in one piece); SIGNOFF FAIL with 24 passed and every
-       other check passing. ``df3ae7c`` set the
+       other check passing. The own IR sum fails with ``ir``, as it has
+       no top figure to add. ``df3ae7c`` set the
        orientation after the place, which moved the place: a trial of
        round 1 legalised both buffers up to 6.4 um away. ``0df2041`` sets
        it first; in the same trial both come back in their places and

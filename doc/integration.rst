@@ -239,8 +239,6 @@ orientations), "Scan map" and "BIST map", and the bump map above. Timing and
 power that rest on the typical-only fakeram SRAM model are estimates until a
 characterized model replaces it.
 
-At this revision (release 1.3, not signed off) the bank passes its sign-off
-(``make signoff`` at ``661c83d``), and the top's run on its layout at
-``c2d6dd5`` gives SIGNOFF PASS, but the project's clock tree check and the
-release runs are still open (run record "Release run 1.3"), so the top's
-views come from that layout. Release 1.2's views are the signed-off ones.
+At this revision the design is not signed off; the release notes give the
+state of each release, and views written from this revision's layouts are
+not signed-off views. Release 1.2's views are the signed-off ones.

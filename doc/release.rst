@@ -26,8 +26,9 @@ Status. Not signed off. ``make signoff`` at ``4ae9cc7`` on release run 1.7's bui
 (27 passed, as in release 1.7); the top's ECO stage ended after three rounds with setup +26.2 ps at SS
 and hold +10.7 ps at FF in the flow and the clock as at the route stage; the top's sign-off fails
 ``grid``, ``lvs``, ``routing`` and ``ir`` on two clock buffers that the round put back in the wrong orientation
-(R71), which ``0df2041`` mends; no run has laid out the top with it yet. Flat timing and the partition
-budget pass on that layout.
+(R71), which ``0df2041`` mends; no run has laid out the top with it yet. Of the own checks the IR sum
+fails with ``ir``, having no top figure to add; flat timing, the partition budget and every other own
+check pass on that layout. The five misses stand in ``signoff/pending``.
 
 Release 1.7
 -----------

@@ -520,13 +520,13 @@ typical-only timing view (10% derate) and are estimates for the SRAM paths.
      - 3,480
    * - ``make signoff`` at ``4ae9cc7`` (release 1.8, on release 1.7's build)
      - helene_stm
-     - ECO stage, three rounds (0 violations after each round's route); finish
-     - +26.2 (flow, ECO stage)
-     - 0 (flow)
-     - +10.7 (flow, ECO stage)
+     - ECO stage, three rounds (0 violations after each round's route); finish; sign-off: SIGNOFF FAIL, 24 passed, failed ``grid``, ``routing``, ``ir`` and ``lvs`` at two clock buffers cut off from their supplies (R71); own checks pass but the IR sum
+     - +26.2 (sign-off)
      - 0
-     - 0 (flow)
-     - not recorded
+     - +10.3 (sign-off)
+     - 0
+     - 0 (flow); sign-off ``routing`` one short of VDD to VSS on M1
+     - 7,978
 
 Records
 -------
